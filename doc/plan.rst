@@ -1,0 +1,323 @@
+Chafer-CLD plan
+===============
+
+Chafer-CLD is the core of a code-memory bridge for engine controllers. A host fetches 32-byte lines of a 4 MB code image by
+word address, and the chip returns each line as eight 32-bit words, critical word first. Lines come from a 16 KB two-way line
+cache, or on a miss from an octal xSPI flash, in which each line is compressed on its own against a 4 KB preset dictionary.
+The chip is one flat layout, ``cld_chip``, in IHP SG13G2: an 89-pad ring, about 30,000 cells and nine SRAMs, with the core
+clock at 117.5 MHz. What is seen at the pins is specified in `interface.rst <interface.rst>`_, and this page covers how the
+chip does it, with its floorplan and clocking.
+
+Data flow
+---------
+
+A request is captured at the south pads on ``host_clk`` and crosses to the core in an 8-entry asynchronous FIFO. The core
+looks it up in a six-stage pipeline, one request a core cycle. A hit takes a ticket naming its (set, way) in the order queue.
+A miss takes a miss slot and a ticket naming the slot, and at C5 it writes a flash command into the command crossing. The
+sequencer on ``host_clk`` reads the compressed line from flash, and the captured bytes cross back into the slot. The decoder
+takes the oldest slot, parses one token a cycle and builds the line in one of two assembly buffers. The line is then written
+into the data banks with its tag. The response sequencer serves tickets in order, from the data banks or, for a line still
+being decoded, from its assembly buffer, and the words cross to ``host_clk`` in a 16-word asynchronous FIFO.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - module
+     - clock
+     - contents
+   * - ``cld_host_if``
+     - host
+     - request capture, ``host_ready``, response output registers, ``host_rclk``
+   * - ``cld_lookup``
+     - core
+     - stages C0 to C5, replay buffer, hazard checks, victim choice, invalidation
+   * - ``cld_order_queue``, ``cld_resp``
+     - core
+     - tickets and pins, response sequencer
+   * - ``cld_miss_slots``
+     - core
+     - ``MISS_SLOTS`` slots with their 64-byte buffers
+   * - ``cld_flash_seq``, ``cld_flash_capture``
+     - host, strobe
+     - xSPI read sequencer, DDR capture
+   * - ``cld_token_align``
+     - core
+     - token window and parse, one a cycle
+   * - ``cld_copy_engine``, ``cld_line_buf``
+     - core
+     - copies, line assembly, critical word
+   * - ``cld_fill``
+     - core
+     - data bank and tag writes
+   * - ``cld_dict_load``
+     - core
+     - dictionary load after reset and BIST
+   * - ``cld_bist``, ``cld_bist_collar``
+     - core
+     - March controller, one collar per SRAM
+   * - ``cld_clk_rst``
+     - all
+     - test clock muxes, reset synchronizers, flush handshakes
+   * - ``cld_async_fifo``, ``cld_sync``
+     -
+     - Gray-pointer FIFOs and two-flop synchronizers
+
+Lookup pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - stage
+     - work
+   * - C0
+     - The request leaves the replay buffer or the crossing. Its set addresses the tag array, and its index entry both index
+       arrays.
+   * - C1
+     - SRAM read. Every SRAM output lands in a register beside its macro.
+   * - C2
+     - Tag compare, index compare, hazard checks against the miss slots, recent tag writes and the order queue, victim
+       choice by the LRU bit. The request takes its one ticket here, or waits.
+   * - C3
+     - First cycle of the add: the lengths of the lines ahead of this one in its group, up to 15 six-bit terms, carry-save.
+   * - C4
+     - Second cycle: the 24-bit base plus that sum gives the line's flash address.
+   * - C5
+     - The command (start with bit 0 cleared, count) is written into the flash command crossing.
+
+A miss with an index hit so reaches its queued flash command 6 core cycles after it left C0. A request waits at C2 when its
+line is in a slot or is a slot's victim, when both ways of its set are pinned or being filled, or when no slot or ticket is
+free. The wait flushes C0 and C1, and it and the younger requests are reissued in order from the replay buffer, so each reads
+the tag array again and none overtakes it. A request takes exactly one ticket, on the pass that resolves it.
+
+An index miss takes a slot and its ticket on its first pass. The slot reads the group's 16-byte record, writes it into the
+index arrays and then runs its own line through C3 to C5 with no new ticket, so hits behind it keep flowing. Lookup issue is
+blocked in any cycle that writes the tag array or the index arrays, since both are single-port and a lookup in that cycle
+would read stale outputs.
+
+Tag writes use the bit masks. A fill writes its own way's tag and valid bit and the LRU bit, and a hit writes only the LRU
+bit. A slot keeps matching its line and its victim until every lookup that read the tag word before its tag write has passed
+C2. A hit ticket pins its (set, way) until it is served, so no victim choice can take that line. A slot is released once its
+line is in the data banks, and an unserved ticket then takes over (set, way) as a pin.
+
+The ordering rules were model-checked before the lookup, order-queue and response RTL was written; see
+`protocol_models.rst <protocol_models.rst>`_.
+
+Flash port and miss slots
+-------------------------
+
+The sequencer runs the xSPI 8D-8D-8D read on ``host_clk``, one byte a host cycle, with ``flash_sck`` the host clock halved.
+Reads start at an even address, so the command carries the line's start with bit 0 cleared and an offset bit, and the slot
+drops the leading byte when the bit is set. Each byte is captured on the strobe edge after the one that launched it, because
+the data may change up to 4.5 ns after its own edge, and every read runs one ``flash_sck`` cycle longer than its data so that
+the last byte has an edge. Captured pairs cross to the core in an asynchronous FIFO that is never back-pressured, because a
+command is issued only into a slot with room for its whole count.
+
+Each of the ``MISS_SLOTS`` slots (2 to 6, planned 4) holds one line's state and up to 64 bytes. Slots fill in command order
+while the decoder works on the oldest, so misses overlap.
+
+Decode path
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - cycle
+     - work
+   * - T0
+     - token parsed, dictionary address presented
+   * - T1
+     - dictionary SRAM read (both banks, 128 bits)
+   * - T2
+     - align and merge
+   * - T3
+     - bytes written into the line assembly buffer; the critical word is complete
+   * - T4
+     - critical word written into the response crossing (the target allows up to T5)
+
+The decoder parses one token a cycle from the oldest slot and writes up to 8 bytes a cycle into one of two 32-byte line
+assembly buffers, so one line can be sent and filled while the next is decoded. A dictionary copy reads both interleaved
+banks in one cycle and shifts out its bytes. Line copies read bytes made by earlier tokens, those still in T1 to T3 included.
+The decoder holds before the token that completes a line's critical word until that line's ticket is at the head of the order
+queue and the response crossing has room, so the word leaves at T4 and never waits. An all-match line is complete at T3 of
+its last token, 4 cycles after it, and is then written into the data banks over a 64-bit fill bus, one doubleword a cycle,
+with its tag. The token format and the corrupt cases are in the interface specification. A corrupt line frees its slot
+without a tag write, and the rest of its response carries ``host_rerr``.
+
+Responses
+---------
+
+Responses leave in request order. The head ticket is served from the data banks, or, for a miss whose line is being decoded,
+from its assembly buffer as soon as the critical word is whole. A bank read fetches the whole line (all four banks, 256 bits)
+into a register, and the words are pushed one a core cycle. The bank read for the next hit ticket starts while the head's
+last words are pushed, so resident lines stream at one word a host cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - instances
+     - macro
+     - contents
+   * - ``u_data_bank0..3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - doubleword n of each line in bank n, address {way, set}
+   * - ``u_tag``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - per set: two 9-bit tags, two valid bits, LRU
+   * - ``u_index0..1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - per entry: base, sixteen lengths, 5-bit group tag, valid
+   * - ``u_dict_even``, ``u_dict_odd``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - dictionary doublewords 2k and 2k+1
+
+At the slow corner a 512x64 read takes 6.42 ns and a 256x64 read 5.15 ns of the 8.511 ns period. Inputs need 0.85 to 1.4 ns
+of hold at the slow corner and 0.34 to 0.64 ns at the fast one, against about 0.4 ns of clock-to-output, so reads land straight
+in a register beside the macro, and the channels keep room for hold buffers on about 1,400 SRAM input pins. Every SRAM sits
+behind a wrapper that ties ``A_DLY`` high and brings out the BIST port.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0; ``bist_en`` asynchronous behind a synchronizer
+     - ``core_clk`` 8.511 ns, ``host_clk`` 10 ns, ``flash_dqs`` 20 ns, ``host_rclk``, ``flash_sck``
+   * - ``bist``
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_en`` 1
+     - as ``func``; the BIST runs on ``core_clk``
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` free so that capture is timed too
+     - ``core_clk`` at 40 ns only
+
+The three clocks are mutually asynchronous. ``host_rclk`` is ``host_clk`` forwarded on its output pad and ``flash_sck`` is
+``host_clk`` divided by 2, each a generated clock on its output port. Setup uncertainty is 3% of each period (0.256, 0.30,
+0.60 and 1.20 ns) and hold uncertainty 0.05 ns. Every crossing is a Gray-pointer FIFO or a two-flop synchronizer with a
+bounded maximum delay.
+
+Each reset clears its own domain, and the other domain sees it through a synchronizer as a flush. The domain in reset raises
+its flush first and clears its crossing pointers only after the other domain acknowledges that it ignores the crossing, since
+the pointer and the flush cross through separate synchronizers and could otherwise arrive a cycle apart. A host reset keeps
+the tags, index entries and dictionary, and a fill that has started finishes before the flush drops its slot. A core reset
+loses them, so the arrays are invalidated and the dictionary reloads. On a core reset the sequencer aborts its read and
+reports idle, and the core holds its side of the data crossing in reset until it sees that report. The strobe-domain capture
+takes an asynchronous reset from the host domain that is released only while ``flash_cs_n`` is high, so no strobe edge meets
+the release.
+
+Each reset's minimum length is 32 host and 32 core cycles. The slowest chain it must clear is a one-sided reset's handshake:
+2 cycles into the reset synchronizer, 3 to carry the flush across, 3 to carry the acknowledge back, 2 for the sequencer to
+finish its beat and 3 to report idle, about 13 cycles of the slower clock. 32 leaves more than twice that.
+
+Scan
+----
+
+In ``shift`` every flop reaches ``core_clk`` through the test clock muxes, the reset synchronizers are bypassed and the clock
+gates are held open. Eight chains are stitched by location after the first global placement, with ``host_addr[7:0]`` as scan
+inputs and ``host_rdata[7:0]`` as scan outputs, the falling-edge flops at the head of their chains and no chain ending on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The south edge sets the die. Its 26 pads of 80 um, two 180 um corners, the 70 um bond pads on each side and the 70 um seal
+ring offset on each side make 2720 um, and the I/O fillers beside the supply pads about 2740 um square. The cells (about
+0.7 mm\ :sup:`2`) and the SRAMs (1.02 mm\ :sup:`2`) would need only a 1.82 mm core at 52% utilization, so the pads set the
+size and the core of about 2020 um square starts near 42%. The exact outline is fixed at RTL freeze.
+
+No vertical signal layer crosses an SRAM, because the macros block Metal1 to Metal4 and Metal5 runs horizontally. The macros
+therefore sit in rows, in R0 (pins down) or MX (pins up) only, in pairs that face a shared channel, with a macro-free west
+column as the vertical corridor.
+
+.. code-block:: text
+
+              north pads: read data, VDD/VSS x2
+      +------------------------------------------------------+
+      |          north band: read-data output stage           |
+      | west   | data bank 0   data bank 1   (R0, pins down)   |
+      | column |   bank channel: read registers, fill,        |  east pads:
+      | ~390um |   response sequencer, east output stage      |  read data
+      |        | data bank 2   data bank 3   (MX, pins up)     |
+      | flash  |                                               |
+      | port,  | dict even (R0)      token aligner,            |
+      | miss   |   copy channel      copy engine,              |
+      | slots  | dict odd (MX)       line assembly             |
+      |        |                                               |
+      | test,  | index 0 (R0)                                  |
+      | clock  |   lookup channel: C0-C5, order queue          |
+      | entry  | index 1  tag (MX)                             |
+      |   SW   |   south band: request stage, crossing         |
+      +------------------------------------------------------+
+              south pads: host request, VDD/VSS
+
+The cache rows (two 784 um banks and a 40 um gap) sit flush east and leave a west column of about 390 um. Channels start at
+100 to 120 um between facing rows, with 20 um halos and soft blockages at the channel mouths, and about 200 um between pairs.
+The pads follow the previous part's pinout: host request on the south edge, read data on the north and east edges, flash and
+test pins on the west edge and the core clock in the south-west corner slot.
+
+Power and clock
+---------------
+
+The core ring sits inside the pad ring and takes the five VDD and five VSS pads, two pairs on the north edge and one on each
+other edge. TopMetal1 (vertical) and TopMetal2 (horizontal) form the core mesh, and Metal5 straps cross each SRAM's Metal4
+supply pins. Signals use Metal1 to Metal5. The static drop may be 2% at 1.25 times the miss-storm power, so sign-off holds
+it to 1.6% at that power itself, and each strap and via carries at most 70% of its LEF DC limit at 1.25 times that power.
+
+The core clock enters at the south-west pad, passes the test clock mux and runs on a trunk of placed buffers to the centroid
+of its sinks, then on matched branches to taps in the three channels and the west column, with the tree builder below the
+taps. Insertion must stay within 3.5 ns from the pad and skew within 0.6 ns over every sink, SRAM clock pins included. The
+branch to the east end of the bank channel is the longest, about 3.5 mm from the pad, and at about 0.5 ns/mm for a repeated
+trunk at the slow corner we expect 3.1 to 3.2 ns of insertion.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - item
+     - derivation
+   * - resident throughput
+     - The core pushes one word a core cycle from the line register, 117.5 M words/s, against 100 M words/s at the host
+       pins, so the response FIFO stays full and the host side sets the rate. Four outstanding requests hold 32 words, more
+       than the 15 to 20 host cycles from request to first word.
+   * - miss latency
+     - About 4 host cycles across the request crossing, 6 core cycles to the command, 3 host cycles across the command
+       crossing, 11 ``flash_sck`` cycles of command, address and dummy (220 ns), the data at two bytes a ``flash_sck`` cycle,
+       and the decode: about 0.6 us for a 16-byte line.
+   * - flash rate
+     - One read at a time, about 260 ns of overhead each, so a 16-byte line takes about 440 ns of flash time; the decoder, at
+       one token a cycle, is far faster.
+   * - dictionary load
+     - 4096 bytes at two a ``flash_sck`` cycle plus overhead: about 2,060 cycles of 20 ns, 41 us.
+   * - miss slot size
+     - 63 bytes of line plus one dropped leading byte: 64 bytes.
+   * - cell count
+     - ``MISS_SLOTS`` sets the size; it is chosen at the first synthesis to come nearest 30,000 cells.
+
+Verification
+------------
+
+The reference model in ``model/`` (compressor, decompressor and image builder, in Tcl) defines the format, and makes the test
+images in ``tests/cases/``. The top-level testbench in ``tb/`` is written from this specification, drives the chip's pins
+with a host model and a flash model, and checks every returned word against the uncompressed image. Unit benches in
+``tests/`` check the crossings, the decoder and the lookup, and the two latency targets are asserted in the RTL. The
+protocol models run with ``make model``.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet.
