@@ -1,0 +1,49 @@
+// 512x64 single-port SRAM with its read register
+module cld_sram_512x64 (
+    input  wire        clock,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [8:0]  address,
+    input  wire [63:0] write_data,
+    output reg  [63:0] read_data,
+    input  wire        bist_enable,
+    input  wire        bist_write,
+    input  wire        bist_read,
+    input  wire [8:0]  bist_address,
+    input  wire [63:0] bist_data
+);
+
+    wire [63:0] macro_data;
+    reg         read_pending;
+
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clock),
+        .A_MEN       (enable),
+        .A_WEN       (enable & write),
+        .A_REN       (enable & ~write),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_data),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (clock),
+        .A_BIST_EN   (bist_enable),
+        .A_BIST_MEN  (bist_write | bist_read),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (bist_read & ~bist_write),
+        .A_BIST_ADDR (bist_address),
+        .A_BIST_DIN  (bist_data),
+        .A_BIST_BM   ({64{1'b1}})
+    );
+
+    // read register beside the macro
+    always @(posedge clock) begin
+        read_pending <= bist_enable ? (bist_read & ~bist_write) : (enable & ~write);
+    end
+
+    always @(posedge clock) begin
+        if (read_pending)
+            read_data <= macro_data;
+    end
+
+endmodule
