@@ -1,0 +1,44 @@
+#!/bin/sh
+# Build and run the core unit benches; each must end with PASS
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/core
+kit=/opt/pdk/ihp-sg13g2/libs.ref
+mkdir -p "$out"
+status=0
+
+run() {
+    name=$1
+    top=$2
+    shift 2
+    rm -rf "$out/$name"
+    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+            -Mdir "$out/$name" "$@" > "$out/$name.build.log" 2>&1; then
+        echo "$name: FAIL (build, see $out/$name.build.log)"
+        status=1
+        return
+    fi
+    "$out/$name/V$top" > "$out/$name.log" 2>&1
+    if grep -qx "PASS" "$out/$name.log" && ! grep -q "FAIL" "$out/$name.log"; then
+        echo "$name: PASS"
+    else
+        echo "$name: FAIL (see $out/$name.log)"
+        status=1
+    fi
+}
+
+benches=${*:-"tb_miss_slots tb_miss_slots_2 tb_miss_slots_6"}
+for bench in $benches; do
+    case $bench in
+        tb_miss_slots)
+            run tb_miss_slots tb_miss_slots "$root/tests/unit/core/tb_miss_slots.sv" "$root/rtl/cld_miss_slots.v" ;;
+        tb_miss_slots_2)
+            run tb_miss_slots_2 tb_miss_slots -GMISS_SLOTS=2 "$root/tests/unit/core/tb_miss_slots.sv" "$root/rtl/cld_miss_slots.v" ;;
+        tb_miss_slots_6)
+            run tb_miss_slots_6 tb_miss_slots -GMISS_SLOTS=6 "$root/tests/unit/core/tb_miss_slots.sv" "$root/rtl/cld_miss_slots.v" ;;
+        *)
+            echo "$bench: FAIL (unknown bench)"
+            status=1 ;;
+    esac
+done
+exit $status
