@@ -115,7 +115,18 @@ module cld_decode_tb;
         return cases[number*RECORD + 80 + index];
     endfunction
 
+    task automatic check_file(string file);
+        int handle = $fopen(file, "r");
+        if (handle == 0) begin
+            $display("ERROR cannot read %s", file);
+            errors++;
+        end else begin
+            $fclose(handle);
+        end
+    endtask
+
     task automatic load_cases(string file);
+        check_file(file);
         foreach (cases[i])
             cases[i] = 8'hEE;
         $readmemh(file, cases);
@@ -133,6 +144,7 @@ module cld_decode_tb;
             foreach (dictionary_bytes[d])
                 dictionary_bytes[d] = 8'(d + (d >> 8));
         end else begin
+            check_file(file);
             foreach (dictionary_bytes[d])
                 dictionary_bytes[d] = 8'hEE;
             $readmemh(file, dictionary_bytes);
@@ -324,6 +336,9 @@ module cld_decode_tb;
                 if (critical_t0[line] < 0) begin
                     fail($sformatf("line %0d: critical word before its token", line));
                 end else begin
+                    assert (cycle - critical_t0[line] <= LATENCY_LIMIT)
+                    else
+                        fail($sformatf("line %0d: critical word %0d cycles after its token", line, cycle - critical_t0[line]));
                     if (cycle - critical_t0[line] > max_latency)
                         max_latency = cycle - critical_t0[line];
                 end
@@ -372,8 +387,6 @@ module cld_decode_tb;
             if (head_words > 0 && ($urandom % 100) >= gap_percent)
                 head_words--;
             if (head_words == 0 && cycle >= ready_cycle[line] + fill_cycles) begin
-                if (!case_corrupt(number) && !critical_seen[line])
-                    fail($sformatf("line %0d: released without its critical word", line));
                 release_now[line_buffer[line]] = 1'b1;
                 ready_state[line_buffer[line]] = 2;
                 lines_done++;

@@ -11,4 +11,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module cl
     "$root/tests/unit/decode/cld_decode_tb.sv" > "$out/build.log" 2>&1 || { cat "$out/build.log"; echo "BENCH FAIL (build)"; exit 1; }
 cd "$root"
 "$out/cld_decode_tb" "$@" | tee "$out/run.log"
-tail -n 1 "$out/run.log" | grep -q "^BENCH PASS" 
+grep "^BENCH" "$out/run.log" | tail -n 1 | grep -q "^BENCH PASS"
