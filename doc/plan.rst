@@ -98,9 +98,14 @@ blocked in any cycle that writes the tag array or the index arrays, since both a
 would read stale outputs.
 
 Tag writes use the bit masks. A fill writes its own way's tag and valid bit and the LRU bit, and a hit writes only the LRU
-bit. A slot keeps matching its line and its victim until every lookup that read the tag word before its tag write has passed
-C2. A hit ticket pins its (set, way) until it is served, so no victim choice can take that line. A slot is released once its
-line is in the data banks, and an unserved ticket then takes over (set, way) as a pin.
+bit, and only when the word it read names the hit way as the next to evict. A slot keeps matching its line and its victim
+through the C2 check in the cycle after its tag-write cycle, which covers every lookup that read the tag word before the
+write. A hit ticket pins its (set, way) until it is served, so no victim choice can take that line. The victim is an invalid
+way (way 0 first), else the LRU way, else the other way, and a way is unusable while it is pinned or is a slot's victim.
+
+A slot is released once its line is in the data banks and the order queue has rewritten its ticket: an unserved ticket then
+takes over (set, way) as a pin, and a corrupt line's ticket becomes an error ticket. Freeing the slot any earlier would let
+a reused slot be named by two tickets. A line assembly buffer is reused once both its fill and its response are done.
 
 The ordering rules were model-checked before the lookup, order-queue and response RTL was written; see
 `protocol_models.rst <protocol_models.rst>`_.
@@ -116,7 +121,9 @@ the last byte has an edge. Captured pairs cross to the core in an asynchronous F
 command is issued only into a slot with room for its whole count.
 
 Each of the ``MISS_SLOTS`` slots (2 to 6, planned 4) holds one line's state and up to 64 bytes. Slots fill in command order
-while the decoder works on the oldest, so misses overlap.
+while the decoder works on the oldest slot by ticket, so misses overlap. Ticket order and command order can differ, because
+an index miss queues its line read only after its record has arrived, behind younger misses; a decoder that followed command
+or arrival order would hold a younger line at its critical token forever.
 
 Decode path
 -----------
