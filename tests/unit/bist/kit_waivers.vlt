@@ -1,0 +1,3 @@
+`verilator_config
+// kit SRAM models are read as they are
+lint_off -file "*/sg13g2_sram/verilog/*"
