@@ -1,0 +1,46 @@
+#!/bin/sh
+# Build and run the I/O unit benches; every run must end in a PASS line
+# usage: tests/unit/io/run.sh [bench ...]   (RTL=folder takes the modules from another folder)
+cd "$(dirname "$0")/../../.."
+
+rtl=${RTL:-rtl}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+benches=${*:-fifo_tb flash_tb host_tb}
+models="-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+
+runs_of() {
+    case $1 in
+        flash_tb) echo "test=skew0 test=skew45 test=resets" ;;
+        host_tb) echo "test=traffic test=resets" ;;
+        *) echo "test=default" ;;
+    esac
+}
+
+status=0
+for bench in $benches; do
+    folder=build/io/$bench
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+            --x-initial unique -DFUNCTIONAL --Mdir "$folder/obj" -o "$bench" --top-module "$bench" \
+            -y "$rtl" $models "tests/unit/io/$bench.sv" > "$folder/build.log" 2>&1; then
+        echo "FAIL: $bench does not build (see $folder/build.log)"
+        status=1
+        continue
+    fi
+    seed=1
+    for run in $(runs_of "$bench"); do
+        log=$folder/$(echo "$run" | tr '=' '_').log
+        "$folder/obj/$bench" "+$run" +verilator+rand+reset+2 "+verilator+seed+$seed" > "$log" 2>&1
+        seed=$((seed + 1))
+        last=$(grep -v "^- " "$log" | tail -n 1)
+        if echo "$last" | grep -q '^PASS' && ! grep -q '^FAIL' "$log"; then
+            echo "$last"
+        else
+            grep '^FAIL' "$log" | head -5
+            grep -q '^FAIL' "$log" || echo "FAIL: $bench +$run ended without PASS: $last"
+            status=1
+        fi
+    done
+done
+exit $status
