@@ -1,6 +1,7 @@
 // Miss slots: one line's state and a 64-byte buffer each, allocated, decoded and released in ring order.
 // A slot is taken at C2 and gets its flash command at C5, first the group's index record when the lookup missed the index
-// cache, then its line. Flash pairs go to the slot of the oldest unfinished command, so commands need no tag; a line with
+// cache, then its line. A received record is offered to the lookup for the index write and then for its line's entry
+// into C3, one slot at a time. Flash pairs go to the slot of the oldest unfinished command, so commands need no tag; a line with
 // an odd start has its leading byte dropped here. The decoder sees the oldest undecoded slot, and the fill releases the
 // oldest slot once its line is written or found corrupt.
 module cld_miss_slots #(
@@ -24,14 +25,13 @@ module cld_miss_slots #(
     input  wire                      command_offset,
     input  wire                      fdata_valid,
     input  wire [15:0]               fdata_pair,
-    output wire                      record_ready,
+    output wire                      record_write,
+    output wire                      record_inject,
     output wire [2:0]                record_slot,
     output wire [119:0]              record_data,
     output wire [16:0]               record_line,
-    input  wire                      record_taken,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [2:0]                record_taken_slot,
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire                      record_written,
+    input  wire                      record_injected,
     output wire                      slot_valid,
     output wire [2:0]                slot_index,
     output wire [511:0]              slot_bytes,
@@ -57,6 +57,7 @@ module cld_miss_slots #(
     localparam [2:0] ISSUE_LINE   = 3'd4;
     localparam [2:0] LINE         = 3'd5;
     localparam [2:0] DECODED      = 3'd6;
+    localparam [2:0] LINE_READY   = 3'd7;
 
     localparam INDEX_BITS = (MISS_SLOTS > 4) ? 3 : (MISS_SLOTS > 2) ? 2 : 1;
     localparam [31:0] LAST_SLOT = MISS_SLOTS - 1;
@@ -85,7 +86,6 @@ module cld_miss_slots #(
     reg  [5:0]   pairs_received;
 
     wire [INDEX_BITS-1:0] command_index;
-    wire [INDEX_BITS-1:0] taken_index;
     wire         command_record;
     wire [5:0]   command_bytes;
     wire [5:0]   command_pairs;
@@ -113,7 +113,6 @@ module cld_miss_slots #(
 
     // command bookkeeping
     assign command_index  = command_slot[INDEX_BITS-1:0];
-    assign taken_index    = record_taken_slot[INDEX_BITS-1:0];
     assign command_record = (state[command_index] == ISSUE_RECORD);
     assign command_bytes  = command_record ? 6'd16 : command_length;
     assign command_pairs  = {1'b0, command_bytes[5:1]} + {5'd0, command_bytes[0] | command_offset};
@@ -154,8 +153,11 @@ module cld_miss_slots #(
                     state[receive_slot] <= RECORD_DONE;
             end
 
-            if (record_taken)
-                state[taken_index] <= ISSUE_LINE;
+            if (record_written)
+                state[record_index] <= LINE_READY;
+
+            if (record_injected)
+                state[record_index] <= ISSUE_LINE;
 
             if (slot_finished)
                 state[decode] <= DECODED;
@@ -254,19 +256,20 @@ module cld_miss_slots #(
     assign allocate_ready = (state[tail] == FREE);
     assign allocate_slot  = {{(3-INDEX_BITS){1'b0}}, tail};
 
-    // index record waiting for the lookup
+    // index record for the lookup: first the index write, then the line into C3
     always @(*) begin
         record_found = 1'b0;
         record_index = {INDEX_BITS{1'b0}};
         for (s = MISS_SLOTS - 1; s >= 0; s = s - 1) begin
-            if (state[s] == RECORD_DONE) begin
+            if (state[s] == RECORD_DONE || state[s] == LINE_READY) begin
                 record_found = 1'b1;
                 record_index = s[INDEX_BITS-1:0];
             end
         end
     end
 
-    assign record_ready = record_found;
+    assign record_write  = record_found & (state[record_index] == RECORD_DONE);
+    assign record_inject = record_found & (state[record_index] == LINE_READY);
     assign record_slot  = {{(3-INDEX_BITS){1'b0}}, record_index};
     assign record_data  = buffer[record_index][119:0];
     assign record_line  = line[record_index];

@@ -20,14 +20,15 @@ module tb_miss_slots;
     reg         command_offset = 1'b0;
     reg         fdata_valid = 1'b0;
     reg  [15:0] fdata_pair = 16'd0;
-    reg         record_taken = 1'b0;
-    reg  [2:0]  record_taken_slot = 3'd0;
+    reg         record_written = 1'b0;
+    reg         record_injected = 1'b0;
     reg         slot_finished = 1'b0;
     reg         slot_release = 1'b0;
 
     wire                     allocate_ready;
     wire [2:0]               allocate_slot;
-    wire                     record_ready;
+    wire                     record_write;
+    wire                     record_inject;
     wire [2:0]               record_slot;
     wire [119:0]             record_data;
     wire [16:0]              record_line;
@@ -54,8 +55,9 @@ module tb_miss_slots;
         .command_valid(command_valid), .command_slot(command_slot), .command_length(command_length),
         .command_offset(command_offset),
         .fdata_valid(fdata_valid), .fdata_pair(fdata_pair),
-        .record_ready(record_ready), .record_slot(record_slot), .record_data(record_data), .record_line(record_line),
-        .record_taken(record_taken), .record_taken_slot(record_taken_slot),
+        .record_write(record_write), .record_inject(record_inject), .record_slot(record_slot),
+        .record_data(record_data), .record_line(record_line),
+        .record_written(record_written), .record_injected(record_injected),
         .slot_valid(slot_valid), .slot_index(slot_index), .slot_bytes(slot_bytes), .slot_count(slot_count),
         .slot_length(slot_length), .slot_critical(slot_critical), .slot_finished(slot_finished),
         .head_valid(head_valid), .head_slot(head_slot), .head_line(head_line), .head_way(head_way),
@@ -82,6 +84,7 @@ module tb_miss_slots;
     reg [5:0]  model_length   [0:MISS_SLOTS-1];
     reg        model_done     [0:MISS_SLOTS-1];
     reg        model_issued   [0:MISS_SLOTS-1];
+    reg        model_written  [0:MISS_SLOTS-1];
 
     // flash reads in flight, as (slot, start, count)
     int        flash_slot[$];
@@ -99,8 +102,6 @@ module tb_miss_slots;
     int        errors;
     int        allocated;
     int        released;
-    int        taken_wait;
-    int        taken_slot;
     int        finish_gap;
     int        corrupt_early;
     int        odd_lines;
@@ -129,7 +130,6 @@ module tb_miss_slots;
         errors = 0;
         allocated = 0;
         released = 0;
-        taken_wait = -1;
         finish_gap = 0;
         corrupt_early = 0;
         odd_lines = 0;
@@ -152,7 +152,8 @@ module tb_miss_slots;
             allocate = 1'b0;
             command_valid = 1'b0;
             fdata_valid = 1'b0;
-            record_taken = 1'b0;
+            record_written = 1'b0;
+            record_injected = 1'b0;
             slot_finished = 1'b0;
             slot_release = 1'b0;
 
@@ -188,6 +189,7 @@ module tb_miss_slots;
                 model_critical[s] = allocate_critical;
                 model_record[s] = allocate_record;
                 model_issued[s] = 1'b0;
+                model_written[s] = 1'b0;
                 order.push_back(s);
                 due_slot.push_back(s);
                 due_cycle.push_back(cycle + 3);
@@ -240,29 +242,29 @@ module tb_miss_slots;
                 end
             end
 
-            // index record hand-off
-            if (taken_wait > 0) begin
-                taken_wait = taken_wait - 1;
-            end else if (taken_wait == 0) begin
-                record_taken = 1'b1;
-                record_taken_slot = taken_slot;
-                model_record[taken_slot] = 1'b0;
-                due_slot.push_back(taken_slot);
-                due_cycle.push_back(cycle + 4);
-                records = records + 1;
-                taken_wait = -1;
-            end else if (record_ready) begin
+            // index record: index write, then the line into C3
+            if (record_write && record_inject)
+                fail("index write and line entry offered together");
+            if ((record_write || record_inject) && ($urandom % 3) == 0) begin
                 s = record_slot;
-                if (!model_busy[s] || !model_record[s])
-                    fail($sformatf("record_ready for slot %0d", s));
+                if (!model_busy[s] || !model_record[s] || model_written[s] == record_write)
+                    fail($sformatf("record offered for slot %0d", s));
                 if (record_line !== model_line[s])
                     fail("record_line");
                 for (k = 0; k < 15; k = k + 1) begin
                     if (record_data[8 * k +: 8] !== flash_byte(model_start[s] + k))
                         fail($sformatf("record byte %0d", k));
                 end
-                taken_slot = s;
-                taken_wait = $urandom % 3;
+                if (record_write) begin
+                    record_written = 1'b1;
+                    model_written[s] = 1'b1;
+                end else begin
+                    record_injected = 1'b1;
+                    model_record[s] = 1'b0;
+                    due_slot.push_back(s);
+                    due_cycle.push_back(cycle + 2);
+                    records = records + 1;
+                end
             end
 
             // decoder on the oldest undecoded slot
@@ -337,7 +339,7 @@ module tb_miss_slots;
         flush = 1'b1;
         @(negedge clock);
         flush = 1'b0;
-        if (!idle || slot_valid || head_valid || record_ready || allocate_slot != 3'd0)
+        if (!idle || slot_valid || head_valid || record_write || record_inject || allocate_slot != 3'd0)
             fail("state left after flush");
 
         if (released < LINES)
