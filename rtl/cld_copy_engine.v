@@ -1,8 +1,8 @@
-// Copy engine: turns each parsed token into up to 8 line bytes, placed on the byte lanes of their line positions.
-// T1 works out every lane's source from the token alone, so T2 is only byte selects: the 16 dictionary bytes of
-// both banks, the literal bytes, or earlier bytes of the line. A line copy reads the assembly buffer with the
-// bytes of the token in T3 laid over it, which holds every byte made before it, and repeats its first d bytes
-// when the copy overlaps itself.
+// The copy engine turns each parsed token into up to 8 line bytes, each on the byte lane of its line position.
+// In T1 it works out every lane's source from the token alone, so that T2 is only byte selects from the 16
+// dictionary bytes of both banks, the literal bytes or earlier bytes of the line. A line copy reads the assembly
+// buffer with the bytes of the token in T3 laid over it, which together hold every byte made before it, and an
+// overlapping copy repeats its first d bytes.
 module cld_copy_engine (
     input  wire         clock,
     input  wire         reset_n,
@@ -44,6 +44,8 @@ module cld_copy_engine (
     localparam [1:0] KIND_LINE = 2'd2;
 
     integer lane;
+    integer position;
+    integer output_lane;
 
     // lane sources from the token, T1
     reg [2:0]  lane_index [0:7];
@@ -117,13 +119,13 @@ module cld_copy_engine (
     reg [255:0] line_source;
 
     always @(*) begin
-        for (lane = 0; lane < 32; lane = lane + 1) begin
-            if (write_mask[lane] & (write_buffer == merge_buffer))
-                line_source[8*lane +: 8] = write_lanes[8*(lane % 8) +: 8];
+        for (position = 0; position < 32; position = position + 1) begin
+            if (write_mask[position] & (write_buffer == merge_buffer))
+                line_source[8*position +: 8] = write_lanes[8*(position % 8) +: 8];
             else if (merge_buffer)
-                line_source[8*lane +: 8] = line_data1[8*lane +: 8];
+                line_source[8*position +: 8] = line_data1[8*position +: 8];
             else
-                line_source[8*lane +: 8] = line_data0[8*lane +: 8];
+                line_source[8*position +: 8] = line_data0[8*position +: 8];
         end
     end
 
@@ -134,13 +136,13 @@ module cld_copy_engine (
     reg [63:0] merged_lanes;
 
     always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1) begin
+        for (output_lane = 0; output_lane < 8; output_lane = output_lane + 1) begin
             if (merge_kind == KIND_DICTIONARY)
-                merged_lanes[8*lane +: 8] = dictionary_pair[8*merge_dictionary_select[4*lane +: 4] +: 8];
+                merged_lanes[8*output_lane +: 8] = dictionary_pair[8*merge_dictionary_select[4*output_lane +: 4] +: 8];
             else if (merge_kind == KIND_LINE)
-                merged_lanes[8*lane +: 8] = line_ahead[8*merge_line_select[3*lane +: 3] +: 8];
+                merged_lanes[8*output_lane +: 8] = line_ahead[8*merge_line_select[3*output_lane +: 3] +: 8];
             else
-                merged_lanes[8*lane +: 8] = merge_literal[8*lane +: 8];
+                merged_lanes[8*output_lane +: 8] = merge_literal[8*output_lane +: 8];
         end
     end
 

@@ -1,4 +1,4 @@
-// Token aligner: parses one token a cycle from the oldest miss slot and checks it against the line's limits.
+// The token aligner parses one token a cycle from the oldest miss slot and checks it against the line's limits.
 // A registered nine-byte window holds the bytes at the read pointer. The slot bytes shifted by the read pointer
 // come from registers alone, so the parse loop is only the header decode, the limit checks and a ten-way byte
 // select of the next window. The token that completes the critical word waits for critical_grant.
@@ -131,7 +131,8 @@ module cld_token_align (
 
     assign slot_finished = finish;
 
-    // dictionary address; the second doubleword is in the even bank one row on when the first is odd
+    // dictionary address
+    // When the first doubleword is odd, the second one is in the even bank one row further on.
     assign dict_read = go & is_dictionary & bytes_present;
     assign dict_odd_address = {header[3:0], second[7:4]};
     assign dict_even_address = {header[3:0], second[7:4]} + {7'd0, second[3]};

@@ -1,4 +1,4 @@
-// Decode path unit bench: compressed lines through cld_token_align, cld_copy_engine and cld_line_buf
+// Unit bench of the decode path (cld_token_align, cld_copy_engine and cld_line_buf)
 `timescale 1ns/1ps
 
 module cld_decode_tb;
