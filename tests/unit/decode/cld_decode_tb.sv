@@ -8,6 +8,7 @@ module cld_decode_tb;
     localparam int LINE_LIMIT = 2048;
     localparam int SLOTS = 6;
     localparam int LATENCY_LIMIT = 6;
+    localparam int READY_LATENCY = 4;
     localparam int WATCHDOG = 3000;
 
     logic clock = 1'b0;
@@ -180,6 +181,7 @@ module cld_decode_tb;
     int    parity;
     int    line_buffer [0:LINE_LIMIT-1];
     int    critical_t0 [0:LINE_LIMIT-1];
+    int    last_t0 [0:LINE_LIMIT-1];
     bit    critical_seen [0:LINE_LIMIT-1];
     bit    ready_seen [0:LINE_LIMIT-1];
     int    ready_cycle [0:LINE_LIMIT-1];
@@ -295,6 +297,10 @@ module cld_decode_tb;
             return;
         end
 
+        // last entry of a line, seen at T1
+        if (token_valid && token_last && view_line_before < pass_lines)
+            last_t0[view_line_before] = cycle - 1;
+
         // token completing the critical word, seen at T1
         if (token_valid && token_write) begin
             tokens++;
@@ -368,6 +374,9 @@ module cld_decode_tb;
                     fail($sformatf("line_ready in buffer %0d with no line", buffer));
                 end else begin
                     check_ready(line, buffer);
+                    assert (last_t0[line] >= 0 && cycle - last_t0[line] <= READY_LATENCY)
+                    else
+                        fail($sformatf("line %0d: line_ready %0d cycles after its last token", line, cycle - last_t0[line]));
                     ready_seen[line] = 1'b1;
                     ready_cycle[line] = cycle;
                 end
@@ -440,6 +449,7 @@ module cld_decode_tb;
         int start_cycle;
         for (int line = 0; line < LINE_LIMIT; line++) begin
             critical_t0[line] = -1;
+            last_t0[line] = -1;
             critical_seen[line] = 1'b0;
             ready_seen[line] = 1'b0;
             ready_cycle[line] = 0;
