@@ -47,6 +47,24 @@ module cld_copy_engine (
     integer position;
     integer output_lane;
 
+    // byte index modulo the distance, for overlapping line copies
+    function [2:0] repeat_index;
+        input [2:0] index;
+        input [4:0] distance;
+        begin
+            case (distance)
+                5'd1: repeat_index = 3'd0;
+                5'd2: repeat_index = {2'd0, index[0]};
+                5'd3: repeat_index = (index >= 3'd6) ? index - 3'd6 : (index >= 3'd3) ? index - 3'd3 : index;
+                5'd4: repeat_index = {1'b0, index[1:0]};
+                5'd5: repeat_index = (index >= 3'd5) ? index - 3'd5 : index;
+                5'd6: repeat_index = (index >= 3'd6) ? index - 3'd6 : index;
+                5'd7: repeat_index = (index == 3'd7) ? 3'd0 : index;
+                default: repeat_index = index;
+            endcase
+        end
+    endfunction
+
     // lane sources from the token, T1
     reg [2:0]  lane_index [0:7];
     reg [63:0] literal_lanes;
@@ -64,10 +82,7 @@ module cld_copy_engine (
             literal_lanes[8*lane +: 8] = token_literal[8*lane_index[lane] +: 8];
             dictionary_byte = {1'b0, token_offset[2:0]} + {1'b0, lane_index[lane]};
             dictionary_select[4*lane +: 4] = {dictionary_byte[3] ^ token_offset[3], dictionary_byte[2:0]};
-            if (token_distance < 5'd8)
-                line_select[3*lane +: 3] = lane_index[lane] % token_distance[2:0];
-            else
-                line_select[3*lane +: 3] = lane_index[lane];
+            line_select[3*lane +: 3] = repeat_index(lane_index[lane], token_distance);
         end
     end
 
