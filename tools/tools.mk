@@ -1,0 +1,21 @@
+# Tool bindings for the top-level Makefile: synthesis, the router and equivalence
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# Place and route runs the stock flow's scripts
+LAYOUT_EXE := /usr/local/bin/laypnr
+
+# Synthesis: $(call synthesize,top,out folder,sources,sdc)
+synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$(3)" SYNTH_SDC=$(4) \
+  SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) \
+  SYNTH_LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(PAD_SLOW_LIB)" \
+  SYNTH_LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(PAD_LEFS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" \
+  gatesyn --run-record $(2)/run.json $(TOOLS_DIR)synth.tcl > $(2)/synth.log 2>&1 \
+  || { tail -40 $(2)/synth.log; false; }; \
+  awk '$$3 ~ /^sg13g2_|^RM_/ {all += $$1} $$3 ~ /^sg13g2_buf_|^sg13g2_IOPad|^RM_/ {other += $$1} \
+    END {printf "cells %d, without buffers, pads and macros %d\n", all, all - other}' $(2)/cells.rpt \
+  | tee $(2)/cell_count.txt
+
+# Equivalence of a netlist with the RTL: $(call equivalence,top,out folder,sources,netlist)
+equivalence = $(TOOLS_DIR)eqcheck.sh $(1) $(2) $(4) "$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" "$(3)" $(THREADS) \
+  $(dir $(NETLIST))stages
