@@ -1,0 +1,98 @@
+# cld_chip: synthesis through global placement on OpenROAD-flow-scripts
+#
+# Each stage keeps a sum of its inputs' content in build/flow/stamps and runs again only when
+# that sum changes, so a touched but unchanged file costs nothing and a changed script
+# restarts the flow from its own stage. Checks run every time.
+
+include tools/tools.mk
+include flow/kit.mk
+
+THREADS := 8
+TOP := cld_chip
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
+FLOW_SDC ?= constraints/func.sdc
+SDC_FILES := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
+
+NETLIST := $(BUILD)/synth/$(TOP).v
+RESULTS := $(BUILD)/results/ihp-sg13g2/$(TOP)/base
+PLACED := $(BUILD)/place/$(TOP)
+ALL_LEFS := $(KIT_LEFS) $(SRAM_LEFS) $(PAD_LEFS)
+SLOW_LIBS := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(PAD_SLOW_LIB)
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+  NETLIST=$(CURDIR)/$(NETLIST) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) SKIP_REPORT_METRICS=1
+LAYOUT := $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
+OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place eqcheck early check-floorplan model ci clean FORCE
+all: place
+
+# Stage sums: one line for each input file, one for the settings given
+define stage_sum
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2) | sed 's| .*/| |'; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+SYNTH_INPUTS := $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) flow/config.mk flow/kit.mk flow/pads.tcl \
+  flow/pad_ring.tcl flow/macro_place.tcl flow/power_grid.tcl flow/scan.tcl flow/scan_swap.tcl
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(SDC_FILES) flow/config.mk flow/scan.tcl \
+  flow/scan_stitch.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
+
+$(eval $(call stage_sum,synth,$(SYNTH_INPUTS),$(RTL_SOURCES) $(FLOW_SDC)))
+$(eval $(call stage_sum,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_SDC)))
+$(eval $(call stage_sum,place,$(PLACE_INPUTS),$(FLOW_SDC)))
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth.sum
+	@test -n "$(RTL_SOURCES)" || { echo "synthesis: no RTL sources"; false; }
+	@test -f $(FLOW_SDC) || { echo "synthesis: no constraints $(FLOW_SDC)"; false; }
+	@mkdir -p $(@D)
+	@echo "synthesis: $(words $(RTL_SOURCES)) files, $(FLOW_SDC)"
+	@$(call synthesize,$(TOP),$(@D),$(abspath $(RTL_SOURCES)),$(abspath $(FLOW_SDC)))
+
+# Floorplan: outline, pad ring, macros, power grid and scan flops, one database a step
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+# Placement through global placement, the scan chains stitched after a first pass; then the
+# placed DEF and netlist, the placement checks and a picture
+place: $(PLACED).def
+$(PLACED).def: $(STAMPS)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@mkdir -p $(@D)
+	@rm -f $(PLACED).*.rpt
+	PLACED=$(PLACED) RESULTS=$(RESULTS) $(LAYOUT) -log $(@D)/views.log flow/write_views.tcl > /dev/null
+	PLACED=$(PLACED) RESULTS=$(RESULTS) SDC=$(FLOW_SDC) PLATFORM_DIR=$(KIT_DIR) LIBS="$(SLOW_LIBS)" \
+	  $(LAYOUT) -log $(@D)/check_place.log flow/check_place.tcl > /dev/null \
+	  || { grep -A3 "FAIL\|Error" $(@D)/check_place.log; false; }
+	PLACED=$(PLACED) LEFS="$(ALL_LEFS)" $(OPENROAD) flow/image.tcl > $(@D)/image.log 2>&1
+
+eqcheck: place
+	@$(call equivalence,$(TOP),$(BUILD)/equivalence,$(abspath $(RTL_SOURCES)),$(PLACED).unscanned.v)
+
+early: place
+	signoff run signoff/$(TOP).toml --early $(PLACED).def --out build/signoff_early
+
+check-floorplan: place
+	PLACED=$(PLACED) LEFS="$(ALL_LEFS)" $(OPENROAD) scripts/check_floorplan.tcl
+
+# Protocol models, outside CI
+model:
+	model/protocol/run.sh
+
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)

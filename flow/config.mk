@@ -1,0 +1,49 @@
+# cld_chip on OpenROAD-flow-scripts, ihp-sg13g2
+
+export DESIGN_NAME = cld_chip
+export DESIGN_NICKNAME = cld_chip
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(dir $(DESIGN_CONFIG))
+include $(FLOW_DIR)kit.mk
+
+# Netlist and constraints come from the top-level Makefile
+export SYNTH_NETLIST_FILES ?= $(NETLIST)
+export SDC_FILE ?= $(FLOW_SDC)
+
+# SRAM views beside the platform's cells; the pad views come with FOOTPRINT_TCL
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_SLOW_LIBS)
+export ADDITIONAL_FAST_LIBS = $(SRAM_FAST_LIBS)
+export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIBS)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(call sram_view,gds,$(m).gds))
+export CORNERS = slow fast
+
+# Outline
+# The south edge sets the die: 26 pads of 80 um, 20 um of I/O filler beside its two supply
+# pads, two 180 um corners, the 70 um bond pads and the 70 um seal-ring offset on each side
+# give 2080 + 20 + 360 + 280 = 2740 um. Inside the 180 um pad cells a 40 um margin holds the
+# core ring. On the site grid (0.48 um) and the rows (3.78 um) the core is 2019.84 by 2018.52 um.
+export DIE_AREA = 0 0 2740 2740
+export CORE_AREA = 360 359.10 2379.84 2377.62
+
+export FOOTPRINT_TCL = $(FLOW_DIR)pad_ring.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl
+export PDN_TCL = $(FLOW_DIR)power_grid.tcl
+export MACRO_PLACE_HALO = 20 20
+
+# Scan: flops take their scan twins after the floorplan, chains are stitched after a first placement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+export SCAN_CHAINS = 8
+
+# Placement
+# The pads drive the ports, so they get no buffers. Placement follows wire length alone until
+# the clock tree stage brings timing in.
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.60
+
+# Signals on Metal1 to Metal5; the grid takes TopMetal1, TopMetal2 and Metal5 over the SRAMs
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
