@@ -1,6 +1,6 @@
 // Host port: request capture, the two host crossings and the output registers.
 // Requests are captured at the pads and pushed into an 8-entry crossing to the core one cycle later.
-// host_ready leaves room for four requests after it falls, counting the capture in flight as one.
+// host_ready leaves room for four requests after it falls at the pin.
 // Response words cross in a 16-entry FIFO and leave one per host cycle from registers beside the pads.
 module cld_host_if (
     input  wire        host_clock,
@@ -30,7 +30,7 @@ module cld_host_if (
     output reg         resp_room
 );
 
-    localparam CREDIT_LIMIT = 3;
+    localparam CREDIT_LIMIT = 2;
     localparam RESPONSE_DEPTH = 16;
 
     reg         request_captured;
@@ -84,8 +84,8 @@ module cld_host_if (
         .q       (core_ready_seen)
     );
 
-    // The capture at this edge counts as a request and four more may follow the fall,
-    // so CREDIT_LIMIT + 1 + 4 must not exceed the 8 entries.
+    // Not yet counted here are the capture at this edge, the one at the next edge while host_ready is
+    // still high at the pin, and four after it falls, so CREDIT_LIMIT + 6 must not exceed the 8 entries.
     always @(posedge host_clock or negedge host_reset_n) begin
         if (!host_reset_n)
             host_ready <= 1'b0;
