@@ -1,6 +1,8 @@
 #!/bin/sh
 # Build and run the I/O unit benches; every run must end in a PASS line
 # usage: tests/unit/io/run.sh [bench ...]   (RTL=folder takes the modules from another folder)
+# The benches take their synchronizers from cld_sync_metastable.sv, which can settle a changing bit
+# one cycle late at random, so that the crossings are tested against both outcomes of a first stage.
 cd "$(dirname "$0")/../../.."
 
 rtl=${RTL:-rtl}
@@ -10,9 +12,9 @@ models="-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $kit/sg13g2_stdcell/v
 
 runs_of() {
     case $1 in
-        flash_tb) echo "test=skew0 test=skew45 test=resets" ;;
-        host_tb) echo "test=traffic test=resets" ;;
-        *) echo "test=default" ;;
+        flash_tb) echo "test=skew0 test=skew45 test=resets+metastable" ;;
+        host_tb) echo "test=traffic test=resets+metastable test=races+metastable" ;;
+        *) echo "test=default+metastable" ;;
     esac
 }
 
@@ -23,15 +25,15 @@ for bench in $benches; do
     mkdir -p "$folder"
     if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
             --x-initial unique -DFUNCTIONAL --Mdir "$folder/obj" -o "$bench" --top-module "$bench" \
-            -y "$rtl" $models "tests/unit/io/$bench.sv" > "$folder/build.log" 2>&1; then
+            -y "$rtl" $models tests/unit/io/cld_sync_metastable.sv "tests/unit/io/$bench.sv" > "$folder/build.log" 2>&1; then
         echo "FAIL: $bench does not build (see $folder/build.log)"
         status=1
         continue
     fi
     seed=1
     for run in $(runs_of "$bench"); do
-        log=$folder/$(echo "$run" | tr '=' '_').log
-        "$folder/obj/$bench" "+$run" +verilator+rand+reset+2 "+verilator+seed+$seed" > "$log" 2>&1
+        log=$folder/$(echo "$run" | tr '=+' '_.').log
+        "$folder/obj/$bench" $(echo "+$run" | sed 's/+/ +/g') +verilator+rand+reset+2 "+verilator+seed+$seed" > "$log" 2>&1
         seed=$((seed + 1))
         last=$(grep -v "^- " "$log" | tail -n 1)
         if echo "$last" | grep -q '^PASS' && ! grep -q '^FAIL' "$log"; then
