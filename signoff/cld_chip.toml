@@ -1,0 +1,145 @@
+# Chafer-CLD chip, flat: the implementation's side of sign-off
+
+include = "signoff/cld_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/cld_chip.v"
+def = "build/flow/results/ihp-sg13g2/cld_chip/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/cld_chip/base/6_final.gds"
+
+# The pad ring's views beside the kit's cells
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+gds = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
+]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# Pad timing at the core supply of each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Data banks, index and dictionary arrays, tag array
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# flash_sck is divided on the buffer after its toggle register and forwarded from there to its pad
+[[timing.clock]]
+name = ["flash_sck_divided"]
+modes = ["func", "bist"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.60]
+
+# The 46 output and bidirectional pads drive the board
+[[timing.macro_pin]]
+name = [
+  "u_pad_host_ready/pad", "u_pad_host_rclk/pad", "u_pad_host_rvalid/pad", "u_pad_host_rerr/pad", "u_pad_host_rdata_*/pad",
+  "u_pad_flash_sck/pad", "u_pad_flash_cs_n/pad", "u_pad_flash_dq_*/pad",
+]
+reason = "The 10 pF board load lies above the pads' Liberty limits (2.1 pF and 1.2 ns at the slow corner) but inside their characterized delay tables, which reach 15 pF."
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["host_addr[0]", "host_addr[1]", "host_addr[2]", "host_addr[3]", "host_addr[4]", "host_addr[5]", "host_addr[6]", "host_addr[7]"]
+stage = "layout"
+reason = "The layout swaps every flop for its scan twin and stitches eight chains from host_addr[7:0]; the RTL ties scan_out low, so host_rdata[7:0] differ only while test_mode is high."
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["func", "bist"]
+reason = "Raw resets, asserted asynchronously and released through a reset synchronizer in each domain."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["shift"]
+reason = "In shift the reset synchronizers are bypassed and the tester holds both raw resets inactive."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_en"]
+modes = ["func"]
+reason = "BIST enable from its pin, through a two-flop synchronizer into the core."
+
+# Crossings between the clocks
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.u_host_if.u_request_fifo.write_gray", "u_core.u_host_if.u_request_fifo.read_gray",
+  "u_core.u_host_if.u_response_fifo.write_gray", "u_core.u_host_if.u_response_fifo.read_gray",
+  "u_core.u_flash_seq.u_command_fifo.write_gray", "u_core.u_flash_seq.u_command_fifo.read_gray",
+  "u_core.u_flash_capture.write_gray",
+]
+reason = "Gray-coded FIFO pointers, each read by the other side through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.u_clk_rst.u_host_reset_sync.stage2", "u_core.u_clk_rst.u_core_reset_sync.stage2",
+  "u_core.u_clk_rst.u_host_active_sync.stage2", "u_core.u_clk_rst.u_core_active_sync.stage2",
+  "u_core.core_ready", "u_core.u_flash_seq.sequencer_idle",
+]
+reason = "Reset handshake (each synchronized reset and its echo), core_ready and the sequencer's idle report, each a single level through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_core.u_host_if.u_request_fifo.memory*", "u_core.u_host_if.u_response_fifo.memory*",
+  "u_core.u_flash_seq.u_command_fifo.memory*", "u_core.u_flash_capture.memory*",
+]
+reason = "FIFO words, read through the reading side's address mux only once its synchronized copy of the write pointer has passed them."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_flash_seq.capture_reset_n", "u_core.u_flash_seq.capture_clear_n"]
+modes = ["func", "bist"]
+reason = "Asynchronous resets of the strobe capture from host-clock registers, released only while flash_cs_n is high and the flash drives no strobe edge."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_flash_seq.flash_dq_out", "u_core.u_flash_seq.flash_dq_oe"]
+to = ["u_core.u_flash_capture.odd_byte", "u_core.u_flash_capture.even_byte"]
+modes = ["func", "bist"]
+reason = "The chip's own command and address bytes seen back through the bidirectional flash_dq pads. The strobe only runs in the data phase, after the chip has released the bus, and the timer traces no path through a pad."
+
+# Peak power: the miss storm of the workload run
+[power]
+workload = "test=workload"
+from_ns = "storm_start_ns"
+to_ns = "storm_end_ns"
