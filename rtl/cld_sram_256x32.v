@@ -15,7 +15,6 @@ module cld_sram_256x32 (
 );
 
     wire [31:0] macro_data;
-    reg         read_pending;
 
     RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clock),
@@ -37,14 +36,9 @@ module cld_sram_256x32 (
         .A_BIST_BM   ({32{1'b1}})
     );
 
-    // read register beside the macro
+    // The macro holds its output between reads, so the register beside it needs no enable.
     always @(posedge clock) begin
-        read_pending <= bist_enable ? (bist_read & ~bist_write) : (enable & ~write);
-    end
-
-    always @(posedge clock) begin
-        if (read_pending)
-            read_data <= macro_data;
+        read_data <= macro_data;
     end
 
 endmodule

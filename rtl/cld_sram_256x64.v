@@ -14,7 +14,6 @@ module cld_sram_256x64 (
 );
 
     wire [63:0] macro_data;
-    reg         read_pending;
 
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
         .A_CLK       (clock),
@@ -36,14 +35,9 @@ module cld_sram_256x64 (
         .A_BIST_BM   ({64{1'b1}})
     );
 
-    // read register beside the macro
+    // The macro holds its output between reads, so the register beside it needs no enable.
     always @(posedge clock) begin
-        read_pending <= bist_enable ? (bist_read & ~bist_write) : (enable & ~write);
-    end
-
-    always @(posedge clock) begin
-        if (read_pending)
-            read_data <= macro_data;
+        read_data <= macro_data;
     end
 
 endmodule
