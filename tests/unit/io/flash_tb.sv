@@ -115,6 +115,7 @@ module flash_tb;
     integer aborts = 0;
     bit check_pairs = 1'b1;
     bit live = 1'b0;
+    realtime core_reset_time = -1000.0;
     bit pushing = 1'b1;
 
     typedef struct {
@@ -304,7 +305,6 @@ module flash_tb;
     always @(negedge core_reset_n) drop_reads();
 
     // abort timing
-    realtime core_reset_time = -1000.0;
 
     always @(negedge flash_cs_n) begin
         if (live && !core_rst_n) begin

@@ -116,6 +116,7 @@ module host_tb;
     logic [32:0] words [$];
     integer      answer_word = 0;
     realtime     core_reset_time = -1000.0;
+    bit          words_closing = 1'b0;
 
     task automatic fail(input string message);
         $display("FAIL: %s at %0t", message, $time);
@@ -204,7 +205,6 @@ module host_tb;
     // Requests already in the crossing still reach the core until it sees a host reset, and words
     // already in it still leave until the host side sees a core reset. Both must be the right ones.
     bit host_resetting = 1'b0;
-    bit words_closing = 1'b0;
 
     always @(posedge core_clk) begin
         if (req_pop && req_valid && core_reset_n && !host_flush) begin

@@ -7,13 +7,18 @@ cd "$(dirname "$0")/../../.."
 
 rtl=${RTL:-rtl}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-benches=${*:-fifo_tb flash_tb host_tb}
+benches=${*:-fifo_tb flash_tb host_tb sram_tb}
 models="-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+for size in 512x64 256x64 256x32; do
+    models="$models -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
+done
+models="$models -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 runs_of() {
     case $1 in
         flash_tb) echo "test=skew0 test=skew45 test=resets+metastable" ;;
         host_tb) echo "test=traffic test=resets+metastable test=races+metastable" ;;
+        sram_tb) echo "test=default" ;;
         *) echo "test=default+metastable" ;;
     esac
 }
