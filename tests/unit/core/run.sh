@@ -27,7 +27,9 @@ run() {
     fi
 }
 
-benches=${*:-"tb_miss_slots tb_miss_slots_2 tb_miss_slots_6"}
+core_units="$root/tests/unit/core/tb_lookup.sv $root/tests/unit/core/tb_sram.sv $root/rtl/cld_lookup.v
+    $root/rtl/cld_order_queue.v $root/rtl/cld_resp.v $root/rtl/cld_miss_slots.v $root/rtl/cld_fill.v"
+benches=${*:-"tb_miss_slots tb_miss_slots_2 tb_miss_slots_6 tb_lookup tb_lookup_2 tb_lookup_6 tb_order_queue"}
 for bench in $benches; do
     case $bench in
         tb_miss_slots)
@@ -36,6 +38,14 @@ for bench in $benches; do
             run tb_miss_slots_2 tb_miss_slots -GMISS_SLOTS=2 "$root/tests/unit/core/tb_miss_slots.sv" "$root/rtl/cld_miss_slots.v" ;;
         tb_miss_slots_6)
             run tb_miss_slots_6 tb_miss_slots -GMISS_SLOTS=6 "$root/tests/unit/core/tb_miss_slots.sv" "$root/rtl/cld_miss_slots.v" ;;
+        tb_lookup)
+            run tb_lookup tb_lookup --assert $core_units ;;
+        tb_lookup_2)
+            run tb_lookup_2 tb_lookup --assert -GMISS_SLOTS=2 -GTICKETS=4 -GREQUESTS=5000 $core_units ;;
+        tb_lookup_6)
+            run tb_lookup_6 tb_lookup --assert -GMISS_SLOTS=6 -GREQUESTS=5000 $core_units ;;
+        tb_order_queue)
+            run tb_order_queue tb_order_queue --assert "$root/tests/unit/core/tb_order_queue.sv" "$root/rtl/cld_order_queue.v" ;;
         *)
             echo "$bench: FAIL (unknown bench)"
             status=1 ;;

@@ -1,0 +1,152 @@
+// Order queue: one ticket per request in request order, taken at C2 and served from the head by the response sequencer.
+// A hit ticket pins its (set, way) until it is popped. A miss ticket names its slot; when the slot is released the
+// ticket is rewritten in the same cycle, into a pin on the filled way or into an error ticket for a corrupt line, so no
+// ticket ever names a freed slot.
+module cld_order_queue #(
+    parameter TICKETS = 8
+) (
+    input  wire                 clock,
+    input  wire                 reset_n,
+    input  wire                 flush,
+    input  wire                 push,
+    input  wire [1:0]           push_kind,
+    input  wire [2:0]           push_slot,
+    input  wire [7:0]           push_set,
+    input  wire                 push_way,
+    input  wire [2:0]           push_critical,
+    output wire                 full,
+    output wire                 empty,
+    input  wire                 pop,
+    output wire                 head_valid,
+    output wire [1:0]           head_kind,
+    output wire [2:0]           head_slot,
+    output wire [7:0]           head_set,
+    output wire                 head_way,
+    output wire [2:0]           head_critical,
+    output wire                 next_valid,
+    output wire [1:0]           next_kind,
+    output wire [7:0]           next_set,
+    output wire                 next_way,
+    input  wire                 slot_release,
+    input  wire                 slot_release_filled,
+    input  wire [2:0]           slot_release_slot,
+    output wire [TICKETS-1:0]   pin_valid,
+    output wire [8*TICKETS-1:0] pin_sets,
+    output wire [TICKETS-1:0]   pin_ways
+);
+
+    localparam [1:0] HIT    = 2'd0;
+    localparam [1:0] MISS   = 2'd1;
+    localparam [1:0] ERROR  = 2'd2;
+
+    localparam POINTER_BITS = (TICKETS > 8) ? 4 : (TICKETS > 4) ? 3 : 2;
+    localparam [31:0] LAST_TICKET = TICKETS - 1;
+    localparam [POINTER_BITS-1:0] LAST = LAST_TICKET[POINTER_BITS-1:0];
+    localparam [POINTER_BITS:0] CAPACITY = TICKETS;
+
+    reg  [TICKETS-1:0]      valid;
+    reg  [1:0]              kind     [0:TICKETS-1];
+    reg  [2:0]              slot     [0:TICKETS-1];
+    reg  [7:0]              set      [0:TICKETS-1];
+    reg                     way      [0:TICKETS-1];
+    reg  [2:0]              critical [0:TICKETS-1];
+
+    reg  [POINTER_BITS-1:0] read_pointer;
+    reg  [POINTER_BITS-1:0] write_pointer;
+    reg  [POINTER_BITS:0]   count;
+
+    wire [POINTER_BITS-1:0] next_pointer;
+
+    integer                 t;
+
+    function [POINTER_BITS-1:0] step;
+        input [POINTER_BITS-1:0] pointer;
+        begin
+            step = (pointer == LAST) ? {POINTER_BITS{1'b0}} : pointer + 1'b1;
+        end
+    endfunction
+
+    assign next_pointer = step(read_pointer);
+
+    // pointers
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            read_pointer  <= {POINTER_BITS{1'b0}};
+            write_pointer <= {POINTER_BITS{1'b0}};
+            count         <= {(POINTER_BITS + 1){1'b0}};
+        end else if (flush) begin
+            read_pointer  <= {POINTER_BITS{1'b0}};
+            write_pointer <= {POINTER_BITS{1'b0}};
+            count         <= {(POINTER_BITS + 1){1'b0}};
+        end else begin
+            if (push)
+                write_pointer <= step(write_pointer);
+            if (pop)
+                read_pointer <= next_pointer;
+            if (push && !pop)
+                count <= count + 1'b1;
+            else if (pop && !push)
+                count <= count - 1'b1;
+        end
+    end
+
+    // tickets, with the rewrite on a slot release
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            valid <= {TICKETS{1'b0}};
+        end else if (flush) begin
+            valid <= {TICKETS{1'b0}};
+        end else begin
+            if (pop)
+                valid[read_pointer] <= 1'b0;
+            if (push)
+                valid[write_pointer] <= 1'b1;
+        end
+    end
+
+    always @(posedge clock) begin
+        for (t = 0; t < TICKETS; t = t + 1) begin
+            if (slot_release && valid[t] && kind[t] == MISS && slot[t] == slot_release_slot)
+                kind[t] <= slot_release_filled ? HIT : ERROR;
+        end
+
+        if (push) begin
+            kind[write_pointer]     <= push_kind;
+            slot[write_pointer]     <= push_slot;
+            set[write_pointer]      <= push_set;
+            way[write_pointer]      <= push_way;
+            critical[write_pointer] <= push_critical;
+        end
+    end
+
+    assign full  = (count == CAPACITY);
+    assign empty = (count == {(POINTER_BITS + 1){1'b0}});
+
+    // head and the ticket behind it
+    assign head_valid    = valid[read_pointer];
+    assign head_kind     = kind[read_pointer];
+    assign head_slot     = slot[read_pointer];
+    assign head_set      = set[read_pointer];
+    assign head_way      = way[read_pointer];
+    assign head_critical = critical[read_pointer];
+
+    assign next_valid = valid[next_pointer];
+    assign next_kind  = kind[next_pointer];
+    assign next_set   = set[next_pointer];
+    assign next_way   = way[next_pointer];
+
+    // pins of hit tickets
+    genvar g;
+    generate
+        for (g = 0; g < TICKETS; g = g + 1) begin : pin
+            assign pin_valid[g]         = valid[g] & (kind[g] == HIT);
+            assign pin_sets[8 * g +: 8] = set[g];
+            assign pin_ways[g]          = way[g];
+        end
+    endgenerate
+
+    // a filled slot's ticket is the head, since the decoder held its critical word until then
+    filled_ticket_at_head: assert property (@(posedge clock) disable iff (flush)
+        slot_release && slot_release_filled |-> head_valid && head_kind == MISS && head_slot == slot_release_slot);
+
+endmodule
