@@ -669,12 +669,13 @@ module cld_core #(
     wire [2:0]               command_slot;
     wire [5:0]               command_length;
     wire                     command_offset;
-    wire                     record_ready;
+    wire                     record_write;
+    wire                     record_inject;
     wire [2:0]               record_slot;
     wire [119:0]             record_data;
     wire [16:0]              record_line;
-    wire                     record_taken;
-    wire [2:0]               record_taken_slot;
+    wire                     record_written;
+    wire                     record_injected;
     wire                     slot_valid;
     wire [2:0]               slot_index;
     wire [511:0]             slot_bytes;
@@ -713,12 +714,13 @@ module cld_core #(
         .command_offset    (command_offset),
         .fdata_valid       (fdata_valid & ~dict_loading),
         .fdata_pair        (fdata_pair),
-        .record_ready      (record_ready),
+        .record_write      (record_write),
+        .record_inject     (record_inject),
         .record_slot       (record_slot),
         .record_data       (record_data),
         .record_line       (record_line),
-        .record_taken      (record_taken),
-        .record_taken_slot (record_taken_slot),
+        .record_written    (record_written),
+        .record_injected   (record_injected),
         .slot_valid        (slot_valid),
         .slot_index        (slot_index),
         .slot_bytes        (slot_bytes),
@@ -902,48 +904,197 @@ module cld_core #(
         .slot_release_slot   (slot_release_slot)
     );
 
-    // lookup, order queue and responses are not in yet: no request is taken
-    assign req_pop                = 1'b0;
-    assign resp_push              = 1'b0;
-    assign resp_word              = 32'd0;
-    assign resp_error             = 1'b0;
-    assign tag_enable             = 1'b0;
-    assign tag_write              = 1'b0;
-    assign tag_address            = 8'd0;
-    assign tag_write_data         = 32'd0;
-    assign tag_bit_mask           = 32'd0;
-    assign index_enable           = 1'b0;
-    assign index_write            = 1'b0;
-    assign index_address          = 8'd0;
-    assign index0_write_data      = 64'd0;
-    assign index1_write_data      = 64'd0;
-    assign bank_read              = 1'b0;
-    assign bank_read_address      = 9'd0;
-    assign lookup_command_push    = 1'b0;
-    assign lookup_command_address = 24'd0;
-    assign lookup_command_count   = 13'd0;
-    assign allocate               = 1'b0;
-    assign allocate_line          = 17'd0;
-    assign allocate_critical      = 3'd0;
-    assign allocate_way           = 1'b0;
-    assign allocate_record        = 1'b0;
-    assign command_valid          = 1'b0;
-    assign command_slot           = 3'd0;
-    assign command_length         = 6'd0;
-    assign command_offset         = 1'b0;
-    assign record_taken           = 1'b0;
-    assign record_taken_slot      = 3'd0;
-    assign critical_grant         = 1'b0;
-    assign fill_tag_grant         = fill_tag_request;
-    assign core_idle              = slots_idle & ~fill_busy;
+    // lookup
+    localparam TICKETS = 8;
+
+    wire                 lookup_initialized;
+    wire                 lookup_idle;
+    wire                 lookup_hold;
+    reg                  status_answers;
+    wire                 ticket_full;
+    wire                 ticket_empty;
+    wire [TICKETS-1:0]   pin_valid;
+    wire [8*TICKETS-1:0] pin_sets;
+    wire [TICKETS-1:0]   pin_ways;
+    wire                 ticket_push;
+    wire [1:0]           ticket_kind;
+    wire [2:0]           ticket_slot;
+    wire [7:0]           ticket_set;
+    wire                 ticket_way;
+    wire [2:0]           ticket_critical;
+
+    // BIST status answers last from the end of the test until the arrays are invalidated again
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            status_answers <= 1'b0;
+        else if (reinitialize)
+            status_answers <= 1'b0;
+        else if (bist_start && bist_done)
+            status_answers <= 1'b1;
+    end
+
+    assign lookup_hold = (bist_start & ~bist_done) | bist_busy | reinitialize_pending;
+
+    cld_lookup #(
+        .MISS_SLOTS (MISS_SLOTS),
+        .TICKETS    (TICKETS)
+    ) u_lookup (
+        .clock             (core_clk),
+        .reset_n           (core_reset_n),
+        .flush             (flush),
+        .invalidate        (reinitialize),
+        .initialized       (lookup_initialized),
+        .hold              (lookup_hold),
+        .status_mode       (status_answers),
+        .idle              (lookup_idle),
+        .req_valid         (req_valid),
+        .req_address       (req_address),
+        .req_pop           (req_pop),
+        .tag_enable        (tag_enable),
+        .tag_write         (tag_write),
+        .tag_address       (tag_address),
+        .tag_write_data    (tag_write_data),
+        .tag_bit_mask      (tag_bit_mask),
+        .tag_data          (tag_data),
+        .index_enable      (index_enable),
+        .index_write       (index_write),
+        .index_address     (index_address),
+        .index0_write_data (index0_write_data),
+        .index1_write_data (index1_write_data),
+        .index0_data       (index0_data),
+        .index1_data       (index1_data),
+        .fill_tag_request  (fill_tag_request),
+        .fill_tag_set      (fill_tag_set),
+        .fill_tag_way      (fill_tag_way),
+        .fill_tag_value    (fill_tag_value),
+        .fill_tag_grant    (fill_tag_grant),
+        .allocate_ready    (allocate_ready),
+        .allocate_slot     (allocate_slot),
+        .allocate          (allocate),
+        .allocate_line     (allocate_line),
+        .allocate_critical (allocate_critical),
+        .allocate_way      (allocate_way),
+        .allocate_record   (allocate_record),
+        .command_valid     (command_valid),
+        .command_slot      (command_slot),
+        .command_length    (command_length),
+        .command_offset    (command_offset),
+        .record_write      (record_write),
+        .record_inject     (record_inject),
+        .record_slot       (record_slot),
+        .record_data       (record_data),
+        .record_line       (record_line),
+        .record_written    (record_written),
+        .record_injected   (record_injected),
+        .slot_active       (slot_active),
+        .slot_lines        (slot_lines),
+        .slot_ways         (slot_ways),
+        .ticket_full       (ticket_full),
+        .pin_valid         (pin_valid),
+        .pin_sets          (pin_sets),
+        .pin_ways          (pin_ways),
+        .ticket_push       (ticket_push),
+        .ticket_kind       (ticket_kind),
+        .ticket_slot       (ticket_slot),
+        .ticket_set        (ticket_set),
+        .ticket_way        (ticket_way),
+        .ticket_critical   (ticket_critical),
+        .fcmd_push         (lookup_command_push),
+        .fcmd_address      (lookup_command_address),
+        .fcmd_count        (lookup_command_count),
+        .fcmd_full         (fcmd_full)
+    );
+
+    // order queue and responses
+    wire         ticket_pop;
+    wire         queue_head_valid;
+    wire [1:0]   queue_head_kind;
+    wire [2:0]   queue_head_slot;
+    wire [7:0]   queue_head_set;
+    wire         queue_head_way;
+    wire [2:0]   queue_head_critical;
+    wire         queue_next_valid;
+    wire [1:0]   queue_next_kind;
+    wire [7:0]   queue_next_set;
+    wire         queue_next_way;
+    wire         resp_idle;
+
+    cld_order_queue #(
+        .TICKETS (TICKETS)
+    ) u_order_queue (
+        .clock               (core_clk),
+        .reset_n             (core_reset_n),
+        .flush               (flush),
+        .push                (ticket_push),
+        .push_kind           (ticket_kind),
+        .push_slot           (ticket_slot),
+        .push_set            (ticket_set),
+        .push_way            (ticket_way),
+        .push_critical       (ticket_critical),
+        .full                (ticket_full),
+        .empty               (ticket_empty),
+        .pop                 (ticket_pop),
+        .head_valid          (queue_head_valid),
+        .head_kind           (queue_head_kind),
+        .head_slot           (queue_head_slot),
+        .head_set            (queue_head_set),
+        .head_way            (queue_head_way),
+        .head_critical       (queue_head_critical),
+        .next_valid          (queue_next_valid),
+        .next_kind           (queue_next_kind),
+        .next_set            (queue_next_set),
+        .next_way            (queue_next_way),
+        .slot_release        (slot_release),
+        .slot_release_filled (slot_release_filled),
+        .slot_release_slot   (slot_release_slot),
+        .pin_valid           (pin_valid),
+        .pin_sets            (pin_sets),
+        .pin_ways            (pin_ways)
+    );
+
+    cld_resp u_resp (
+        .clock             (core_clk),
+        .reset_n           (core_reset_n),
+        .flush             (flush),
+        .head_valid        (queue_head_valid),
+        .head_kind         (queue_head_kind),
+        .head_slot         (queue_head_slot),
+        .head_set          (queue_head_set),
+        .head_way          (queue_head_way),
+        .head_critical     (queue_head_critical),
+        .next_valid        (queue_next_valid),
+        .next_kind         (queue_next_kind),
+        .next_set          (queue_next_set),
+        .next_way          (queue_next_way),
+        .pop               (ticket_pop),
+        .bank_read         (bank_read),
+        .bank_read_address (bank_read_address),
+        .bank0_data        (bank0_data),
+        .bank1_data        (bank1_data),
+        .bank2_data        (bank2_data),
+        .bank3_data        (bank3_data),
+        .critical_valid    (critical_valid),
+        .critical_word     (critical_word),
+        .critical_slot     (critical_slot),
+        .slot_index        (slot_index),
+        .critical_grant    (critical_grant),
+        .status_word       (status_word),
+        .resp_push         (resp_push),
+        .resp_word         (resp_word),
+        .resp_error        (resp_error),
+        .resp_room         (resp_room),
+        .idle              (resp_idle)
+    );
+
+    assign core_idle = lookup_idle & ticket_empty & resp_idle & slots_idle & ~fill_busy;
 
     // core ready for requests
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n)
             core_ready <= 1'b0;
         else
-            core_ready <= dict_loaded & ~host_flush & ~fill_busy & ~bist_busy & ~reinitialize_pending
-                          & (~bist_mode | bist_done);
+            core_ready <= dict_loaded & lookup_initialized & ~host_flush & ~fill_busy & ~bist_busy &
+                          ~reinitialize_pending & (~bist_mode | bist_done);
     end
 
 endmodule
