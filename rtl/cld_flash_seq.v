@@ -2,7 +2,7 @@
 // Commands cross from the core in a 4-entry FIFO. Each read moves one byte per host cycle: flash_sck toggles
 // every cycle from its register, so it runs at half the host clock, and the data phase gets one extra flash_sck
 // cycle so that the last byte has a strobe edge. Between reads flash_cs_n stays high for at least two flash_sck
-// cycles, and the per-read clear of the strobe capture is pulsed there. A core reset aborts the read at once.
+// cycles, and the per-read clear of the strobe capture is pulsed there. A core reset ends the read at the next beat.
 module cld_flash_seq (
     input  wire        host_clock,
     input  wire        host_reset_n,
@@ -29,8 +29,8 @@ module cld_flash_seq (
 
     localparam COMMAND_DEPTH = 4;
 
-    // Command, address and dummy phases take 24 flash_sck edges, and the extra cycle two more
-    // edges than the count needs.
+    // A read takes count + 24 flash_sck edges: 2 for the command, 4 for the address, 16 dummy
+    // and 2 for the extra cycle.
     localparam [12:0] HEADER_EDGES = 13'd24;
 
     localparam [1:0] IDLE = 2'd0;
