@@ -12,13 +12,13 @@ run() {
     top=$2
     shift 2
     rm -rf "$out/$name"
-    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+    if ! verilator --binary --timing -j 4 --x-initial unique -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
             -Mdir "$out/$name" "$@" > "$out/$name.build.log" 2>&1; then
         echo "$name: FAIL (build, see $out/$name.build.log)"
         status=1
         return
     fi
-    "$out/$name/V$top" > "$out/$name.log" 2>&1
+    (cd "$root" && "$out/$name/V$top" +verilator+rand+reset+2 > "$out/$name.log" 2>&1)
     if grep -qx "PASS" "$out/$name.log" && ! grep -q "FAIL" "$out/$name.log"; then
         echo "$name: PASS"
     else
@@ -29,7 +29,11 @@ run() {
 
 core_units="$root/tests/unit/core/tb_lookup.sv $root/tests/unit/core/tb_sram.sv $root/rtl/cld_lookup.v
     $root/rtl/cld_order_queue.v $root/rtl/cld_resp.v $root/rtl/cld_miss_slots.v $root/rtl/cld_fill.v"
-benches=${*:-"tb_miss_slots tb_miss_slots_2 tb_miss_slots_6 tb_lookup tb_lookup_2 tb_lookup_6 tb_order_queue"}
+kit_models="-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+    -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+    -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+    -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+benches=${*:-"tb_miss_slots tb_miss_slots_2 tb_miss_slots_6 tb_lookup tb_lookup_2 tb_lookup_6 tb_order_queue tb_core"}
 for bench in $benches; do
     case $bench in
         tb_miss_slots)
@@ -46,6 +50,9 @@ for bench in $benches; do
             run tb_lookup_6 tb_lookup --assert -GMISS_SLOTS=6 -GREQUESTS=5000 $core_units ;;
         tb_order_queue)
             run tb_order_queue tb_order_queue --assert "$root/tests/unit/core/tb_order_queue.sv" "$root/rtl/cld_order_queue.v" ;;
+        tb_core)
+            run tb_core tb_core --timescale 1ns/1ps -Wno-SPECIFYIGN -DFUNCTIONAL "$root/tests/unit/core/tb_core.sv" \
+                -y "$root/rtl" $kit_models ;;
         *)
             echo "$bench: FAIL (unknown bench)"
             status=1 ;;

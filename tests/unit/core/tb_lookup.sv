@@ -409,7 +409,7 @@ module tb_lookup;
     int        commands = 0;
 
     always @(posedge clock) begin
-        if (fcmd_push) begin
+        if (fcmd_push && reset_n) begin
             if (fcmd_full)
                 fail("command pushed into a full crossing");
             if (fcmd_address[0] || fcmd_count[0] || fcmd_count == 0)
@@ -445,7 +445,7 @@ module tb_lookup;
 
     // count line reads, to see one read for two fetches of one missing line
     always @(posedge clock) begin
-        if (fcmd_push && fcmd_address >= 24'h021000)
+        if (fcmd_push && reset_n && fcmd_address >= 24'h021000)
             line_reads[fcmd_address] = line_reads.exists(fcmd_address) ? line_reads[fcmd_address] + 1 : 1;
     end
 
@@ -594,7 +594,7 @@ module tb_lookup;
     end
 
     always @(posedge clock) begin
-        if (req_pop) begin
+        if (req_pop && reset_n) begin
             expected.push_back(host_queue[0]);
             void'(host_queue.pop_front());
         end
@@ -611,7 +611,7 @@ module tb_lookup;
     reg        check_bad;
 
     always @(posedge clock) begin
-        if (resp_push && !flush) begin
+        if (resp_push && !flush && reset_n) begin
             if (!resp_room)
                 fail("word pushed without room");
             if (expected.size() == 0) begin
@@ -670,7 +670,9 @@ module tb_lookup;
                    && cycle - start < limit)
                 @(negedge clock);
             if (cycle - start >= limit)
-                fail("no progress");
+                fail($sformatf("no progress: host %0d expected %0d lookup idle %0b slots idle %0b fill busy %0b queue empty %0b c3 %0d",
+                               host_queue.size(), expected.size(), lookup_idle, slots_idle, fill_busy, ticket_empty,
+                               u_lookup.c3_work));
         end
     endtask
 
