@@ -98,8 +98,13 @@ module cld_miss_slots #(
     wire [7:0]   first_byte;
     wire [6:0]   next_count;
 
+    reg  [2:0]   record_state [0:MISS_SLOTS-1];
+    reg  [2:0]   state_next [0:MISS_SLOTS-1];
     reg          record_found;
+    reg  [INDEX_BITS-1:0] record_choice;
     reg  [INDEX_BITS-1:0] record_index;
+    reg          record_write_q;
+    reg          record_inject_q;
     reg          any_active;
 
     integer      s;
@@ -126,44 +131,66 @@ module cld_miss_slots #(
     assign first_byte     = receive_single ? fdata_pair[15:8] : fdata_pair[7:0];
     assign next_count     = {1'b0, position} + (receive_single ? 7'd1 : 7'd2);
 
-    // slot states
+    // slot states after this cycle's events; finishing and releasing a slot never touch an index record, so the
+    // record choice is taken before those two late events
+    always @(*) begin
+        for (s = 0; s < MISS_SLOTS; s = s + 1)
+            record_state[s] = state[s];
+
+        if (allocate)
+            record_state[tail] = allocate_record ? ISSUE_RECORD : ISSUE_LINE;
+
+        if (command_valid)
+            record_state[command_index] = command_record ? RECORD : LINE;
+
+        if (fdata_valid && receive_last && state[receive_slot] == RECORD)
+            record_state[receive_slot] = RECORD_DONE;
+
+        if (record_written)
+            record_state[record_index] = LINE_READY;
+
+        if (record_injected)
+            record_state[record_index] = ISSUE_LINE;
+
+        if (flush) begin
+            for (s = 0; s < MISS_SLOTS; s = s + 1)
+                record_state[s] = FREE;
+        end
+
+        for (s = 0; s < MISS_SLOTS; s = s + 1)
+            state_next[s] = record_state[s];
+
+        if (slot_finished)
+            state_next[decode] = DECODED;
+
+        if (slot_release)
+            state_next[head] = FREE;
+
+        if (flush) begin
+            for (s = 0; s < MISS_SLOTS; s = s + 1)
+                state_next[s] = FREE;
+        end
+    end
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             for (s = 0; s < MISS_SLOTS; s = s + 1) begin
                 state[s]     <= FREE;
                 receiving[s] <= 1'b0;
             end
-        end else if (flush) begin
-            for (s = 0; s < MISS_SLOTS; s = s + 1) begin
-                state[s]     <= FREE;
-                receiving[s] <= 1'b0;
-            end
         end else begin
-            if (allocate)
-                state[tail] <= allocate_record ? ISSUE_RECORD : ISSUE_LINE;
+            for (s = 0; s < MISS_SLOTS; s = s + 1)
+                state[s] <= state_next[s];
 
-            if (command_valid) begin
-                state[command_index]     <= command_record ? RECORD : LINE;
-                receiving[command_index] <= command_queued;
+            if (flush) begin
+                for (s = 0; s < MISS_SLOTS; s = s + 1)
+                    receiving[s] <= 1'b0;
+            end else begin
+                if (command_valid)
+                    receiving[command_index] <= command_queued;
+                if (fdata_valid && receive_last)
+                    receiving[receive_slot] <= 1'b0;
             end
-
-            if (fdata_valid && receive_last) begin
-                receiving[receive_slot] <= 1'b0;
-                if (state[receive_slot] == RECORD)
-                    state[receive_slot] <= RECORD_DONE;
-            end
-
-            if (record_written)
-                state[record_index] <= LINE_READY;
-
-            if (record_injected)
-                state[record_index] <= ISSUE_LINE;
-
-            if (slot_finished)
-                state[decode] <= DECODED;
-
-            if (slot_release)
-                state[head] <= FREE;
         end
     end
 
@@ -256,20 +283,32 @@ module cld_miss_slots #(
     assign allocate_ready = (state[tail] == FREE);
     assign allocate_slot  = {{(3-INDEX_BITS){1'b0}}, tail};
 
-    // index record for the lookup: first the index write, then the line into C3
+    // index record for the lookup, chosen a cycle ahead: first the index write, then the line into C3
     always @(*) begin
         record_found = 1'b0;
-        record_index = {INDEX_BITS{1'b0}};
+        record_choice = {INDEX_BITS{1'b0}};
         for (s = MISS_SLOTS - 1; s >= 0; s = s - 1) begin
-            if (state[s] == RECORD_DONE || state[s] == LINE_READY) begin
+            if (record_state[s] == RECORD_DONE || record_state[s] == LINE_READY) begin
                 record_found = 1'b1;
-                record_index = s[INDEX_BITS-1:0];
+                record_choice = s[INDEX_BITS-1:0];
             end
         end
     end
 
-    assign record_write  = record_found & (state[record_index] == RECORD_DONE);
-    assign record_inject = record_found & (state[record_index] == LINE_READY);
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            record_index      <= {INDEX_BITS{1'b0}};
+            record_write_q    <= 1'b0;
+            record_inject_q   <= 1'b0;
+        end else begin
+            record_index    <= record_choice;
+            record_write_q  <= record_found & (record_state[record_choice] == RECORD_DONE);
+            record_inject_q <= record_found & (record_state[record_choice] == LINE_READY);
+        end
+    end
+
+    assign record_write  = record_write_q;
+    assign record_inject = record_inject_q;
     assign record_slot  = {{(3-INDEX_BITS){1'b0}}, record_index};
     assign record_data  = buffer[record_index][119:0];
     assign record_line  = line[record_index];

@@ -55,7 +55,26 @@ module cld_order_queue #(
     reg  [POINTER_BITS-1:0] write_pointer;
     reg  [POINTER_BITS:0]   count;
 
-    wire [POINTER_BITS-1:0] next_pointer;
+    reg  [TICKETS-1:0]      valid_next;
+    reg  [1:0]              kind_next     [0:TICKETS-1];
+    reg  [2:0]              slot_next     [0:TICKETS-1];
+    reg  [7:0]              set_next      [0:TICKETS-1];
+    reg                     way_next      [0:TICKETS-1];
+    reg  [2:0]              critical_next [0:TICKETS-1];
+
+    wire [POINTER_BITS-1:0] read_next;
+    wire [POINTER_BITS-1:0] behind_next;
+
+    reg                     head_valid_q;
+    reg  [1:0]              head_kind_q;
+    reg  [2:0]              head_slot_q;
+    reg  [7:0]              head_set_q;
+    reg                     head_way_q;
+    reg  [2:0]              head_critical_q;
+    reg                     next_valid_q;
+    reg  [1:0]              next_kind_q;
+    reg  [7:0]              next_set_q;
+    reg                     next_way_q;
 
     integer                 t;
 
@@ -66,7 +85,40 @@ module cld_order_queue #(
         end
     endfunction
 
-    assign next_pointer = step(read_pointer);
+    // tickets after this cycle's pop, push and rewrite on a slot release
+    always @(*) begin
+        valid_next = valid;
+        for (t = 0; t < TICKETS; t = t + 1) begin
+            kind_next[t]     = kind[t];
+            slot_next[t]     = slot[t];
+            set_next[t]      = set[t];
+            way_next[t]      = way[t];
+            critical_next[t] = critical[t];
+            if (slot_release && valid[t] && kind[t] == MISS && slot[t] == slot_release_slot)
+                kind_next[t] = slot_release_filled ? HIT : ERROR;
+        end
+
+        if (pop)
+            valid_next[read_pointer] = 1'b0;
+
+        // the free entry takes C2's ticket every cycle, so only its valid bit waits for the push decision
+        if (!full) begin
+            kind_next[write_pointer]     = push_kind;
+            slot_next[write_pointer]     = push_slot;
+            set_next[write_pointer]      = push_set;
+            way_next[write_pointer]      = push_way;
+            critical_next[write_pointer] = push_critical;
+        end
+
+        if (push)
+            valid_next[write_pointer] = 1'b1;
+
+        if (flush)
+            valid_next = {TICKETS{1'b0}};
+    end
+
+    assign read_next   = flush ? {POINTER_BITS{1'b0}} : pop ? step(read_pointer) : read_pointer;
+    assign behind_next = step(read_next);
 
     // pointers
     always @(posedge clock or negedge reset_n) begin
@@ -81,8 +133,7 @@ module cld_order_queue #(
         end else begin
             if (push)
                 write_pointer <= step(write_pointer);
-            if (pop)
-                read_pointer <= next_pointer;
+            read_pointer <= read_next;
             if (push && !pop)
                 count <= count + 1'b1;
             else if (pop && !push)
@@ -90,50 +141,52 @@ module cld_order_queue #(
         end
     end
 
-    // tickets, with the rewrite on a slot release
+    // tickets, and the head and the ticket behind it kept in registers for the response sequencer
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            valid <= {TICKETS{1'b0}};
-        end else if (flush) begin
-            valid <= {TICKETS{1'b0}};
+            valid        <= {TICKETS{1'b0}};
+            head_valid_q <= 1'b0;
+            next_valid_q <= 1'b0;
         end else begin
-            if (pop)
-                valid[read_pointer] <= 1'b0;
-            if (push)
-                valid[write_pointer] <= 1'b1;
+            valid        <= valid_next;
+            head_valid_q <= valid_next[read_next];
+            next_valid_q <= valid_next[behind_next];
         end
     end
 
     always @(posedge clock) begin
         for (t = 0; t < TICKETS; t = t + 1) begin
-            if (slot_release && valid[t] && kind[t] == MISS && slot[t] == slot_release_slot)
-                kind[t] <= slot_release_filled ? HIT : ERROR;
+            kind[t]     <= kind_next[t];
+            slot[t]     <= slot_next[t];
+            set[t]      <= set_next[t];
+            way[t]      <= way_next[t];
+            critical[t] <= critical_next[t];
         end
 
-        if (push) begin
-            kind[write_pointer]     <= push_kind;
-            slot[write_pointer]     <= push_slot;
-            set[write_pointer]      <= push_set;
-            way[write_pointer]      <= push_way;
-            critical[write_pointer] <= push_critical;
-        end
+        head_kind_q     <= kind_next[read_next];
+        head_slot_q     <= slot_next[read_next];
+        head_set_q      <= set_next[read_next];
+        head_way_q      <= way_next[read_next];
+        head_critical_q <= critical_next[read_next];
+        next_kind_q     <= kind_next[behind_next];
+        next_set_q      <= set_next[behind_next];
+        next_way_q      <= way_next[behind_next];
     end
 
     assign full  = (count == CAPACITY);
     assign empty = (count == {(POINTER_BITS + 1){1'b0}});
 
-    // head and the ticket behind it
-    assign head_valid    = valid[read_pointer];
-    assign head_kind     = kind[read_pointer];
-    assign head_slot     = slot[read_pointer];
-    assign head_set      = set[read_pointer];
-    assign head_way      = way[read_pointer];
-    assign head_critical = critical[read_pointer];
+    assign head_valid    = head_valid_q;
+    assign head_kind     = head_kind_q;
+    assign head_slot     = head_slot_q;
+    assign head_set      = head_set_q;
+    assign head_way      = head_way_q;
+    assign head_critical = head_critical_q;
 
-    assign next_valid = valid[next_pointer];
-    assign next_kind  = kind[next_pointer];
-    assign next_set   = set[next_pointer];
-    assign next_way   = way[next_pointer];
+    assign next_valid = next_valid_q;
+    assign next_kind  = next_kind_q;
+    assign next_set   = next_set_q;
+    assign next_way   = next_way_q;
 
     // pins of hit tickets
     genvar g;
