@@ -13,10 +13,25 @@
   ],
   "bench": {
     "top": "cld_tb",
-    "files": ["tb/*.sv"],
-    "inc": [],
-    "data": [],
-    "plusargs": ["+test=workload"]
+    "files": ["tb/cld_tb_pkg.sv", "tb/cld_flash_model.sv", "tb/cld_host_model.sv", "tb/cld_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +skew_ns=0 +latency_ns=5 +ready_lag=0",
+      "+test=random +seed=3 +latency_ns=1 +ready_lag=1",
+      "+test=hazards",
+      "+test=protocol",
+      "+test=lengths",
+      "+test=corrupt +skew_ns=0 +latency_ns=1",
+      "+test=reset_host",
+      "+test=reset_core",
+      "+test=reset_sweep",
+      "+test=bist"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": ["model/decompress.tcl", "model/compress.tcl", "model/image.tcl"],
