@@ -678,6 +678,8 @@ module tb_lookup;
 
     int pushed_at;
     reg [7:0] latency_set;
+    reg [19:0] flush_line;
+    int flush_reads;
 
     int latency;
     int first_word;
@@ -750,11 +752,23 @@ module tb_lookup;
             if (($urandom % 3) == 0)
                 repeat ($urandom % 12) @(negedge clock);
             if (r == REQUESTS / 2) begin
-                repeat ($urandom % 40) @(negedge clock);
+                // host flush as a fill starts: the fill must finish its banks and tag first
+                while (!fill_busy || u_fill.state != 2'd1)
+                    @(negedge clock);
+                repeat ($urandom % 4) @(negedge clock);
+                flush_line = {u_fill.line, 3'd0};
+                flush_reads = line_reads[line_start(flush_line[19:3]) & ~24'd1];
                 host_flush = 1'b1;
                 host_queue.delete();
                 repeat (20) @(negedge clock);
                 host_flush = 1'b0;
+                if (fill_busy)
+                    fail("fill still busy after the flush");
+                host_queue.push_back(flush_line);
+                host_queue.push_back(flush_line | 20'd5);
+                wait_idle(5000);
+                if (line_reads[line_start(flush_line[19:3]) & ~24'd1] > flush_reads)
+                    fail("the line filled during the flush was read again");
             end
             while (host_queue.size() > 6)
                 @(negedge clock);
