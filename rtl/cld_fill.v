@@ -1,8 +1,8 @@
 // Line fill into the data banks and the tag array, and slot release in slot order.
 // The oldest decoded slot is matched with the assembly buffer that holds its line. A good line is written over the 64-bit
-// fill bus, bank 0 to bank 3, one doubleword a cycle whenever the response sequencer is not reading the banks, and then its
-// tag, valid bit and LRU bit are written through the bit masks. The slot is released the cycle after the tag write, so the
-// lookups that read the old tag word still see the slot at C2. A corrupt line releases its slot with no write.
+// fill bus, bank 0 to bank 3, one doubleword a cycle whenever the response sequencer is not reading the banks, then its
+// tag, valid bit and LRU bit through the bit masks. The slot is released the cycle after the tag write, so that lookups
+// that read the old tag word still see it at C2, and a corrupt line's slot is released with no write at all.
 module cld_fill (
     input  wire         clock,
     input  wire         reset_n,

@@ -1,9 +1,8 @@
 // Miss slots: one line's state and a 64-byte buffer each, allocated, decoded and released in ring order.
 // A slot is taken at C2 and gets its flash command at C5, first the group's index record when the lookup missed the index
-// cache, then its line. A received record is offered to the lookup for the index write and then for its line's entry
-// into C3, one slot at a time. Flash pairs go to the slot of the oldest unfinished command, so commands need no tag; a line with
-// an odd start has its leading byte dropped here. The decoder sees the oldest undecoded slot, and the fill releases the
-// oldest slot once its line is written or found corrupt.
+// cache, then its line; a received record is offered to the lookup for the index write and then for its line's entry
+// into C3. Flash pairs go to the slot of the oldest unfinished command, dropping a line's leading byte when its start is
+// odd. The decoder sees the oldest undecoded slot, and the fill releases the oldest slot.
 module cld_miss_slots #(
     parameter MISS_SLOTS = 4
 ) (
