@@ -101,6 +101,13 @@ foreach net {VDD VSS} {
   }
 }
 
+# Figures for the run record, on placement estimates of the wires
+estimate_parasitics -placement
+set figures [open $::env(PLACED).figures w]
+puts $figures [format "wns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+close $figures
+
 if {$failures != {}} {
   utl::error FLW 40 "[llength $failures] placement checks failed."
 }

@@ -25,6 +25,18 @@ proc flop_output_net {inst} {
   return $net
 }
 
+# A tie cell left with no load goes, with its net
+proc drop_unloaded_tie {net} {
+  if {$net == "NULL" || [llength [$net getITerms]] != 1} {
+    return
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -102,11 +102,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
   set tie_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
-  if {[llength [$tie_net getITerms]] == 1} {
-    set tie [[lindex [$tie_net getITerms] 0] getInst]
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $tie_net
-  }
+  drop_unloaded_tie $tie_net
 
   puts $report "chain $i host_addr\[$i\] -> host_rdata\[$i\] flops [llength $chain] falling $falling_count first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
 }
