@@ -32,8 +32,9 @@ Results
    * - run times
      - synthesis 5 s, floorplan 7 s, placement and its checks 6 s, equivalence 8 s, floorplan check 19 s
 
-The timing figures come before any buffering or repair. The worst paths start at ``core_rst_n`` and cross the
-core's reset gating under its 8 ns bound through unbuffered nets of up to 1,700 loads, so they say little yet.
+The timing figures come before the flow's repair, on placement estimates. The worst paths start at ``core_rst_n``
+under its 8 ns bound: one reaches a miss-slot buffer bit through ten gates at 10.87 ns, another a BIST collar's
+reset pin at 7.16 ns against 6.96 ns.
 
 What failed
 -----------
@@ -50,8 +51,7 @@ The placement check stops the stage on three endpoints that no constraint times:
 
 The two forwarded clocks leave on output ports that carry their generated clocks but no output delay, and
 ``bist_en`` has a ``set_max_delay`` but no input delay, so nothing arrives at its synchronizer. The fix belongs to
-the constraints: an output delay on each forwarded clock port, or an exception that the timer counts as a
-constraint, and an input delay on ``bist_en`` under its bound.
+the constraints: an output delay on each forwarded clock port, and an input delay on ``bist_en`` under its bound.
 
 Not run
 -------
