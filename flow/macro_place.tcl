@@ -7,8 +7,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_left [expr {[$core xMin] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
@@ -19,10 +17,6 @@ set copy_channel 110
 set lookup_channel 110
 set pair_spacing 200
 set row_gap 40
-
-# Placement grid: site width across, row height up
-set site_width 0.48
-set row_height 3.78
 
 proc find_macro {pattern} {
   set found {}
@@ -49,10 +43,14 @@ proc snap {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 
+# Origins on the placement grid, measured from the core's corner
 proc place_sram {inst x y orientation} {
-  global core_left core_bottom site_width row_height
-  set x [snap $x $core_left $site_width]
-  set y [snap $y $core_bottom $row_height]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set x [snap $x [expr {[$core xMin] / double($dbu)}] [expr {[$site getWidth] / double($dbu)}]]
+  set y [snap $y [expr {[$core yMin] / double($dbu)}] [expr {[$site getHeight] / double($dbu)}]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
