@@ -44,6 +44,7 @@ export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 
-# Signals on Metal1 to Metal5; the grid takes TopMetal1, TopMetal2 and Metal5 over the SRAMs
+# Signals on Metal1 to Metal5: routes from Metal2 up, Metal1 only for pin access beside the
+# rails. The grid takes TopMetal1, TopMetal2 and Metal5 over the SRAMs.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
