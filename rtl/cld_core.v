@@ -771,7 +771,10 @@ module cld_core #(
     wire [2:0]   line_slot1;
     wire [255:0] line_data0;
     wire [255:0] line_data1;
+    // a miss's words after the critical one come from the banks or as error words, never from the assembly buffer
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [1:0]   line_critical_sent;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire         critical_valid;
     wire [31:0]  critical_word;
     wire [2:0]   critical_slot;

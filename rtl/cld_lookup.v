@@ -571,10 +571,10 @@ module cld_lookup #(
                   (c5_work == WORK_NONE) & ~queue_busy & ~req_valid & ~clearing;
 
     // replay never needs more than C0, C1 and C2's entries
-    replay_size: assert property (@(posedge clock) disable iff (flush) replay_total <= 3'd3);
+    replay_size: assert property (@(posedge clock) disable iff (!reset_n || flush) replay_total <= 3'd3);
 
     // a miss with an index hit writes its command three cycles after C2, five after C0
-    miss_command_latency: assert property (@(posedge clock) disable iff (flush)
+    miss_command_latency: assert property (@(posedge clock) disable iff (!reset_n || flush)
         $past(pass_line, 3) && !$past(flush, 1) && !$past(flush, 2) && !$past(flush, 3)
         |-> fcmd_push || fcmd_full || queue_busy);
 

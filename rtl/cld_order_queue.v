@@ -199,7 +199,7 @@ module cld_order_queue #(
     endgenerate
 
     // a filled slot's ticket is the head, since the decoder held its critical word until then
-    filled_ticket_at_head: assert property (@(posedge clock) disable iff (flush)
+    filled_ticket_at_head: assert property (@(posedge clock) disable iff (!reset_n || flush)
         slot_release && slot_release_filled |-> head_valid && head_kind == MISS && head_slot == slot_release_slot);
 
 endmodule

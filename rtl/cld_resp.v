@@ -162,7 +162,7 @@ module cld_resp (
 
     assign idle = ~head_valid & ~bank_read & ~read_flight;
 
-    critical_word_of_head: assert property (@(posedge clock) disable iff (flush)
+    critical_word_of_head: assert property (@(posedge clock) disable iff (!reset_n || flush)
         critical_valid |-> head_valid && head_kind == MISS && head_slot == critical_slot && count == 4'd0);
 
 endmodule

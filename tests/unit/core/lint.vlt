@@ -8,5 +8,3 @@ lint_off -rule SYNCASYNCNET -file "*rtl/cld_core.v" -match "*core_reset_n*"
 lint_off -rule SYNCASYNCNET -file "*rtl/cld_core.v" -match "*host_reset_n*"
 // Reads start at even addresses, so the sequencer ignores bit 0 of a command's address
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cld_flash_seq.v" -match "*fcmd_address*"
-// A miss's words after the critical one come from the banks or as error words, never from the assembly buffer
-lint_off -rule UNUSEDSIGNAL -file "*rtl/cld_core.v" -match "*line_critical_sent*"

@@ -87,21 +87,34 @@ module tb_core;
         int    file;
         int    address;
         int    value;
+        int    position;
         string text;
+        string token;
         begin
             file = $fopen(path, "r");
             if (file == 0) begin
                 fail($sformatf("cannot read %s", path));
             end else begin
                 address = 0;
-                while (!$feof(file)) begin
-                    if ($fscanf(file, "@%h", address) == 1)
-                        continue;
-                    if ($fscanf(file, "%h", value) == 1) begin
-                        image[address] = value[7:0];
-                        address = address + 1;
-                    end else if ($fgets(text, file) == 0) begin
-                        break;
+                while ($fgets(text, file) != 0) begin
+                    position = 0;
+                    while (position < text.len()) begin
+                        while (position < text.len() && (text.getc(position) == " " || text.getc(position) == "\n"))
+                            position = position + 1;
+                        token = "";
+                        while (position < text.len() && text.getc(position) != " " && text.getc(position) != "\n") begin
+                            token = {token, text.substr(position, position)};
+                            position = position + 1;
+                        end
+                        if (token.len() == 0 || token.substr(0, 0) == "/")
+                            break;
+                        if (token.substr(0, 0) == "@") begin
+                            address = token.substr(1, token.len() - 1).atohex();
+                        end else begin
+                            value = token.atohex();
+                            image[address] = value[7:0];
+                            address = address + 1;
+                        end
                     end
                 end
                 $fclose(file);
