@@ -1,6 +1,6 @@
 # Clocks of the functional and BIST modes
 
-# Pad clocks, mutually asynchronous
+# Pad clocks, mutually asynchronous; core_clk is 117.5 MHz rounded down to the specification's 8.51 ns
 create_clock -name core_clk -period 8.51 [get_ports core_clk]
 create_clock -name host_clk -period 10.0 [get_ports host_clk]
 create_clock -name flash_dqs -period 20.0 [get_ports flash_dqs]
@@ -19,6 +19,7 @@ set_clock_uncertainty -setup 0.30 [get_clocks {host_clk host_rclk}]
 set_clock_uncertainty -setup 0.60 [get_clocks {flash_dqs flash_sck_divided flash_sck}]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -9,6 +9,7 @@ create_generated_clock -name host_rclk -source [get_ports core_clk] -divide_by 1
 set_clock_uncertainty -setup 1.20 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
