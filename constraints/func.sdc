@@ -17,3 +17,6 @@ source constraints/crossings.sdc
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports bist_en]
 # Its synchronizer retimes it, so it has no hold requirement
 set_false_path -hold -from [get_ports bist_en]
+
+# The timer needs an arrival on bist_en to apply the bound above; zero takes no budget
+set_input_delay 0.0 -clock core_clk [get_ports bist_en]

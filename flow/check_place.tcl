@@ -39,11 +39,28 @@ foreach item $unmatched {
 # Endpoints: the timer's own check, which prints nothing when all are constrained
 set report $::env(PLACED).unconstrained.rpt
 check_setup -unconstrained_endpoints -verbose > $report
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {[get_ports -quiet $name] != {}} {
+      lappend clock_ports $name
+    }
+  }
+}
 set channel [open $report]
-set text [string trim [read $channel]]
+set endpoints {}
+foreach line [split [read $channel] "\n"] {
+  set line [string trim $line]
+  # A forwarded clock's output port carries its generated clock and needs no output delay
+  if {$line == {} || [string match "Warning: There are *" $line] || $line in $clock_ports} {
+    continue
+  }
+  lappend endpoints $line
+}
 close $channel
-if {$text != {}} {
-  fail "unconstrained endpoints:\n$text"
+if {$endpoints != {}} {
+  fail "unconstrained endpoints:\n[join $endpoints \n]"
 }
 
 # Macros: placed and fixed, inside the core, on the manufacturing grid, R0 or MX, apart
