@@ -30,7 +30,7 @@ LAYOUT := $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck early check-floorplan model ci clean FORCE
+.PHONY: all synth floorplan place eqcheck early check-floorplan model cases-check signoff-ci ci clean FORCE
 all: place
 
 # Stage sums: one line for each input file, one for the settings given
@@ -90,6 +90,17 @@ check-floorplan: place
 # Protocol models, outside CI
 model:
 	model/protocol/run.sh
+
+# Test images: the committed files equal what the reference model makes now
+MODEL_CASES := flash.hex host.hex manifest.txt
+cases-check:
+	rm -rf build/model_ref/cases
+	tclsh model/make_cases.tcl build/model_ref/cases
+	for file in $(MODEL_CASES); do cmp build/model_ref/cases/$$file tests/cases/$$file || exit 1; done
+
+# Sign-off's source checks: the lock, the design description and the bench
+signoff-ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_ci
 
 ci:
 	scripts/ci.sh

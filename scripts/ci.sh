@@ -1,0 +1,39 @@
+#!/bin/bash
+# Runs every check of a landing in order and counts them; any failure fails the run
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+check() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+check model_selftest tclsh model/selftest.tcl
+check cases_current make cases-check
+check unit_io tests/unit/io/run.sh
+check unit_decode tests/unit/decode/run.sh
+check unit_core tests/unit/core/run.sh
+check unit_bist tests/unit/bist/run.sh
+check signoff_function make signoff-ci
+check flow_place make place
+check equivalence make eqcheck
+check signoff_early make early
+check floorplan_targets make check-floorplan
+
+echo "failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
