@@ -1,8 +1,9 @@
 // Line fill into the data banks and the tag array, and slot release in slot order.
 // The oldest decoded slot is matched with the assembly buffer that holds its line. A good line is written over the 64-bit
 // fill bus, bank 0 to bank 3, one doubleword a cycle whenever the response sequencer is not reading the banks, then its
-// tag, valid bit and LRU bit through the bit masks. The slot is released the cycle after the tag write, so that lookups
-// that read the old tag word still see it at C2, and a corrupt line's slot is released with no write at all.
+// tag, valid bit and LRU bit through the bit masks. The slot and its assembly buffer are released together the cycle after
+// the tag write, so that lookups that read the old tag word still see the slot at C2; the response sequencer has taken its
+// copy of the line by then, in the cycle the line became ready. A corrupt line's slot is released with no write at all.
 module cld_fill (
     input  wire         clock,
     input  wire         reset_n,
@@ -146,8 +147,8 @@ module cld_fill (
     assign slot_release         = (state == RELEASE);
     assign slot_release_filled  = filled;
     assign slot_release_slot    = slot;
-    assign line_release[0] = (state == RELEASE) & ~buffer;
-    assign line_release[1] = (state == RELEASE) & buffer;
+    assign line_release[0]      = (state == RELEASE) & ~buffer;
+    assign line_release[1]      = (state == RELEASE) & buffer;
 
     assign busy = (state != IDLE);
 

@@ -198,8 +198,18 @@ module cld_order_queue #(
         end
     endgenerate
 
-    // a filled slot's ticket is the head, since the decoder held its critical word until then
-    filled_ticket_at_head: assert property (@(posedge clock) disable iff (!reset_n || flush)
-        slot_release && slot_release_filled |-> head_valid && head_kind == MISS && head_slot == slot_release_slot);
+    // a filled slot's ticket is at the head or already served, since the decoder held its critical word until then
+    reg named_behind;
+
+    always @(*) begin
+        named_behind = 1'b0;
+        for (t = 0; t < TICKETS; t = t + 1) begin
+            if (valid[t] && t[POINTER_BITS-1:0] != read_pointer && kind[t] == MISS && slot[t] == slot_release_slot)
+                named_behind = 1'b1;
+        end
+    end
+
+    filled_ticket_not_behind_head: assert property (@(posedge clock) disable iff (!reset_n || flush)
+        slot_release && slot_release_filled |-> !named_behind);
 
 endmodule

@@ -2,8 +2,8 @@
 // A hit ticket reads all four data banks into the wrapper registers and copies the line into the line register; the
 // read for the ticket behind the head is made as soon as the head's line is copied, and its line is taken over in the
 // cycle the head's last word leaves, so resident lines stream without a gap. A miss ticket's critical word is pushed by
-// the decoder's critical_valid; its other words come from the banks once the fill has turned the ticket into a pin, or
-// as error words if the line was corrupt.
+// the decoder's critical_valid, and its other words come from a copy of its line assembly buffer, or as error words once
+// the fill has turned a corrupt line's ticket into an error ticket.
 module cld_resp (
     input  wire        clock,
     input  wire        reset_n,
@@ -25,6 +25,12 @@ module cld_resp (
     input  wire [63:0] bank1_data,
     input  wire [63:0] bank2_data,
     input  wire [63:0] bank3_data,
+    input  wire [1:0]   line_ready,
+    input  wire [1:0]   line_corrupt,
+    input  wire [2:0]   line_slot0,
+    input  wire [2:0]   line_slot1,
+    input  wire [255:0] line_data0,
+    input  wire [255:0] line_data1,
     input  wire        critical_valid,
     input  wire [31:0] critical_word,
     input  wire [2:0]  critical_slot,
@@ -58,7 +64,10 @@ module cld_resp (
     wire         load_head;
     wire         take_next;
     wire         push_critical;
-    wire         push_hit;
+    wire         head_miss;
+    wire         take_buffer0;
+    wire         take_buffer1;
+    wire         push_line;
     wire         push_error;
     wire         push_status;
     wire         last_word;
@@ -68,6 +77,7 @@ module cld_resp (
     assign tracked  = bank_read | read_flight | data_ready;
     assign head_hit = head_valid & (head_kind == HIT);
     assign next_hit = next_valid & (next_kind == HIT);
+    assign head_miss = head_valid & (head_kind == MISS);
 
     // bank reads: the head's line first, then the line behind it
     assign read_head = head_hit & ~loaded & ~(tracked & ~target_next) & ~pop;
@@ -114,8 +124,16 @@ module cld_resp (
     assign load_head = head_hit & ~loaded & data_ready & ~target_next;
     assign take_next = pop & next_hit & data_ready & target_next;
 
+    // a good miss line is copied from its assembly buffer as soon as it is ready, well before the fill releases it
+    assign take_buffer0 = head_miss & ~loaded & line_ready[0] & ~line_corrupt[0] & (line_slot0 == head_slot);
+    assign take_buffer1 = head_miss & ~loaded & line_ready[1] & ~line_corrupt[1] & (line_slot1 == head_slot);
+
     always @(posedge clock) begin
-        if (load_head || take_next)
+        if (take_buffer0)
+            line <= line_data0;
+        else if (take_buffer1)
+            line <= line_data1;
+        else if (load_head || take_next)
             line <= {bank3_data, bank2_data, bank1_data, bank0_data};
     end
 
@@ -124,14 +142,14 @@ module cld_resp (
     assign line_word     = line[32 * word_index +: 32];
 
     assign push_critical = critical_valid & resp_room;
-    assign push_hit      = head_hit & loaded & resp_room;
+    assign push_line     = loaded & (head_hit | (head_miss & (count != 4'd0))) & resp_room;
     assign push_error    = head_valid & (head_kind == ERROR) & resp_room;
     assign push_status   = head_valid & (head_kind == STATUS) & resp_room;
 
-    assign resp_push  = push_critical | push_hit | push_error | push_status;
+    assign resp_push  = push_critical | push_line | push_error | push_status;
     assign resp_error = push_error;
     assign resp_word  = push_critical ? critical_word :
-                        push_hit      ? line_word :
+                        push_line     ? line_word :
                         push_status   ? status_word : 32'd0;
 
     assign last_word = (count == 4'd7) & resp_push;
@@ -152,7 +170,7 @@ module cld_resp (
 
             if (pop)
                 loaded <= take_next;
-            else if (load_head)
+            else if (load_head || take_buffer0 || take_buffer1)
                 loaded <= 1'b1;
         end
     end

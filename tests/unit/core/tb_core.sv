@@ -201,6 +201,22 @@ module tb_core;
         end
     endtask
 
+    // a good line's assembly buffer is released only after the response took its copy
+    bit copied [0:1] = '{1'b0, 1'b0};
+
+    always @(posedge core_clk) begin
+        if (dut.u_resp.take_buffer0)
+            copied[0] = 1'b1;
+        if (dut.u_resp.take_buffer1)
+            copied[1] = 1'b1;
+        for (int b = 0; b < 2; b = b + 1) begin
+            if (dut.line_release[b] && !dut.line_corrupt[b] && !copied[b])
+                fail("good line's buffer released before the response took it");
+            if (dut.line_release[b] || dut.flush)
+                copied[b] = 1'b0;
+        end
+    end
+
     // host model: one request per cycle after host_ready was seen high, and a response checker
     int   requests[$];
     int   expected[$];

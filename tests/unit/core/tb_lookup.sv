@@ -281,6 +281,8 @@ module tb_lookup;
         .next_way(queue_next_way), .pop(ticket_pop),
         .bank_read(bank_read), .bank_read_address(bank_read_address),
         .bank0_data(bank_data[0]), .bank1_data(bank_data[1]), .bank2_data(bank_data[2]), .bank3_data(bank_data[3]),
+        .line_ready(line_ready), .line_corrupt(line_corrupt), .line_slot0(line_slot[0]), .line_slot1(line_slot[1]),
+        .line_data0(line_data[0]), .line_data1(line_data[1]),
         .critical_valid(critical_valid), .critical_word(critical_word), .critical_slot(critical_slot),
         .slot_index(slot_index), .critical_grant(critical_grant), .status_word(32'hC0000000),
         .resp_push(resp_push), .resp_word(resp_word), .resp_error(resp_error), .resp_room(resp_room),
@@ -304,6 +306,10 @@ module tb_lookup;
         .slot_release(slot_release),
         .slot_active(slot_active), .slot_lines(slot_lines), .slot_ways(slot_ways), .idle(slots_idle)
     );
+
+    wire [1:0] buffer_taken;
+
+    assign buffer_taken = {u_resp.take_buffer1, u_resp.take_buffer0};
 
     cld_fill u_fill (
         .clock(clock), .reset_n(reset_n), .hold(host_flush), .busy(fill_busy),
@@ -381,7 +387,8 @@ module tb_lookup;
             lru_writes = lru_writes + 1;
         if (fill_tag_grant)
             fill_tags = fill_tags + 1;
-        if (slot_release && slot_release_filled && queue_head_valid && queue_head_kind == 2'd1)
+        if (slot_release && slot_release_filled && queue_head_valid && queue_head_kind == 2'd1 &&
+            queue_head_slot == slot_release_slot)
             handovers = handovers + 1;
     end
 
@@ -481,15 +488,25 @@ module tb_lookup;
     initial begin
         buffer_busy[0] = 1'b0;
         buffer_busy[1] = 1'b0;
+        buffer_copied[0] = 1'b0;
+        buffer_copied[1] = 1'b0;
         line_slot[0] = 3'd0;
         line_slot[1] = 3'd0;
     end
 
+    // a good line's buffer is released only after the response has taken its copy
+    reg buffer_copied [0:1];
+
     always @(posedge clock) begin
         for (int b = 0; b < 2; b = b + 1) begin
+            if (buffer_taken[b])
+                buffer_copied[b] = 1'b1;
             if (line_release[b]) begin
                 if (!line_ready[b])
                     fail("release of a buffer with no line");
+                if (!line_corrupt[b] && !buffer_copied[b])
+                    fail("good line's buffer released before the response took it");
+                buffer_copied[b] = 1'b0;
                 buffer_busy[b] = 1'b0;
                 line_ready[b] <= 1'b0;
                 line_corrupt[b] <= 1'b0;
@@ -503,6 +520,8 @@ module tb_lookup;
 
         if (flush) begin
             waiting = 1'b0;
+            buffer_copied[0] = 1'b0;
+            buffer_copied[1] = 1'b0;
             buffer_busy[0] = 1'b0;
             buffer_busy[1] = 1'b0;
             line_ready = 2'b00;
