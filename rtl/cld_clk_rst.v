@@ -2,6 +2,7 @@
 // Each domain sends its synchronized reset to the other, which echoes it back, and a domain clears its
 // side of the crossings only once its own reset has come back as seen. The other side holds its own pointers
 // clear while it sees that reset, so both sides restart from zero and no stale word is read.
+// The host domain's logic also takes core_rst_n through a synchronizer of its own, so that its ports stop at once.
 // In scan every flop takes core_clk and the reset synchronizers pass the raw resets.
 module cld_clk_rst (
     input  wire core_clk,
@@ -24,6 +25,8 @@ module cld_clk_rst (
     output wire bist_mode
 );
 
+    wire host_pin_reset_n;
+    wire core_pin_reset_n;
     wire host_active_seen;
     wire host_active_echo;
     wire core_active_seen;
@@ -56,15 +59,26 @@ module cld_clk_rst (
         .clock       (host_clock),
         .reset_n_in  (host_rst_n),
         .test_mode   (test_mode),
-        .reset_n_out (host_reset_n)
+        .reset_n_out (host_pin_reset_n)
     );
+
+    cld_reset_sync u_core_reset_host_sync (
+        .clock       (host_clock),
+        .reset_n_in  (core_rst_n),
+        .test_mode   (test_mode),
+        .reset_n_out (core_pin_reset_n)
+    );
+
+    // Host-domain logic takes either reset. The handshake below takes host_rst_n's alone, because the host
+    // side must not clear its pointers on a core reset before the core side has cleared its own.
+    assign host_reset_n = host_pin_reset_n & core_pin_reset_n;
 
     // Handshake synchronizers have no reset: each must keep working while its own domain is in reset,
     // so that the flush finishes inside the minimum reset length.
     cld_sync u_host_active_sync (
         .clock   (core_clk),
         .reset_n (1'b1),
-        .d       (host_reset_n),
+        .d       (host_pin_reset_n),
         .q       (host_active_seen)
     );
 
@@ -90,8 +104,8 @@ module cld_clk_rst (
     );
 
     // crossing control
-    assign host_clear = (~host_reset_n & ~host_active_echo) | ~core_active_seen;
-    assign host_run = host_reset_n & host_active_echo & core_active_seen;
+    assign host_clear = (~host_pin_reset_n & ~host_active_echo) | ~core_active_seen;
+    assign host_run = host_pin_reset_n & host_active_echo & core_active_seen;
     assign core_clear = (~core_reset_n & ~core_active_echo) | ~host_active_seen;
     assign core_run = core_reset_n & core_active_echo & host_active_seen;
     assign host_flush = ~host_active_seen;

@@ -2,7 +2,7 @@
 // Commands cross from the core in a 4-entry FIFO. Each read moves one byte per host cycle: flash_sck toggles
 // every cycle from its register, so it runs at half the host clock, and the data phase gets one extra flash_sck
 // cycle so that the last byte has a strobe edge. Between reads flash_cs_n stays high for at least two flash_sck
-// cycles, and the per-read clear of the strobe capture is pulsed there. A core reset ends the read at the next beat.
+// cycles, and the per-read clear of the strobe capture is pulsed there. Either reset ends a read at once.
 module cld_flash_seq (
     input  wire        host_clock,
     input  wire        host_reset_n,
@@ -88,9 +88,6 @@ module cld_flash_seq (
         if (!host_reset_n) begin
             state <= GAP;
             gap_count <= 1'b0;
-        end else if (!host_run && (state == ARM || state == ACTIVE)) begin
-            state <= GAP;
-            gap_count <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -129,9 +126,6 @@ module cld_flash_seq (
         if (!host_reset_n) begin
             flash_cs_n <= 1'b1;
             sck <= 1'b0;
-        end else if (!host_run) begin
-            flash_cs_n <= 1'b1;
-            sck <= 1'b0;
         end else if (state == ARM) begin
             flash_cs_n <= 1'b0;
         end else if (state == ACTIVE) begin
@@ -152,9 +146,6 @@ module cld_flash_seq (
     always @(posedge host_clock or negedge host_reset_n) begin
         if (!host_reset_n) begin
             flash_dq_out <= 8'h00;
-            flash_dq_oe <= 1'b0;
-            header_step <= 3'd0;
-        end else if (!host_run) begin
             flash_dq_oe <= 1'b0;
             header_step <= 3'd0;
         end else if (state == ARM) begin
