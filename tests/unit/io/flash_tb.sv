@@ -1,6 +1,7 @@
 // Flash sequencer and strobe capture against an octal DDR flash model, with aborts by either reset
 // +test=skew0: data changes just after each strobe edge; +test=skew45: 4.5 ns after it
-// +test=resets: core, host and both resets at random points of reads, each for the minimum length
+// +test=resets: core, host and both resets at random points of reads, each for the minimum length; some
+// core resets fall during a read or in the gap before the next, and every read must end or never start
 `timescale 1ns/1ps
 
 module flash_tb;
@@ -115,7 +116,6 @@ module flash_tb;
     integer aborts = 0;
     bit check_pairs = 1'b1;
     bit live = 1'b0;
-    realtime core_reset_time = -1000.0;
     bit pushing = 1'b1;
 
     typedef struct {
@@ -158,10 +158,10 @@ module flash_tb;
             fail($sformatf("flash_cs_n high for only %0.1f ns between reads", $realtime - cs_rise_time));
         if (flash_sck !== 1'b0)
             fail("flash_sck high when flash_cs_n falls");
+        if (!core_rst_n || !host_rst_n)
+            fail("read started during a reset");
         if (flash_queue.size() == 0) begin
-            // a read queued before a core reset may start until the host side sees the reset
-            if ($realtime - core_reset_time > 6 * HOST_PERIOD)
-                fail("read started with no command queued");
+            fail("read started with no command queued");
             read_expected = 1'b0;
         end else begin
             current_read = flash_queue.pop_front();
@@ -304,36 +304,39 @@ module flash_tb;
     always @(negedge host_rst_n) drop_reads();
     always @(negedge core_reset_n) drop_reads();
 
-    // abort timing
-
-    always @(negedge flash_cs_n) begin
-        if (live && !core_rst_n) begin
-            #(5 * HOST_PERIOD - ($realtime - core_reset_time));
-            if (!flash_cs_n)
-                fail("flash_cs_n still low 5 host cycles after a core reset");
-        end
-    end
+    // Either reset ends a read within 50 ps of its pin, before any host_clk edge.
+    integer read_cuts = 0;
 
     always @(negedge core_rst_n) begin
-        core_reset_time = $realtime;
-        if (!flash_cs_n && host_rst_n) begin
-            fork
-                begin
-                    #(5 * HOST_PERIOD);
-                    if (!flash_cs_n)
-                        fail("flash_cs_n still low 5 host cycles after a core reset");
-                end
-            join_none
+        if (live) begin
+            read_cuts = read_cuts + !flash_cs_n;
+            #0.05;
+            if (flash_cs_n !== 1'b1 || flash_sck !== 1'b0)
+                fail($sformatf("flash_cs_n %b flash_sck %b 50 ps after core_rst_n fell", flash_cs_n, flash_sck));
         end
     end
 
     always @(negedge host_rst_n) begin
-        if ($time > 0) begin
-            #0.1;
-            if (!flash_cs_n)
-                fail("flash_cs_n low after a host reset");
+        if (live) begin
+            #0.05;
+            if (flash_cs_n !== 1'b1 || flash_sck !== 1'b0)
+                fail($sformatf("flash_cs_n %b flash_sck %b 50 ps after host_rst_n fell", flash_cs_n, flash_sck));
         end
     end
+
+    // Waits for a read under way, or for the end of one, and lets the reset fall at a random point
+    // after it: inside the current beat, or in the gap of about four host cycles before the next read.
+    task automatic wait_for_read(input bit during);
+        fork
+            if (during)
+                wait (!flash_cs_n);
+            else
+                @(posedge flash_cs_n);
+            #(20000.0);
+        join_any
+        disable fork;
+        #($urandom_range(0, during ? 9900 : 40000) * 0.001);
+    endtask
 
     task automatic wait_idle;
         integer cycles;
@@ -380,6 +383,8 @@ module flash_tb;
             for (integer i = 0; i < 30; i = i + 1) begin
                 pushing = 1'b1;
                 #($urandom_range(50000, 3000000) * 0.001);
+                if (i % 3 == 0)
+                    wait_for_read(i % 2 == 0);
                 case (i % 3)
                     0: pulse_reset(1'b1, 1'b0);
                     1: pulse_reset(1'b0, 1'b1);
@@ -399,8 +404,11 @@ module flash_tb;
             fail($sformatf("only %0d reads completed", reads_done));
         if (test_name == "resets" && !flash_idle)
             fail("flash_idle low after the last read");
+        if (test_name == "resets" && read_cuts == 0)
+            fail("no core reset fell during a read");
         if (errors == 0)
-            $display("PASS: flash_tb %s, %0d reads, %0d pairs, %0d resets", test_name, reads_done, pairs_checked, aborts);
+            $display("PASS: flash_tb %s, %0d reads, %0d pairs, %0d resets (%0d core resets during a read)",
+                     test_name, reads_done, pairs_checked, aborts, read_cuts);
         $finish;
     end
 

@@ -1,6 +1,7 @@
 // Host port and its crossings: credit rule, request and response order, one-sided and joint resets
 // +test=traffic: host loops of 1 and 4 cycles against a core that pops and answers at random rates
-// +test=resets: core, host and both resets at random points of the traffic, each for the minimum length
+// +test=resets: core, host and both resets at random points of the traffic, each for the minimum length;
+// some core resets fall while host_ready or host_rvalid is high, which must fall before the next host_clk edge
 // +test=races: one-sided resets timed against the other clock's edges (run with +metastable)
 `timescale 1ns/1ps
 
@@ -115,7 +116,6 @@ module host_tb;
     logic [19:0] owed [$];
     logic [32:0] words [$];
     integer      answer_word = 0;
-    realtime     core_reset_time = -1000.0;
     bit          words_closing = 1'b0;
 
     task automatic fail(input string message);
@@ -188,10 +188,24 @@ module host_tb;
         end
     end
 
-    // host_ready stays low while the logic behind it is in reset
+    // Either reset stops the host port at once: host_ready and host_rvalid fall within 50 ps of the
+    // reset pin, before any host_clk edge, and stay low while it is asserted.
+    integer ready_cuts = 0;
+    integer word_cuts = 0;
+
     always @(posedge host_clk) begin
-        if (live && host_ready && (!host_rst_n || (!core_rst_n && $realtime - core_reset_time > 4 * HOST_PERIOD)))
-            fail("host_ready high during a reset");
+        if (live && (host_ready !== 1'b0 || host_rvalid !== 1'b0) && (!host_rst_n || !core_rst_n))
+            fail($sformatf("host_ready %b host_rvalid %b during a reset", host_ready, host_rvalid));
+    end
+
+    always @(negedge core_rst_n) begin
+        if (live) begin
+            ready_cuts = ready_cuts + host_ready;
+            word_cuts = word_cuts + host_rvalid;
+            #0.05;
+            if (host_ready !== 1'b0 || host_rvalid !== 1'b0)
+                fail($sformatf("host_ready %b host_rvalid %b 50 ps after core_rst_n fell", host_ready, host_rvalid));
+        end
     end
 
     // core: pop requests, answer with eight words each
@@ -263,10 +277,8 @@ module host_tb;
     end
 
     task automatic pulse_reset(input bit core, input bit host);
-        if (core) begin
+        if (core)
             core_rst_n = 1'b0;
-            core_reset_time = $realtime;
-        end
         if (host)
             host_rst_n = 1'b0;
         repeat (RESET_CYCLES) @(posedge host_clk);
@@ -276,6 +288,17 @@ module host_tb;
         if (host)
             host_rst_n = 1'b1;
         resets = resets + 1;
+    endtask
+
+    // Waits for host_rvalid (or host_ready) high at the pins, then lets the reset fall at a random
+    // point before the next host_clk edge.
+    task automatic wait_for_output(input bit ready);
+        for (integer cycles = 0; cycles < 400; cycles = cycles + 1) begin
+            @(negedge host_rclk);
+            if (ready ? host_ready : host_rvalid)
+                break;
+        end
+        #($urandom_range(0, 4800) * 0.001);
     endtask
 
     // Resets that meet the other clock: the reset falls 0.3 ns before an edge of its own domain's
@@ -318,6 +341,8 @@ module host_tb;
         if (test_name == "resets") begin
             for (integer i = 0; i < 30; i = i + 1) begin
                 #($urandom_range(20000, 2000000) * 0.001);
+                if (i % 3 != 1 && i % 2 == 0)
+                    wait_for_output(i % 4 == 0);
                 case (i % 3)
                     0: pulse_reset(1'b1, 1'b0);
                     1: pulse_reset(1'b0, 1'b1);
@@ -362,9 +387,11 @@ module host_tb;
             fail($sformatf("%0d requests not popped, %0d not answered, %0d words not delivered", sent.size(), owed.size(), words.size()));
         if (requests_sent < (test_name == "races" ? 50 : 200))
             fail($sformatf("only %0d requests sent", requests_sent));
+        if (test_name == "resets" && (ready_cuts == 0 || word_cuts == 0))
+            fail($sformatf("core resets met host_ready high %0d times and host_rvalid high %0d times", ready_cuts, word_cuts));
         if (errors == 0)
-            $display("PASS: host_tb %s, %0d requests, %0d words, %0d resets, host_ready high %0d cycles",
-                     test_name, requests_sent, words_checked, resets, ready_cycles);
+            $display("PASS: host_tb %s, %0d requests, %0d words, %0d resets (core resets on host_ready %0d, on host_rvalid %0d), host_ready high %0d cycles",
+                     test_name, requests_sent, words_checked, resets, ready_cuts, word_cuts, ready_cycles);
         $finish;
     end
 

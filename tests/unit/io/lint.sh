@@ -1,5 +1,5 @@
 #!/bin/sh
-# Lint of the clock, reset, crossing and I/O modules against the kit's cell models
+# Lint of the clock, reset, crossing and I/O modules against the kit's cell models (OUT=folder for the logs)
 set -e
 cd "$(dirname "$0")/../../.."
 
@@ -27,13 +27,15 @@ if [ -f rtl/cld_core.v ]; then
     tops="$tops cld_chip"
 fi
 
+out=${OUT:-build/io}
+mkdir -p "$out"
 status=0
 for top in $tops; do
-    if verilator $options $models --top-module $top "rtl/$top.v" > build/io/lint_$top.log 2>&1; then
+    if verilator $options $models --top-module $top "rtl/$top.v" > "$out/lint_$top.log" 2>&1; then
         echo "PASS: lint $top"
     else
         echo "FAIL: lint $top"
-        grep -E '^%' build/io/lint_$top.log | head -20
+        grep -E '^%' "$out/lint_$top.log" | head -20
         status=1
     fi
 done

@@ -1,11 +1,13 @@
 #!/bin/sh
 # Build and run the I/O unit benches; every run must end in a PASS line
-# usage: tests/unit/io/run.sh [bench ...]   (RTL=folder takes the modules from another folder)
+# usage: tests/unit/io/run.sh [bench ...]   (RTL=folder takes the modules from another folder, OUT=folder
+# holds the builds and logs instead of build/io)
 # The benches take their synchronizers from cld_sync_metastable.sv, which can settle a changing bit
 # one cycle late at random, so that the crossings are tested against both outcomes of a first stage.
 cd "$(dirname "$0")/../../.."
 
 rtl=${RTL:-rtl}
+out=${OUT:-build/io}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 benches=${*:-fifo_tb flash_tb host_tb sram_tb}
 models="-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -25,7 +27,7 @@ runs_of() {
 
 status=0
 for bench in $benches; do
-    folder=build/io/$bench
+    folder=$out/$bench
     rm -rf "$folder"
     mkdir -p "$folder"
     if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
