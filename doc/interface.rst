@@ -273,7 +273,7 @@ cycles, with both clocks running; ``flash_dqs`` need not run. The two may be ass
      - stop at once
    * - flash read in flight
      - ``flash_cs_n`` high at once, data dropped
-     - ``flash_cs_n`` high at the next beat, data dropped
+     - ``flash_cs_n`` high at once, data dropped
    * - cached lines and index entries
      - kept
      - invalidated

@@ -20,6 +20,12 @@ module cld_reset_sync (
         end
     end
 
-    assign reset_n_out = test_mode ? reset_n_in : stage2;
+    // A kit mux, so that synthesis cannot merge the raw reset into the logic it resets
+    cld_reset_mux u_bypass (
+        .reset0    (stage2),
+        .reset1    (reset_n_in),
+        .select    (test_mode),
+        .reset_out (reset_n_out)
+    );
 
 endmodule
