@@ -1,4 +1,4 @@
-# cld_chip: synthesis through global placement on OpenROAD-flow-scripts
+# cld_chip: synthesis through placement on OpenROAD-flow-scripts
 #
 # Each stage keeps a sum of its inputs' content in build/flow/stamps and runs again only when
 # that sum changes, so a touched but unchanged file costs nothing and a changed script
@@ -9,7 +9,7 @@ include flow/kit.mk
 
 THREADS := 8
 TOP := cld_chip
-BUILD := build/flow
+BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
 
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
@@ -30,8 +30,8 @@ LAYOUT := $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck early check-floorplan model cases-check signoff-ci ci clean FORCE
-all: place
+.PHONY: all synth floorplan place place-timing eqcheck early check-floorplan model cases-check signoff-ci ci clean FORCE
+all: place-timing
 
 # Stage sums: one line for each input file, one for the settings given
 define stage_sum
@@ -46,10 +46,12 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) flow/config.mk flow/kit.mk flow/pads
   flow/pad_ring.tcl flow/macro_place.tcl flow/power_grid.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(SDC_FILES) flow/config.mk flow/scan.tcl \
   flow/scan_stitch.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
+PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl
 
 $(eval $(call stage_sum,synth,$(SYNTH_INPUTS),$(RTL_SOURCES) $(FLOW_SDC)))
 $(eval $(call stage_sum,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_SDC)))
 $(eval $(call stage_sum,place,$(PLACE_INPUTS),$(FLOW_SDC)))
+$(eval $(call stage_sum,place_repair,$(PLACE_REPAIR_INPUTS),$(FLOW_SDC)))
 
 # Synthesis
 synth: $(NETLIST)
@@ -77,6 +79,29 @@ $(PLACED).def: $(STAMPS)/place.sum
 	  $(LAYOUT) -log $(@D)/check_place.log flow/check_place.tcl > /dev/null \
 	  || { grep -A3 "FAIL\|Error" $(@D)/check_place.log; false; }
 	PLACED=$(PLACED) LEFS="$(ALL_LEFS)" $(OPENROAD) flow/image.tcl > $(@D)/image.log 2>&1
+
+# Buffering and sizing for slew, load and fanout, then detailed placement; then every mode's
+# timing at the slow corner on placement estimates, which fails where a mode's WNS is below
+# WNS_LIMIT (5% of the core clock's period)
+MODES := func bist shift
+WNS_LIMIT := -0.43
+# The slow corner's maximum RC: wire capacitance 12% above the platform's values
+RC_CAPACITANCE_SCALE := 1.12
+PLACE_TIMING := $(BUILD)/timing/place
+
+$(RESULTS)/3_5_place_dp.odb: $(STAMPS)/place_repair.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+
+place-timing: $(RESULTS)/3_5_place_dp.odb
+	@mkdir -p $(PLACE_TIMING)
+	@failed=""; for mode in $(MODES); do \
+	  DATABASE=$< SDC=$(dir $(FLOW_SDC))$$mode.sdc MODE=$$mode OUT=$(PLACE_TIMING)/$$mode \
+	  WNS_LIMIT=$(WNS_LIMIT) RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) \
+	  LIBS="$(SLOW_LIBS)" $(LAYOUT) -log $(PLACE_TIMING)/$$mode.log flow/report_timing.tcl > /dev/null \
+	  || failed="$$failed $$mode"; \
+	  grep -h "FLW-006[01]\]" $(PLACE_TIMING)/$$mode.log || tail -3 $(PLACE_TIMING)/$$mode.log; \
+	done; \
+	test -z "$$failed" || { echo "placement timing fails in:$$failed (reports in $(PLACE_TIMING))"; false; }
 
 eqcheck: place
 	@$(call equivalence,$(TOP),$(BUILD)/equivalence,$(abspath $(RTL_SOURCES)),$(PLACED).unscanned.v)

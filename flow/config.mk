@@ -38,11 +38,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
 export SCAN_CHAINS = 8
 
 # Placement
-# The pads drive the ports, so they get no buffers. Placement follows wire length alone until
-# the clock tree stage brings timing in.
+# The pads drive the ports, so they get no buffers. Global placement follows wire length alone.
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
+
+# Placement repair: after detailed placement, setup repair in every mode at once. Without it
+# placement missed the core clock by 3.6 ns on weak drivers alone (run flow-02).
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
+export MODE_SDCS = $(foreach mode,func bist shift,$(dir $(FLOW_SDC))$(mode).sdc)
 
 # Signals on Metal1 to Metal5: routes from Metal2 up, Metal1 only for pin access beside the
 # rails. The grid takes TopMetal1, TopMetal2 and Metal5 over the SRAMs.

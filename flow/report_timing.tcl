@@ -1,0 +1,238 @@
+# Timing of one mode at the slow corner, on placement estimates or on extracted parasitics
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(DATABASE)
+read_sdc $::env(SDC)
+
+set mode $::env(MODE)
+set limit $::env(WNS_LIMIT)
+set out $::env(OUT)
+
+# Wires at the slow corner's maximum RC: the platform's layer values with the capacitance
+# raised by RC_CAPACITANCE_SCALE
+set capacitance_scale $::env(RC_CAPACITANCE_SCALE)
+foreach command {set_layer_rc set_wire_rc} {
+  rename $command platform_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set index [lsearch -exact $args -capacitance]
+    if {$index >= 0} {
+      incr index
+      lset args $index [expr {[lindex $args $index] * $::capacitance_scale}]
+    }
+    platform_COMMAND {*}$args
+  }]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach command {set_layer_rc set_wire_rc} {
+  rename $command {}
+  rename platform_$command $command
+}
+
+set extracted [expr {[info exists ::env(SPEF)] && $::env(SPEF) != {}}]
+if {$extracted} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Largest delay of the arcs into a pin, and the input pin it comes from
+proc arc_into {pin} {
+  set worst 0.0
+  set from {}
+  foreach edge [get_timing_edges -to $pin] {
+    set delay [get_property $edge delay_max_rise]
+    if {$delay > $worst} {
+      set worst $delay
+      set from [get_property $edge from_pin]
+    }
+  }
+  return [list $worst $from]
+}
+
+# Delay of the cells that carry a generated clock from its master's tree to its source pin:
+# back from the source, through the output pad and buffers, to the net where the branch leaves
+# the registers' clock pins, through a divider's clock-to-output arc, or to another generated
+# clock's source, whose own delay is added
+proc forwarding_delay {clock} {
+  set pin [lindex [get_property $clock sources] 0]
+  set total 0.0
+  for {set step 0} {$step < 10} {incr step} {
+    if {[get_property $pin direction] != "output" || [get_property $pin is_port]} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    if {$step > 0} {
+      foreach other [all_clocks] {
+        if {[get_property $other is_generated] && [get_full_name [lindex [get_property $other sources] 0]] == [get_full_name $pin]} {
+          return [expr {$total + [forwarding_delay $other]}]
+        }
+      }
+    }
+    lassign [arc_into $pin] delay from
+    if {$from == {}} {
+      break
+    }
+    set total [expr {$total + $delay}]
+    if {[get_property $from is_register_clock]} {
+      break
+    }
+    foreach load [get_pins -of_objects [get_nets -of_objects $from] -filter "direction==input"] {
+      if {[get_property $load is_register_clock]} {
+        return $total
+      }
+    }
+    set pin $from
+  }
+  return $total
+}
+
+# Before the tree the clocks are ideal, so a clock forwarded through an output pad would reach
+# its port with none of the pad's delay, which the data beside it does see. Each generated
+# clock gets the delay of its forwarding cells as source latency.
+if {!$extracted} {
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      set delay [forwarding_delay $clock]
+      set_clock_latency -source $delay $clock
+      utl::info FLW 62 [format "Generated clock %s: %.3f ns of source latency before the tree." [get_name $clock] $delay]
+    }
+  }
+}
+
+# Summary figures
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set hold [sta::worst_slack -min]
+# Standard-cell area, without pads, macros and fill
+set cell_area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL} ||
+      [string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+}
+
+set figures [open $out.figures w]
+puts $figures [format "mode %s\nwns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f\ncell_area_um2 %.0f" $mode $wns $tns $hold $cell_area]
+close $figures
+
+proc clock_name {clock} {
+  if {$clock == {} || $clock == "NULL"} {
+    return none
+  }
+  return [get_name $clock]
+}
+
+# Cells between start and end, and how many of them only buffer or invert
+proc path_depth {path_end} {
+  set instances {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [get_name [get_cells -of_objects $pin]]
+    if {[lsearch -exact $instances $inst] < 0} {
+      lappend instances $inst
+    }
+  }
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  set cells 0
+  set buffers 0
+  foreach inst $instances {
+    if {(![get_property $start is_port] && $inst == [get_name [get_cells -of_objects $start]]) ||
+        (![get_property $end is_port] && $inst == [get_name [get_cells -of_objects $end]])} {
+      continue
+    }
+    incr cells
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property [get_cells $inst] ref_name]]} {
+      incr buffers
+    }
+  }
+  return [list $cells $buffers]
+}
+
+# Worst setup paths, one per endpoint, gathered by launching and capturing clock
+set path_ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max [expr {max(0.0, $wns + 1.0)}] -sort_by_slack]
+set groups [dict create]
+foreach path_end $path_ends {
+  set key "[clock_name [get_property $path_end startpoint_clock]] -> [clock_name [get_property $path_end endpoint_clock]]"
+  dict lappend groups $key $path_end
+}
+
+set report [open $out.rpt w]
+puts $report "Mode $mode, slow corner, [expr {[info exists ::env(SPEF)] && $::env(SPEF) != {} ? {extracted parasitics} : {placement estimates}}]"
+puts $report [format "WNS %.3f ns, TNS %.3f ns, worst hold %.3f ns, limit %.3f ns" $wns $tns $hold $limit]
+puts $report ""
+puts $report [format "%-28s %9s %9s %10s" "launch -> capture" endpoints failing "worst ns"]
+dict for {key ends} $groups {
+  set failing 0
+  foreach path_end $ends {
+    if {[get_property $path_end slack] < 0} {
+      incr failing
+    }
+  }
+  puts $report [format "%-28s %9d %9d %10.3f" $key [llength $ends] $failing [get_property [lindex $ends 0] slack]]
+}
+
+# Register buses: the endpoint's name without bit index and cell suffix
+proc bus_name {pin} {
+  set name [get_full_name $pin]
+  regsub {\$_[A-Za-z0-9_]+_/[A-Z_]+$} $name {} name
+  regsub {/[A-Z_]+$} $name {} name
+  regsub -all {\[[0-9]+\]} $name {[*]} name
+  return $name
+}
+
+puts $report "\nWorst path to each register bus or port of each group: slack, bits below 0, cells (buffers), start -> end"
+dict for {key ends} $groups {
+  puts $report "\n$key"
+  set buses [dict create]
+  foreach path_end $ends {
+    set bus [bus_name [get_property $path_end endpoint]]
+    if {![dict exists $buses $bus]} {
+      dict set buses $bus [list $path_end 0]
+    }
+    if {[get_property $path_end slack] < 0} {
+      dict set buses $bus [list [lindex [dict get $buses $bus] 0] [expr {[lindex [dict get $buses $bus] 1] + 1}]]
+    }
+  }
+  set shown 0
+  dict for {bus entry} $buses {
+    if {[incr shown] > 25} {
+      break
+    }
+    lassign $entry path_end failing
+    lassign [path_depth $path_end] cells buffers
+    puts $report [format "  %8.3f %5d %4d (%3d)  %s -> %s" [get_property $path_end slack] $failing $cells $buffers \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+}
+close $report
+
+# Full report of each group's worst path
+set paths [open $out.paths.rpt w]
+dict for {key ends} $groups {
+  puts $paths "==== $key"
+  close $paths
+  set path_end [lindex $ends 0]
+  report_checks -path_delay max -from [get_property $path_end startpoint] -to [get_property $path_end endpoint] \
+    -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $out.paths.rpt
+  set paths [open $out.paths.rpt a]
+}
+puts $paths "==== worst hold"
+close $paths
+set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+report_checks -path_delay min -from [get_property $path_end startpoint] -to [get_property $path_end endpoint] \
+  -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $out.paths.rpt
+
+if {$wns < $limit} {
+  utl::error FLW 60 [format "Mode %s misses the limit: WNS %.3f ns, below %.3f ns." $mode $wns $limit]
+}
+utl::info FLW 61 [format "Mode %s: WNS %.3f ns, TNS %.3f ns, worst hold %.3f ns." $mode $wns $tns $hold]
