@@ -1,9 +1,10 @@
 // Lookup pipeline C0 to C5 with the replay buffer, the tag and index array ports, and the invalidation of both arrays.
 // C0 presents the request's set and index entry, C1 reads, and C2 compares, checks the slots, pins and order queue, chooses
 // the victim and takes the request's one ticket, or waits; a wait flushes C0 and C1 and reissues them in order from the
-// replay buffer. Misses add the lengths ahead of their line in C3 (carry-save) and C4 (24-bit add), and write their flash
-// command at C5; a command that finds the crossing full waits in a small queue, so C3 to C5 never stall. An index miss
-// first reads its group's record, which is written into the index arrays and then sends the slot's line into C3.
+// replay buffer. Misses add the lengths ahead of their line to the base in C3 (carry-save) and C4 (24-bit add), and
+// write their flash command at C5; a command that finds the crossing full waits in a small queue, so C3 to C5 never
+// stall. An index miss first reads its group's record, which is written into the index arrays and then sends the slot's
+// line into C3.
 module cld_lookup #(
     parameter MISS_SLOTS = 4,
     parameter TICKETS = 8
@@ -114,14 +115,14 @@ module cld_lookup #(
     endfunction
 
     // one carry-save row: {carry, sum}
-    // the sum of 15 lengths stays below 1024, so the top carry is always zero
-    function [19:0] compress;
-        input [9:0] a;
-        input [9:0] b;
-        input [9:0] c;
-        reg   [8:0] majority;
+    // carries out of bit 23 are dropped, since flash addresses wrap at 24 bits
+    function [47:0] compress;
+        input [23:0] a;
+        input [23:0] b;
+        input [23:0] c;
+        reg   [22:0] majority;
         begin
-            majority = (a[8:0] & b[8:0]) | (a[8:0] & c[8:0]) | (b[8:0] & c[8:0]);
+            majority = (a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]);
             compress = {majority, 1'b0, a ^ b ^ c};
         end
     endfunction
@@ -165,9 +166,8 @@ module cld_lookup #(
 
     reg  [1:0]  c4_work;
     reg  [2:0]  c4_slot;
-    reg  [23:0] c4_base;
-    reg  [9:0]  c4_sum;
-    reg  [9:0]  c4_carry;
+    reg  [23:0] c4_sum;
+    reg  [23:0] c4_carry;
     reg  [5:0]  c4_length;
 
     reg  [1:0]  c5_work;
@@ -350,27 +350,28 @@ module cld_lookup #(
 
     assign record_injected = inject;
 
-    // C3 and C4: the add, carry-save first
-    wire [19:0]  row_a0;
-    wire [19:0]  row_a1;
-    wire [19:0]  row_a2;
-    wire [19:0]  row_a3;
-    wire [19:0]  row_a4;
-    wire [19:0]  row_b0;
-    wire [19:0]  row_b1;
-    wire [19:0]  row_b2;
-    wire [19:0]  row_c0;
-    wire [19:0]  row_c1;
-    wire [19:0]  row_d0;
-    wire [19:0]  row_e0;
-    wire [19:0]  row_f0;
+    // C3: the base and up to 15 lengths into two numbers, carry-save; C4: their 24-bit sum
+    wire [47:0]  row_a0;
+    wire [47:0]  row_a1;
+    wire [47:0]  row_a2;
+    wire [47:0]  row_a3;
+    wire [47:0]  row_a4;
+    wire [47:0]  row_b0;
+    wire [47:0]  row_b1;
+    wire [47:0]  row_b2;
+    wire [47:0]  row_c0;
+    wire [47:0]  row_c1;
+    wire [47:0]  row_d0;
+    wire [47:0]  row_d1;
+    wire [47:0]  row_e0;
+    wire [47:0]  row_f0;
 
-    wire [9:0]   term [0:14];
+    wire [23:0]  term [0:14];
 
     genvar g;
     generate
         for (g = 0; g < 15; g = g + 1) begin : terms
-            assign term[g] = {4'd0, c3_terms[6 * g +: 6]};
+            assign term[g] = {18'd0, c3_terms[6 * g +: 6]};
         end
     endgenerate
 
@@ -380,20 +381,22 @@ module cld_lookup #(
     assign row_a3 = compress(term[9], term[10], term[11]);
     assign row_a4 = compress(term[12], term[13], term[14]);
 
-    assign row_b0 = compress(row_a0[9:0], row_a0[19:10], row_a1[9:0]);
-    assign row_b1 = compress(row_a1[19:10], row_a2[9:0], row_a2[19:10]);
-    assign row_b2 = compress(row_a3[9:0], row_a3[19:10], row_a4[9:0]);
+    assign row_b0 = compress(row_a0[23:0], row_a0[47:24], row_a1[23:0]);
+    assign row_b1 = compress(row_a1[47:24], row_a2[23:0], row_a2[47:24]);
+    assign row_b2 = compress(row_a3[23:0], row_a3[47:24], row_a4[23:0]);
 
-    assign row_c0 = compress(row_b0[9:0], row_b0[19:10], row_b1[9:0]);
-    assign row_c1 = compress(row_b1[19:10], row_b2[9:0], row_b2[19:10]);
+    assign row_c0 = compress(row_b0[23:0], row_b0[47:24], row_b1[23:0]);
+    assign row_c1 = compress(row_b1[47:24], row_b2[23:0], row_b2[47:24]);
 
-    assign row_d0 = compress(row_c0[9:0], row_c0[19:10], row_c1[9:0]);
-    assign row_e0 = compress(row_d0[9:0], row_d0[19:10], row_c1[19:10]);
-    assign row_f0 = compress(row_e0[9:0], row_e0[19:10], row_a4[19:10]);
+    assign row_d0 = compress(row_c0[23:0], row_c0[47:24], row_c1[23:0]);
+    assign row_d1 = compress(row_c1[47:24], row_a4[47:24], c3_base);
+
+    assign row_e0 = compress(row_d0[23:0], row_d0[47:24], row_d1[23:0]);
+    assign row_f0 = compress(row_e0[23:0], row_e0[47:24], row_d1[47:24]);
 
     wire [23:0]  c4_address;
 
-    assign c4_address = c4_base + {14'd0, c4_sum} + {14'd0, c4_carry};
+    assign c4_address = c4_sum + c4_carry;
 
     // C5: flash command, with the offset bit and the count rounded up to even
     wire         c5_command;
@@ -497,9 +500,8 @@ module cld_lookup #(
         c3_lru_value <= ~hit_way;
 
         c4_slot   <= c3_slot;
-        c4_base   <= c3_base;
-        c4_sum    <= row_f0[9:0];
-        c4_carry  <= row_f0[19:10];
+        c4_sum    <= row_f0[23:0];
+        c4_carry  <= row_f0[47:24];
         c4_length <= c3_length;
 
         c5_slot    <= c4_slot;

@@ -90,10 +90,13 @@ module cld_miss_slots #(
     wire [5:0]   command_pairs;
     wire         command_queued;
 
-    wire [INDEX_BITS-1:0] receive_slot;
-    wire         receive_single;
-    wire         receive_last;
-    wire [5:0]   position;
+    reg  [INDEX_BITS-1:0] receive_slot;
+    reg          receive_single;
+    reg          receive_last;
+    reg  [5:0]   position;
+
+    wire [INDEX_BITS-1:0] read_next;
+    wire [5:0]   received_next;
     wire [7:0]   first_byte;
     wire [6:0]   next_count;
 
@@ -104,6 +107,7 @@ module cld_miss_slots #(
     reg  [INDEX_BITS-1:0] record_index;
     reg          record_write_q;
     reg          record_inject_q;
+    reg          injected_last;
     reg          any_active;
 
     integer      s;
@@ -122,42 +126,42 @@ module cld_miss_slots #(
     assign command_pairs  = {1'b0, command_bytes[5:1]} + {5'd0, command_bytes[0] | command_offset};
     assign command_queued = command_valid & (command_bytes != 6'd0);
 
-    // pair routing
-    assign receive_slot   = queue_slot[queue_read];
-    assign receive_single = queue_offset[queue_read] & (pairs_received == 6'd0);
-    assign receive_last   = (pairs_received + 6'd1 == queue_pairs[queue_read]);
-    assign position       = receive_single ? 6'd0 : {pairs_received[4:0], 1'b0} - {5'd0, queue_offset[queue_read]};
+    // Pair routing: the slot, byte position and last flag of the next pair are kept in registers, taken from the
+    // command queue as it will be after this cycle, so the wide byte enables start from a register. A command's first
+    // pair comes many cycles after the command is queued, so the registers have seen it by then.
+    assign read_next     = (fdata_valid && receive_last) ? step(queue_read) : queue_read;
+    assign received_next = (fdata_valid && receive_last) ? 6'd0 : pairs_received + {5'd0, fdata_valid};
+
+    always @(posedge clock) begin
+        receive_slot   <= queue_slot[read_next];
+        receive_single <= queue_offset[read_next] & (received_next == 6'd0);
+        receive_last   <= (received_next + 6'd1 == queue_pairs[read_next]);
+        position       <= (queue_offset[read_next] && received_next == 6'd0) ? 6'd0 :
+                          {received_next[4:0], 1'b0} - {5'd0, queue_offset[read_next]};
+    end
+
     assign first_byte     = receive_single ? fdata_pair[15:8] : fdata_pair[7:0];
     assign next_count     = {1'b0, position} + (receive_single ? 7'd1 : 7'd2);
 
-    // slot states after this cycle's events; finishing and releasing a slot never touch an index record, so the
-    // record choice is taken before those two late events
+    // slot states after this cycle's events
     always @(*) begin
         for (s = 0; s < MISS_SLOTS; s = s + 1)
-            record_state[s] = state[s];
+            state_next[s] = state[s];
 
         if (allocate)
-            record_state[tail] = allocate_record ? ISSUE_RECORD : ISSUE_LINE;
+            state_next[tail] = allocate_record ? ISSUE_RECORD : ISSUE_LINE;
 
         if (command_valid)
-            record_state[command_index] = command_record ? RECORD : LINE;
+            state_next[command_index] = command_record ? RECORD : LINE;
 
         if (fdata_valid && receive_last && state[receive_slot] == RECORD)
-            record_state[receive_slot] = RECORD_DONE;
+            state_next[receive_slot] = RECORD_DONE;
 
         if (record_written)
-            record_state[record_index] = LINE_READY;
+            state_next[record_index] = LINE_READY;
 
         if (record_injected)
-            record_state[record_index] = ISSUE_LINE;
-
-        if (flush) begin
-            for (s = 0; s < MISS_SLOTS; s = s + 1)
-                record_state[s] = FREE;
-        end
-
-        for (s = 0; s < MISS_SLOTS; s = s + 1)
-            state_next[s] = record_state[s];
+            state_next[record_index] = ISSUE_LINE;
 
         if (slot_finished)
             state_next[decode] = DECODED;
@@ -169,6 +173,19 @@ module cld_miss_slots #(
             for (s = 0; s < MISS_SLOTS; s = s + 1)
                 state_next[s] = FREE;
         end
+    end
+
+    // The record choice for the next cycle sees only the events that make or change a record state early in the cycle.
+    // A slot whose line enters C3 in this cycle is still seen as waiting, so its offer is masked in the next cycle.
+    always @(*) begin
+        for (s = 0; s < MISS_SLOTS; s = s + 1)
+            record_state[s] = state[s];
+
+        if (fdata_valid && receive_last && state[receive_slot] == RECORD)
+            record_state[receive_slot] = RECORD_DONE;
+
+        if (record_written)
+            record_state[record_index] = LINE_READY;
     end
 
     always @(posedge clock or negedge reset_n) begin
@@ -296,18 +313,24 @@ module cld_miss_slots #(
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            record_index      <= {INDEX_BITS{1'b0}};
-            record_write_q    <= 1'b0;
-            record_inject_q   <= 1'b0;
+            record_index    <= {INDEX_BITS{1'b0}};
+            record_write_q  <= 1'b0;
+            record_inject_q <= 1'b0;
+            injected_last   <= 1'b0;
+        end else if (flush) begin
+            record_write_q  <= 1'b0;
+            record_inject_q <= 1'b0;
+            injected_last   <= 1'b0;
         end else begin
             record_index    <= record_choice;
             record_write_q  <= record_found & (record_state[record_choice] == RECORD_DONE);
             record_inject_q <= record_found & (record_state[record_choice] == LINE_READY);
+            injected_last   <= record_injected;
         end
     end
 
     assign record_write  = record_write_q;
-    assign record_inject = record_inject_q;
+    assign record_inject = record_inject_q & ~injected_last;
     assign record_slot  = {{(3-INDEX_BITS){1'b0}}, record_index};
     assign record_data  = buffer[record_index][119:0];
     assign record_line  = line[record_index];
