@@ -1,3 +1,5 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 flow-01,51120c5,global placement,-8.274,-7522.208,-0.418,0.0997,,717842,first full RTL; place stops on 3 unconstrained endpoints; figures before buffering
 synth-slots,36d8307,synthesis,,,,,,,MISS_SLOTS 2 to 6: 27761 31716 34616 38734 41926 cells without buffers; 3 chosen
+flow-02,c360568,detailed placement,-7.308,-4213.092,-2.485,0.0985,,746027,6c551f1 RTL; buffering and detailed placement without setup repair; place-timing fails in every mode (shift -2.883)
+flow-03,c360568,detailed placement,-0.092,-0.442,-2.557,0.0985,,739733,setup repair in func bist shift at placement; place-timing passes (shift -0.075); hold is on flash_dq before the tree
