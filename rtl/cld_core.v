@@ -4,7 +4,7 @@
 // request order through the response crossing. The core also sequences the dictionary load, the invalidation of the
 // arrays and the memory BIST.
 module cld_core #(
-    parameter MISS_SLOTS = 4
+    parameter MISS_SLOTS = 3
 ) (
     input  wire        host_clk,
     input  wire        host_rst_n,
