@@ -120,7 +120,7 @@ the data may change up to 4.5 ns after its own edge, and every read runs one ``f
 the last byte has an edge. Captured pairs cross to the core in an asynchronous FIFO that is never back-pressured, because a
 command is issued only into a slot with room for its whole count.
 
-Each of the ``MISS_SLOTS`` slots (2 to 6, planned 4) holds one line's state and up to 64 bytes. Slots fill in command order
+Each of the ``MISS_SLOTS`` slots (2 to 6, set to 3) holds one line's state and up to 64 bytes. Slots fill in command order
 while the decoder works on the oldest slot by ticket, so misses overlap. Ticket order and command order can differ, because
 an index miss queues its line read only after its record has arrived, behind younger misses; a decoder that followed command
 or arrival order would hold a younger line at its critical token forever.
@@ -202,7 +202,7 @@ Clocks, resets and modes
      - clocks
    * - ``func``
      - ``test_mode`` 0, ``scan_en`` 0; ``bist_en`` asynchronous behind a synchronizer
-     - ``core_clk`` 8.511 ns, ``host_clk`` 10 ns, ``flash_dqs`` 20 ns, ``host_rclk``, ``flash_sck``
+     - ``core_clk`` 8.51 ns, ``host_clk`` 10 ns, ``flash_dqs`` 20 ns, ``host_rclk``, ``flash_sck``
    * - ``bist``
      - ``test_mode`` 0, ``scan_en`` 0, ``bist_en`` 1
      - as ``func``; the BIST runs on ``core_clk``
@@ -211,8 +211,9 @@ Clocks, resets and modes
      - ``core_clk`` at 40 ns only
 
 The three clocks are mutually asynchronous. ``host_rclk`` is ``host_clk`` forwarded on its output pad and ``flash_sck`` is
-``host_clk`` divided by 2, each a generated clock on its output port. Setup uncertainty is 3% of each period (0.256, 0.30,
-0.60 and 1.20 ns) and hold uncertainty 0.05 ns. Every crossing is a Gray-pointer FIFO or a two-flop synchronizer with a
+``host_clk`` divided by 2, each a generated clock on its output port. The core clock is timed at 8.51 ns, the
+specification's longest period, which is slightly faster than 117.5 MHz (8.5106 ns). Setup uncertainty is 3% of each period
+(0.256, 0.30, 0.60 and 1.20 ns) and hold uncertainty 0.05 ns. Every crossing is a Gray-pointer FIFO or a two-flop synchronizer with a
 bounded maximum delay.
 
 Each reset clears its own domain, and the other domain sees it through a synchronizer as a flush. The domain in reset raises
@@ -313,7 +314,10 @@ Sizes and margins
    * - miss slot size
      - 63 bytes of line plus one dropped leading byte: 64 bytes.
    * - cell count
-     - ``MISS_SLOTS`` sets the size; it is chosen at the first synthesis to come nearest 30,000 cells.
+     - Each miss slot costs about 3,900 cells, mostly its 64-byte buffer. At the first synthesis (run synth-slots) two to
+       six slots gave 27,761, 31,716, 34,616, 38,734 and 41,926 cells without buffers, pads and macros, so
+       ``MISS_SLOTS`` is 3, nearest the planned 30,000. Three slots still overlap two line reads with the decode of a
+       third, and the flash serves one read at a time.
 
 Verification
 ------------
