@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by reading concrete cases through it and
 recomputing its budgets. A second review added the cases from 14 on. Each row gives the failing case, its severity, the fix
-now in the specification, and the test or run that covers it. A cover marked *planned* does not exist yet.
+now in the specification, and the test or run that covers it. A cover marked *planned* does not exist yet. The bench
+runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
 
 .. list-table::
    :header-rows: 1
@@ -20,51 +21,56 @@ now in the specification, and the test or run that covers it. A cover marked *pl
      - serious
      - Tag writes use the bit masks (a fill writes its way's tag and valid bit and the LRU bit, a hit only the LRU bit). A
        slot keeps matching its line and victim until every lookup that read the tag word before its write has passed C2.
-     - pipeline model; bench: a hit to the other way in each cycle around a fill, two fills to one set (*planned*)
+     - pipeline model; bench ``test=hazards`` (a hit to the other way in each cycle around a fill, two fills to one
+       set) and ``test=protocol``; lookup unit bench
    * - 2
      - Replay breaks order or gives one request two tickets: a hit behind an index miss takes its ticket first, or a
        replayed request takes a second one.
      - serious
      - One ticket per request, on the pass that resolves it. A wait at C2 flushes C0 and C1, and the request and those behind
        it are reissued in order from a replay buffer. An index miss takes its slot and ticket on its first pass.
-     - message and pipeline models; bench: index miss followed by hits, two fetches of one missing line (*planned*)
+     - message and pipeline models; bench ``test=protocol`` (index miss ahead of a younger miss, then a hit) and
+       ``test=hazards`` (index miss then hits, two fetches of one missing line)
    * - 3
      - An odd flash address: octal DDR reads start at even addresses, so the previous line's last byte is parsed as a token.
      - serious
      - Reads start at the even address below, with an offset bit; the slot drops the leading byte (63 + 1 bytes fit 64).
-     - bench: every length 1 to 63 at odd and even addresses; the flash model rejects an odd start (*planned*)
+     - bench ``test=lengths`` (every length at odd and even starts; the flash model rejects an odd start); miss-slot
+       unit bench
    * - 4
      - The last byte of a read has no capture edge when each byte is captured on the next strobe edge.
      - serious
      - Next-edge capture, and every read runs one ``flash_sck`` cycle longer than its data.
-     - bench: data skew 0 and 4.5 ns after the strobe (*planned*); sign-off timing on ``flash_dq`` (*planned*)
+     - bench ``test=lengths`` at 0 and 4.5 ns of data skew; flash unit bench ``skew0`` and ``skew45``; sign-off timing
+       on ``flash_dq`` (*planned*)
    * - 5
      - A host reset alone leaves the core waiting for data that never comes, or stops the dictionary load for good.
      - serious
      - The core sees a host reset as a flush of requests, tickets, slots and crossings, keeps cache, index and dictionary,
        and restarts an unfinished load. ``host_ready`` stays low until both domains are ready.
-     - bench: host reset in each slot state and in each cycle of a crossing transfer, at ``MISS_SLOTS`` 2, 4 and 6
-       (*planned*)
+     - bench ``test=reset_host`` (in each slot state and in the dictionary load) and ``test=reset_sweep``; at
+       ``MISS_SLOTS`` 2 and 6 (*planned*)
    * - 6
      - A core reset alone leaves the flash read running, and its data become dictionary bytes.
      - serious
      - The sequencer aborts on a synchronized core reset and reports idle; the core holds its side of the data crossing until
        then. The strobe-domain reset is released only while ``flash_cs_n`` is high. Reset lengths are given in host and core
        cycles (32 of each).
-     - bench: core reset in each phase of a line read and of the dictionary load, both resets from a random start
-       (*planned*)
+     - bench ``test=reset_core`` (each phase of a line read and of the dictionary load) and ``test=reset_sweep`` (both
+       resets from random traffic); flash unit bench ``resets``
    * - 7
      - A corrupt or short line stops every later fetch, or a copy past byte 32 changes words already sent.
      - serious
      - Per-token checks in the decoder, length 0 rejected at the lookup; a corrupt line frees its slot without a tag write
        and its response carries ``host_rerr``.
-     - bench: each corrupt case followed by good traffic (*planned*); decoder unit bench (*planned*)
+     - bench ``test=corrupt``; decoder unit bench (every corrupt case)
    * - 8
      - In-order responses break the decode latency, and one assembly buffer is overwritten while it is sent.
      - serious
      - Two line assembly buffers; the decoder holds before the token that completes the critical word until its ticket is at
        the head and the crossing has room.
-     - decode-latency assertion and decoder unit bench; pipeline model with the hold (*planned*)
+     - decoder unit bench (latency assertion, at most 6 cycles); pipeline model with the hold; bench ``test=protocol``
+       and ``test=hazards`` (back-to-back misses with critical words 7 and 0)
    * - 9
      - The 10 pF board load exceeds the output pads' Liberty limits (2.1 pF, 1.2 ns at the slow corner).
      - serious
@@ -85,37 +91,40 @@ now in the specification, and the test or run that covers it. A cover marked *pl
      - Resident throughput falls to 940 words per 1000 cycles if bank reads wait for the head.
      - minor
      - The next hit's bank read starts while the head's last words are sent.
-     - bench workload run, ``hit_words_per_kcycle`` of at least 950 (*planned*)
+     - bench ``test=workload``: ``hit_words_per_kcycle`` 1000
    * - 13
      - The die was larger than the pads need (2720 um, not 2760).
      - minor
      - About 2740 um with the fillers beside the supply pads, fixed at RTL freeze.
-     - floorplan check in CI (*planned*)
+     - floorplan check in CI (``scripts/check_floorplan.tcl``)
    * - 14
      - A host reset during a line fill leaves a valid tag on a half-written line, so the victim or the new line hits on mixed
        data.
      - serious
      - A fill that has started finishes its four doublewords and its tag write before the flush drops its slot;
        ``host_ready`` stays low until then.
-     - bench: host reset in each cycle of a fill, then a fetch of the victim and of the new line (*planned*)
+     - bench ``test=reset_host`` (a host reset in each slot state, then the lines fetched again); lookup unit bench
+       (the flush lands on a started fill); a fetch of the victim after a reset in each cycle of a fill (*planned*)
    * - 15
      - The host sees ``host_ready`` fall one round trip late, so requests sent meanwhile are lost or overflow the crossing.
      - serious
      - Credit rule: the chip lowers ``host_ready`` with room for four more requests and accepts them.
-     - bench: host model with the pad round trip, crossing filled (*planned*)
+     - host port unit bench (credit rule with a 4-cycle host loop); bench host model with the round trip
+       (``test=random``)
    * - 16
      - ``host_rerr`` cannot mark all eight words, because the critical word may leave before a later token shows the line
        corrupt.
      - serious
      - ``host_rerr`` marks every word sent after the error is found, always the eighth; the host checks all eight.
-     - bench: corrupt token after a complete critical word (*planned*)
+     - bench ``test=corrupt``; decoder unit bench
    * - 17
      - A one-sided reset clears crossing pointers before the other domain knows, so a stale word is read as new.
      - serious
      - The side in reset raises its flush first and clears its pointers only after the other side acknowledges.
-     - crossing unit bench and bench: one-sided resets with an empty and a full crossing (*planned*)
+     - host port unit bench ``races`` (200 one-sided resets timed against the other clock) and flash unit bench
+       ``resets``
    * - 18
      - A lookup in a cycle that writes the index arrays reads stale outputs and can hit on another group's entry.
      - serious
      - Lookup issue is blocked in any cycle that writes the index arrays, as for a tag write.
-     - pipeline model; bench: index miss with lookups of neighbouring groups behind it (*planned*)
+     - pipeline model; lookup unit bench; bench case with neighbouring groups behind an index miss (*planned*)
