@@ -8,6 +8,9 @@ include tools/tools.mk
 include flow/kit.mk
 
 THREADS := 8
+# The slow corner's maximum RC: wire capacitance 12% above the platform's values, for the
+# flow's repairs and checks alike
+RC_CAPACITANCE_SCALE := 1.12
 TOP := cld_chip
 BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
@@ -25,12 +28,13 @@ SLOW_LIBS := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(PAD_SLOW_LIB)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
   NETLIST=$(CURDIR)/$(NETLIST) FLOW_SDC=$(abspath $(FLOW_SDC)) \
-  NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) SKIP_REPORT_METRICS=1
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) SKIP_REPORT_METRICS=1 \
+  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE)
 LAYOUT := $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place place-timing eqcheck early check-floorplan model cases-check signoff-ci ci clean FORCE
+.PHONY: all synth floorplan place place-timing cts eqcheck early check-floorplan model cases-check signoff-ci ci clean FORCE
 all: place-timing
 
 # Stage sums: one line for each input file, one for the settings given
@@ -46,7 +50,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) flow/config.mk flow/kit.mk flow/pads
   flow/pad_ring.tcl flow/macro_place.tcl flow/power_grid.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(SDC_FILES) flow/config.mk flow/scan.tcl \
   flow/scan_stitch.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
-PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl
+PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl flow/slow_corner_rc.tcl
 
 $(eval $(call stage_sum,synth,$(SYNTH_INPUTS),$(RTL_SOURCES) $(FLOW_SDC)))
 $(eval $(call stage_sum,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_SDC)))
@@ -85,23 +89,43 @@ $(PLACED).def: $(STAMPS)/place.sum
 # WNS_LIMIT (5% of the core clock's period)
 MODES := func bist shift
 WNS_LIMIT := -0.43
-# The slow corner's maximum RC: wire capacitance 12% above the platform's values
-RC_CAPACITANCE_SCALE := 1.12
 PLACE_TIMING := $(BUILD)/timing/place
 
 $(RESULTS)/3_5_place_dp.odb: $(STAMPS)/place_repair.sum
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Each mode's timing at the slow corner: $(call time_modes,database,report folder,tree built,spef)
+time_modes = mkdir -p $(2); failed=""; for mode in $(MODES); do \
+	  DATABASE=$(1) SDC=$(dir $(FLOW_SDC))$$mode.sdc MODE=$$mode OUT=$(2)/$$mode CLOCK_TREE_BUILT=$(3) SPEF=$(4) \
+	  WNS_LIMIT=$(WNS_LIMIT) RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) \
+	  LIBS="$(SLOW_LIBS)" $(LAYOUT) -log $(2)/$$mode.log flow/report_timing.tcl > /dev/null \
+	  || failed="$$failed $$mode"; \
+	  grep -h "FLW-006[01]\]" $(2)/$$mode.log || tail -3 $(2)/$$mode.log; \
+	done; \
+	test -z "$$failed" || { echo "timing fails in:$$failed (reports in $(2))"; false; }
 
 place-timing: $(RESULTS)/3_5_place_dp.odb
-	@mkdir -p $(PLACE_TIMING)
-	@failed=""; for mode in $(MODES); do \
-	  DATABASE=$< SDC=$(dir $(FLOW_SDC))$$mode.sdc MODE=$$mode OUT=$(PLACE_TIMING)/$$mode \
-	  WNS_LIMIT=$(WNS_LIMIT) RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) \
-	  LIBS="$(SLOW_LIBS)" $(LAYOUT) -log $(PLACE_TIMING)/$$mode.log flow/report_timing.tcl > /dev/null \
-	  || failed="$$failed $$mode"; \
-	  grep -h "FLW-006[01]\]" $(PLACE_TIMING)/$$mode.log || tail -3 $(PLACE_TIMING)/$$mode.log; \
-	done; \
-	test -z "$$failed" || { echo "placement timing fails in:$$failed (reports in $(PLACE_TIMING))"; false; }
+	@$(call time_modes,$<,$(PLACE_TIMING),0,)
+
+# Clock trees: our core clock trunk and balance, the tree builder below it, repair behind it;
+# then the core clock's insertion and skew, and each mode's timing on propagated clocks
+CLOCK_INSERTION_LIMIT := 3.5
+CLOCK_SKEW_LIMIT := 0.6
+CTS_INPUTS := $(RESULTS)/3_5_place_dp.odb $(SDC_FILES) flow/config.mk flow/clock_trunk.tcl \
+  flow/clock_sinks.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/slow_corner_rc.tcl
+$(eval $(call stage_sum,cts,$(CTS_INPUTS),$(FLOW_SDC)))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+	@mkdir -p $(BUILD)/timing/cts
+	@DATABASE=$< SDC=$(FLOW_SDC) CLOCK=core_clk OUT=$(BUILD)/timing/cts/core_clk \
+	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) LIBS="$(SLOW_LIBS)" \
+	  $(LAYOUT) -log $(BUILD)/timing/cts/core_clk.log flow/clock_report.tcl > /dev/null; \
+	  status=$$?; grep -h "FLW-010[123]\]" $(BUILD)/timing/cts/core_clk.log; \
+	  $(call time_modes,$<,$(BUILD)/timing/cts,1,) && test $$status = 0
 
 eqcheck: place
 	@$(call equivalence,$(TOP),$(BUILD)/equivalence,$(abspath $(RTL_SOURCES)),$(PLACED).unscanned.v)

@@ -30,7 +30,8 @@ export CORE_AREA = 360 359.10 2379.84 2377.62
 export FOOTPRINT_TCL = $(FLOW_DIR)pad_ring.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl
 export PDN_TCL = $(FLOW_DIR)power_grid.tcl
-export MACRO_PLACE_HALO = 20 20
+export SRAM_HALO = 20
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 
 # Scan: flops take their scan twins after the floorplan, chains are stitched after a first placement
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
@@ -47,6 +48,28 @@ export PLACE_DENSITY = 0.60
 # placement missed the core clock by 3.6 ns on weak drivers alone (run flow-02).
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
 export MODE_SDCS = $(foreach mode,func bist shift,$(dir $(FLOW_SDC))$(mode).sdc)
+
+# Clock tree: our own trunk for the core clock, from the south-west pad to the sinks' centroid
+# and on to a tap in each SRAM channel and in the west column; the tree builder below the taps.
+# The kit's fanout limit of 8 binds the clock nets too.
+export PRE_CTS_TCL = $(FLOW_DIR)clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING = 400
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# Balance behind the tree: delay cells bring each branch's registers to the latest branch, and
+# delay cells or buffers hold the SRAMs' clock pins to at most 0.4 ns ahead of the latest register
+export CLOCK_BALANCE_PORT = core_clk
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+export CLOCK_SRAM_DELAY_CELL = sg13g2_buf_2
+export CLOCK_SRAM_LEAD = 0.4
+
+# Repair behind the tree: the stock repair is skipped for our own, which reads the constraints
+# again with the tree built. Hold into the SRAMs needs margin at the slow corner.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
 
 # Signals on Metal1 to Metal5: routes from Metal2 up, Metal1 only for pin access beside the
 # rails. The grid takes TopMetal1, TopMetal2 and Metal5 over the SRAMs.

@@ -10,7 +10,7 @@ set core [$block getCoreArea]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
-set halo 20
+set halo $::env(SRAM_HALO)
 set north_band 180
 set bank_channel 120
 set copy_channel 110

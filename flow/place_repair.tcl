@@ -8,6 +8,9 @@ foreach sdc $::env(MODE_SDCS) {
   read_sdc -mode $mode $sdc
   define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
 }
+# Repairs aim at the slow corner's maximum RC, as the checks time it
+source [file join [file dirname [info script]] slow_corner_rc.tcl]
+
 estimate_parasitics -placement
 report_wns
 report_tns

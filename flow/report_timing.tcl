@@ -4,31 +4,17 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(DATABASE)
+set tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 
 set mode $::env(MODE)
 set limit $::env(WNS_LIMIT)
 set out $::env(OUT)
 
-# Wires at the slow corner's maximum RC: the platform's layer values with the capacitance
-# raised by RC_CAPACITANCE_SCALE
-set capacitance_scale $::env(RC_CAPACITANCE_SCALE)
-foreach command {set_layer_rc set_wire_rc} {
-  rename $command platform_$command
-  proc $command {args} [string map [list COMMAND $command] {
-    set index [lsearch -exact $args -capacitance]
-    if {$index >= 0} {
-      incr index
-      lset args $index [expr {[lindex $args $index] * $::capacitance_scale}]
-    }
-    platform_COMMAND {*}$args
-  }]
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-foreach command {set_layer_rc set_wire_rc} {
-  rename $command {}
-  rename platform_$command $command
-}
+source [file join [file dirname [info script]] slow_corner_rc.tcl]
 
 set extracted [expr {[info exists ::env(SPEF)] && $::env(SPEF) != {}}]
 if {$extracted} {
@@ -90,7 +76,7 @@ proc forwarding_delay {clock} {
 # Before the tree the clocks are ideal, so a clock forwarded through an output pad would reach
 # its port with none of the pad's delay, which the data beside it does see. Each generated
 # clock gets the delay of its forwarding cells as source latency.
-if {!$extracted} {
+if {!$tree_built} {
   foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
       set delay [forwarding_delay $clock]
@@ -213,6 +199,18 @@ dict for {key ends} $groups {
     puts $report [format "  %8.3f %5d %4d (%3d)  %s -> %s" [get_property $path_end slack] $failing $cells $buffers \
       [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
   }
+}
+# Hold: failing endpoints by launching and capturing clock
+set hold_groups [dict create]
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+  set key "[clock_name [get_property $path_end startpoint_clock]] -> [clock_name [get_property $path_end endpoint_clock]]"
+  dict lappend hold_groups $key $path_end
+}
+puts $report "\nHold below 0: endpoints, worst slack and its path, by group"
+dict for {key ends} $hold_groups {
+  set path_end [lindex $ends 0]
+  puts $report [format "  %-26s %6d %8.3f  %s -> %s" $key [llength $ends] [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
 close $report
 

@@ -1,0 +1,137 @@
+# Core clock balance behind the tree builder, at the slow corner
+# Each tap's tree takes as many levels as its sinks need, so the branches' registers arrive
+# apart (the west column, with the fewest sinks, first). Delay cells ahead of each early branch's
+# last stage bring its mean to the latest one. The SRAMs' own trees are shallower still, and may
+# lead the registers by CLOCK_SRAM_LEAD at most, which keeps their reads early within the skew
+# target; each SRAM clock pin that leads further gets delay cells or buffers of its own.
+
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
+set block [ord::get_db_block]
+set delay_cell [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+set port $::env(CLOCK_BALANCE_PORT)
+set added 0
+
+# A delay cell between a pin and its net, beside the pin's cell
+proc delay_before {iterm} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  incr ::clock_balance_cells
+  set cell [odb::dbInst_create $block $::clock_delay_master clock_delay_$::clock_balance_cells]
+  set location [$inst getLocation]
+  $cell setLocation [lindex $location 0] [lindex $location 1]
+  $cell setPlacementStatus PLACED
+  set padded [odb::dbNet_create $block clock_delay_$::clock_balance_cells]
+  $padded setSigType CLOCK
+  $iterm disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $padded
+  $iterm connect $padded
+}
+set ::clock_delay_master $delay_cell
+set ::clock_balance_cells 0
+
+# Mean arrival of each branch's registers
+proc branch_means {port} {
+  estimate_parasitics -placement
+  set sums [dict create]
+  foreach sink [clock_sinks $port] {
+    lassign $sink name branch macro
+    if {$macro || $branch == "trunk"} {
+      continue
+    }
+    if {![dict exists $sums $branch]} {
+      dict set sums $branch 0.0
+      dict set counts $branch 0
+    }
+    dict incr counts $branch
+    dict set sums $branch [expr {[dict get $sums $branch] + [sink_arrival $name]}]
+  }
+  set means [dict create]
+  dict for {branch sum} $sums {
+    dict set means $branch [expr {$sum / [dict get $counts $branch]}]
+  }
+  return $means
+}
+
+# Branches: pad the earliest until every mean is within half a delay cell of the latest
+set step {}
+for {set round 0} {$round < 40} {incr round} {
+  set means [branch_means $port]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest_branch {}
+  dict for {branch mean} $means {
+    if {$earliest_branch == {} || $mean < [dict get $means $earliest_branch]} {
+      set earliest_branch $branch
+    }
+  }
+  set gap [expr {$latest - [dict get $means $earliest_branch]}]
+  if {$step != {} && $gap < $step / 2.0} {
+    break
+  }
+  set last {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clock_branch_${earliest_branch}_(\[0-9\]+)\$" [$inst getName] -> stage] && ($last == {} || $stage > [lindex $last 0])} {
+      set last [list $stage $inst]
+    }
+  }
+  delay_before [[lindex $last 1] findITerm A]
+  if {$step == {}} {
+    set before [dict get $means $earliest_branch]
+    set step [expr {[dict get [branch_means $port] $earliest_branch] - $before}]
+  }
+}
+set means [branch_means $port]
+dict for {branch mean} $means {
+  utl::info FLW 91 [format "Core clock branch %s: registers' mean arrival %.3f ns." $branch $mean]
+}
+
+# SRAM clock pins that lead the latest register by more than the allowed lead
+set latest_register -Inf
+set srams {}
+foreach sink [clock_sinks $port] {
+  lassign $sink name branch macro
+  if {$macro} {
+    lappend srams $name
+  } else {
+    set latest_register [expr {max($latest_register, [sink_arrival $name])}]
+  }
+}
+set floor [expr {$latest_register - $::env(CLOCK_SRAM_LEAD)}]
+# Each pin takes the larger cell where it fits, and else the smaller; a cell that would bring the
+# pin past the latest register is taken out again
+proc undo_delay {iterm net} {
+  set padded [$iterm getNet]
+  foreach pin [$padded getITerms] {
+    if {[$pin isOutputSignal]} {
+      set cell [$pin getInst]
+    }
+  }
+  $iterm disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $padded
+  $iterm connect $net
+  incr ::clock_balance_cells -1
+}
+set masters [list $delay_cell [[ord::get_db] findMaster $::env(CLOCK_SRAM_DELAY_CELL)]]
+foreach name $srams {
+  lassign [split $name /] inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  foreach master $masters {
+    set ::clock_delay_master $master
+    for {set count 0} {$count < 8 && [sink_arrival $name] < $floor} {incr count} {
+      set net [$iterm getNet]
+      delay_before $iterm
+      estimate_parasitics -placement
+      if {[sink_arrival $name] > $latest_register} {
+        undo_delay $iterm $net
+        estimate_parasitics -placement
+        break
+      }
+    }
+  }
+}
+set ::clock_delay_master $delay_cell
+utl::info FLW 92 [format "Core clock balance: %d delay cells, latest register %.3f ns, SRAM clock pins from %.3f ns." \
+  $::clock_balance_cells $latest_register $floor]
