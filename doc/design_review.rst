@@ -48,8 +48,8 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - serious
      - The core sees a host reset as a flush of requests, tickets, slots and crossings, keeps cache, index and dictionary,
        and restarts an unfinished load. ``host_ready`` stays low until both domains are ready.
-     - bench ``test=reset_host`` (in each slot state and in the dictionary load) and ``test=reset_sweep``; at
-       ``MISS_SLOTS`` 2 and 6 (*planned*)
+     - bench ``test=reset_host`` (in each slot state and in the dictionary load) and ``test=reset_sweep``; the reset,
+       random and hazard runs again at ``MISS_SLOTS`` 2 and 6 (``tests/slots/run.sh``)
    * - 6
      - A core reset alone leaves the flash read running, and its data become dictionary bytes.
      - serious
@@ -103,8 +103,9 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - serious
      - A fill that has started finishes its four doublewords and its tag write before the flush drops its slot;
        ``host_ready`` stays low until then.
-     - bench ``test=reset_host`` (a host reset in each slot state, then the lines fetched again); lookup unit bench
-       (the flush lands on a started fill); a fetch of the victim after a reset in each cycle of a fill (*planned*)
+     - bench ``test=reset_host`` (a host reset in each slot state, then the lines fetched again; a host reset at the
+       minimum length in each core cycle of a fill whose victim is a valid line, then the victim and the new line
+       fetched again); lookup unit bench (the flush lands on a started fill)
    * - 15
      - The host sees ``host_ready`` fall one round trip late, so requests sent meanwhile are lost or overflow the crossing.
      - serious
@@ -127,4 +128,5 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - A lookup in a cycle that writes the index arrays reads stale outputs and can hit on another group's entry.
      - serious
      - Lookup issue is blocked in any cycle that writes the index arrays, as for a tag write.
-     - pipeline model; lookup unit bench; bench case with neighbouring groups behind an index miss (*planned*)
+     - pipeline model; lookup unit bench; bench ``test=protocol`` (the record write of an index miss on group 5
+       meets lookups of groups 6 and 7, swept over 0 to 20 host cycles)
