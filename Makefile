@@ -34,7 +34,7 @@ LAYOUT := $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place place-timing cts eqcheck early check-floorplan model cases-check signoff-ci ci clean FORCE
+.PHONY: all synth floorplan place place-timing cts grt route eqcheck early check-floorplan model cases-check signoff-ci ci clean FORCE
 all: place-timing
 
 # Stage sums: one line for each input file, one for the settings given
@@ -126,6 +126,27 @@ cts: $(RESULTS)/4_cts.odb
 	  $(LAYOUT) -log $(BUILD)/timing/cts/core_clk.log flow/clock_report.tcl > /dev/null; \
 	  status=$$?; grep -h "FLW-010[123]\]" $(BUILD)/timing/cts/core_clk.log; \
 	  $(call time_modes,$<,$(BUILD)/timing/cts,1,) && test $$status = 0
+
+# Global routing on Metal2 to Metal5 with antenna repair and the repairs in every mode; it
+# fails on any overflow
+GRT_INPUTS := $(RESULTS)/4_cts.odb $(SDC_FILES) flow/config.mk flow/global_route_setup.tcl flow/slow_corner_rc.tcl
+$(eval $(call stage_sum,grt,$(GRT_INPUTS),$(FLOW_SDC)))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+
+# The last congestion figure must leave every gcell edge within its real tracks
+GRT_LOG := $(BUILD)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log
+grt: $(RESULTS)/5_1_grt.odb
+	@! grep -h "GRT-0115\|GRT-0116" $(GRT_LOG)
+	@last=$$(grep -h "GRT-9010\|GRT-9038" $(GRT_LOG) | tail -1); echo "$${last:-no overflow}"; \
+	  test -z "$$last" || echo "$$last" | grep -q "all have free tracks"
+
+# Detailed routing, antenna repair, fill cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: grt $(RESULTS)/5_route.odb
 
 eqcheck: place
 	@$(call equivalence,$(TOP),$(BUILD)/equivalence,$(abspath $(RTL_SOURCES)),$(PLACED).unscanned.v)

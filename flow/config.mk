@@ -42,7 +42,7 @@ export SCAN_CHAINS = 8
 # The pads drive the ports, so they get no buffers. Global placement follows wire length alone.
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 
 # Placement repair: after detailed placement, setup repair in every mode at once. Without it
 # placement missed the core clock by 3.6 ns on weak drivers alone (run flow-02).
@@ -75,3 +75,12 @@ export HOLD_SLACK_MARGIN = 0.1
 # rails. The grid takes TopMetal1, TopMetal2 and Metal5 over the SRAMs.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
+
+# Global routing: our layer adjustments, and the repairs after it in every mode
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_setup.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Fill cells alone, since the kit's decap cells break rule M1.b once routed
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

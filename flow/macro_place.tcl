@@ -2,7 +2,7 @@
 # From the north edge down: the north band, the two bank rows around the bank channel, the
 # dictionary pair around the copy channel, the index pair and tag around the lookup channel,
 # and the south band. Each pair faces its channel: the upper row in R0 (pins down), the lower
-# row in MX (pins up). The banks sit flush east, which leaves the west column free of macros.
+# row in MX (pins up). The banks sit at the east edge, which leaves the west column free of macros.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,6 +17,7 @@ set copy_channel 110
 set lookup_channel 110
 set pair_spacing 200
 set row_gap 40
+set east_corridor 40
 
 proc find_macro {pattern} {
   set found {}
@@ -65,8 +66,10 @@ set index0 [find_macro *u_index0*]
 set index1 [find_macro *u_index1*]
 set tag [find_macro *u_tag*]
 
-# Columns: the banks flush east inside their halo, the other macros aligned with bank 0
-set east_column [expr {$core_right - $halo - [macro_width $bank1]}]
+# Columns: the banks against the east edge but for a corridor to the east pads, the other macros
+# aligned with bank 0. No wire crosses a bank on Metal2 or Metal4, so the corridor, the gaps
+# between the banks and the west column carry every upright wire of the bank channel.
+set east_column [expr {$core_right - $halo - $east_corridor - [macro_width $bank1]}]
 set west_column [expr {$east_column - $row_gap - [macro_width $bank0]}]
 set tag_column [expr {$west_column + [macro_width $index1] + $row_gap}]
 

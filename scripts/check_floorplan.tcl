@@ -106,7 +106,9 @@ foreach inst [$block getInsts] {
 }
 check {$intruders == 0} "no cell within a halo ($intruders found)"
 set west_free [tcl::mathfunc::min {*}[lmap m $macros {expr {[um [[$m getBBox] xMin]] - [um [$core xMin]]}}]]
-check {$west_free >= 380} [format "west column free of macros: %.1f um" $west_free]
+# The banks leave a 40 um corridor at the east edge for the east pads' wires (run flow-04), so the
+# west column is 350 um rather than the plan's first 390
+check {$west_free >= 340} [format "west column free of macros: %.1f um" $west_free]
 
 # Macros: R0 with pins down over a channel, MX with pins up below it
 set turned {}
