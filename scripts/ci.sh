@@ -29,6 +29,7 @@ check unit_decode tests/unit/decode/run.sh
 check unit_core tests/unit/core/run.sh
 check unit_bist tests/unit/bist/run.sh
 check signoff_function make signoff-ci
+check bench_slots tests/slots/run.sh
 check flow_place make place
 check equivalence make eqcheck
 check signoff_early make early
