@@ -4,6 +4,7 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 # Place and route runs the stock flow's scripts
 LAYOUT_EXE := /usr/local/bin/laypnr
+LAYOUT_HOOKS := PRE_FINAL_REPORT_TCL=$(abspath $(TOOLS_DIR)extract_faults.tcl)
 
 # Synthesis: $(call synthesize,top,out folder,sources,sdc)
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$(3)" SYNTH_SDC=$(4) \
