@@ -29,12 +29,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
   NETLIST=$(CURDIR)/$(NETLIST) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) SKIP_REPORT_METRICS=1 \
-  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE)
+  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) $(LAYOUT_HOOKS)
 LAYOUT := $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place place-timing cts grt route eqcheck early check-floorplan model cases-check signoff-ci ci clean FORCE
+.PHONY: all synth floorplan place place-timing cts grt route final eqcheck early check-floorplan model cases-check signoff-ci ci clean FORCE
 all: place-timing
 
 # Stage sums: one line for each input file, one for the settings given
@@ -118,13 +118,15 @@ $(eval $(call stage_sum,cts,$(CTS_INPUTS),$(FLOW_SDC)))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
 
-cts: $(RESULTS)/4_cts.odb
-	@mkdir -p $(BUILD)/timing/cts
-	@DATABASE=$< SDC=$(FLOW_SDC) CLOCK=core_clk OUT=$(BUILD)/timing/cts/core_clk \
+# The core clock's insertion and skew: $(call clock_check,database,report folder,spef)
+clock_check = mkdir -p $(2); DATABASE=$(1) SDC=$(FLOW_SDC) CLOCK=core_clk OUT=$(2)/core_clk SPEF=$(3) \
 	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) LIBS="$(SLOW_LIBS)" \
-	  $(LAYOUT) -log $(BUILD)/timing/cts/core_clk.log flow/clock_report.tcl > /dev/null; \
-	  status=$$?; grep -h "FLW-010[123]\]" $(BUILD)/timing/cts/core_clk.log; \
+	  $(LAYOUT) -log $(2)/core_clk.log flow/clock_report.tcl > /dev/null; \
+	  status=$$?; grep -h "FLW-010[123]\]" $(2)/core_clk.log || tail -3 $(2)/core_clk.log
+
+cts: $(RESULTS)/4_cts.odb
+	@$(call clock_check,$<,$(BUILD)/timing/cts,); \
 	  $(call time_modes,$<,$(BUILD)/timing/cts,1,) && test $$status = 0
 
 # Global routing on Metal2 to Metal5 with antenna repair and the repairs in every mode; it
@@ -147,6 +149,15 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: grt $(RESULTS)/5_route.odb
+
+# Final database, extracted parasitics and the merged GDS; then the core clock and every mode's
+# timing on the extracted wires
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+final: route $(RESULTS)/6_final.def
+	@$(call clock_check,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,$(RESULTS)/6_final.spef); \
+	  $(call time_modes,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,1,$(RESULTS)/6_final.spef) && test $$status = 0
 
 eqcheck: place
 	@$(call equivalence,$(TOP),$(BUILD)/equivalence,$(abspath $(RTL_SOURCES)),$(PLACED).unscanned.v)
