@@ -150,10 +150,23 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 route: grt $(RESULTS)/5_route.odb
 
-# Final database, extracted parasitics and the merged GDS; then the core clock and every mode's
-# timing on the extracted wires
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# Final database, extracted parasitics and the merged GDS with the kit's seal ring around the
+# die and its metal fill; then the core clock and every mode's timing on the extracted wires.
+# The kit's Activ and poly fill takes far longer on this die and is left out.
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+DIE_SIZE := $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk))
+SEAL_RING := $(BUILD)/seal/sealring.gds
+
+$(SEAL_RING): flow/config.mk
+	@mkdir -p $(@D)
+	cd $(@D) && $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  -rd output=$(abspath $@) > sealring.log 2>&1
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(SEAL_RING)
+	$(ORFS) SEAL_GDS=$(abspath $(SEAL_RING)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cd $(@D) && $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=6_final.gds -rd no_activ 6_final.gds \
+	  > $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/base/6_metal_fill.log 2>&1
 
 final: route $(RESULTS)/6_final.def
 	@$(call clock_check,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,$(RESULTS)/6_final.spef); \
