@@ -14,4 +14,4 @@ source /opt/signoff/sdc.tcl
 source constraints/host_port.sdc
 source constraints/flash_port.sdc
 source constraints/crossings.sdc
-source constraints/scan_data.sdc
+source constraints/scan_in.sdc

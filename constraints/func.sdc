@@ -12,7 +12,7 @@ source /opt/signoff/sdc.tcl
 source constraints/host_port.sdc
 source constraints/flash_port.sdc
 source constraints/crossings.sdc
-source constraints/scan_data.sdc
+source constraints/scan_in.sdc
 
 # bist_en is asynchronous and meets a synchronizer first, so it takes a bound and no port budget
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports bist_en]

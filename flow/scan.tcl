@@ -46,11 +46,10 @@ proc net_driver {net} {
   return NULL
 }
 
-# A flop clocked on the falling edge: an odd number of inverters between its clock pin and
-# the first cell that is neither buffer nor inverter
-proc falling_edge_flop {inst} {
+# A net traced back through buffers and inverters: the net that the first other cell drives,
+# and whether an odd number of inverters stands between
+proc net_source {net} {
   set inverted 0
-  set net [[$inst findITerm CLK] getNet]
   while {$net != "NULL"} {
     set driver [net_driver $net]
     if {$driver == "NULL"} {
@@ -64,16 +63,66 @@ proc falling_edge_flop {inst} {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return $inverted
+  return [list $net $inverted]
 }
 
-# A synchronizer's first stage: its output feeds one flop's data pin and nothing else
+# A flop clocked on the falling edge: an odd number of inverters between its clock pin and
+# the first cell that is neither buffer nor inverter
+proc falling_edge_flop {inst} {
+  return [lindex [net_source [[$inst findITerm CLK] getNet]] 1]
+}
+
+# Test muxes (clock, reset bypass and scan-out) are kit muxes selected by test_mode: the input
+# that such a mux passes while test_mode is 0, or nothing for any other cell
+proc functional_mux_input {inst} {
+  if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  lassign [net_source [[$inst findITerm S] getNet]] select inverted
+  if {$select == "NULL" || [$select getName] != [[pad_core_net test_mode] getName]} {
+    return {}
+  }
+  return [expr {$inverted ? "A1" : "A0"}]
+}
+
+# Clock domain of a flop in the functional modes: the input port whose pad reaches its clock
+# pin through buffers, inverters and the functional input of each test clock mux
+proc flop_clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while 1 {
+    set net [lindex [net_source $net] 0]
+    set driver [expr {$net == "NULL" ? "NULL" : [net_driver $net]}]
+    if {$driver == "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isPad]} {
+      return [[lindex [[[$cell findITerm pad] getNet] getBTerms] 0] getName]
+    }
+    set input [functional_mux_input $cell]
+    if {$input == {}} {
+      break
+    }
+    set net [[$cell findITerm $input] getNet]
+  }
+  utl::error FLW 34 "The clock pin of [$inst getName] reaches no clock pad through buffers and test clock muxes."
+}
+
+# A synchronizer's first stage: its output feeds one flop's data pin and nothing else, scan
+# inputs and the scan-out muxes' test inputs aside
 proc synchronizer_first_stage {inst} {
   set loads {}
   foreach iterm [[flop_output_net $inst] getITerms] {
-    if {[$iterm getInst] != $inst && [$iterm isInputSignal]} {
-      lappend loads $iterm
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$load == $inst || ![$iterm isInputSignal] || ($pin == "SCD" && [is_scan_flop $load])} {
+      continue
     }
+    set functional [functional_mux_input $load]
+    if {$functional != {} && $pin ni [list S $functional]} {
+      continue
+    }
+    lappend loads $iterm
   }
   if {[llength $loads] != 1} {
     return 0
