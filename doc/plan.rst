@@ -235,7 +235,9 @@ Scan
 In ``shift`` every flop reaches ``core_clk`` through the test clock muxes, the reset synchronizers are bypassed and the clock
 gates are held open. Eight chains are stitched by location after the first global placement, with ``host_addr[7:0]`` as scan
 inputs and ``host_rdata[7:0]`` as scan outputs, the falling-edge flops at the head of their chains and no chain ending on a
-synchronizer's first stage.
+synchronizer's first stage. Each chain keeps to one clock domain of the functional modes, so that no scan-data path
+crosses clocks there: six core chains of 884 or 885 flops, one host chain of 331 and one strobe chain of 149, whose
+falling-edge flops lead it (run scan-01).
 
 Floorplan
 ---------

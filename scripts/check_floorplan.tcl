@@ -21,6 +21,9 @@ set settings [dict create]
 set channel [open $flow_dir/config.mk]
 foreach line [split [read $channel] \n] {
   if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+    dict for {known known_value} $settings {
+      set value [string map [list "\$($known)" $known_value] $value]
+    }
     dict set settings $name [string trim $value]
   }
 }
@@ -177,12 +180,11 @@ foreach inst [$block getInsts] {
   }
 }
 check {$plain == 0} "every flop is a scan flop ($plain plain)"
-set lengths {}
+set lengths [dict create]
 for {set i 0} {$i < $chain_count} {incr i} {
   set chain [scan_chain $i]
   if {$chain == {}} {
     check 0 "chain $i starts at host_addr\[$i\]"
-    lappend lengths 0
     continue
   }
   foreach inst $chain {
@@ -213,11 +215,16 @@ for {set i 0} {$i < $chain_count} {incr i} {
   set order [lmap inst $chain {falling_edge_flop $inst}]
   check {$order == [lsort -decreasing $order]} "chain $i has its [llength [lsearch -all $order 1]] falling-edge flops first"
   check {![synchronizer_first_stage [lindex $chain end]]} "chain $i ends on [[lindex $chain end] getName], no synchronizer's first stage"
-  lappend lengths [llength $chain]
+  set domains [lsort -unique [lmap inst $chain {flop_clock_domain $inst}]]
+  check {[llength $domains] == 1} "chain $i keeps to one clock domain ($domains)"
+  dict lappend lengths [lindex $domains 0] [llength $chain]
 }
 set missed [llength [lsearch -all [dict values $flops] 0]]
 check {$missed == 0} "every scan flop is on a chain ($missed off)"
-check {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} "chains balanced: $lengths"
+dict for {domain domain_lengths} $lengths {
+  check {[tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths] <= 1} \
+    "chains of $domain balanced: $domain_lengths"
+}
 
 # Routing layers: signals on Metal1 to Metal5, nothing of theirs above (the ports sit on the pads)
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
