@@ -1,8 +1,9 @@
 // xSPI octal DDR read sequencer on the host clock.
 // Commands cross from the core in a 4-entry FIFO. Each read moves one byte per host cycle: flash_sck toggles
-// every cycle from its register, so it runs at half the host clock, and the data phase gets one extra flash_sck
-// cycle so that the last byte has a strobe edge. Between reads flash_cs_n stays high for at least two flash_sck
-// cycles, and the per-read clear of the strobe capture is pulsed there. Either reset ends a read at once.
+// every cycle from its register, so it runs at half the host clock, half a cycle after the byte it samples
+// leaves, and the data phase gets one extra flash_sck cycle so that the last byte has a strobe edge. Between
+// reads flash_cs_n stays high for at least two flash_sck cycles, and the per-read clear of the strobe capture
+// is pulsed there. Either reset ends a read at once.
 module cld_flash_seq (
     input  wire        host_clock,
     input  wire        host_reset_n,
@@ -121,19 +122,28 @@ module cld_flash_seq (
         end
     end
 
-    // flash_cs_n and flash_sck
+    // chip select
     always @(posedge host_clock or negedge host_reset_n) begin
-        if (!host_reset_n) begin
+        if (!host_reset_n)
             flash_cs_n <= 1'b1;
-            sck <= 1'b0;
-        end else if (state == ARM) begin
+        else if (state == ARM)
             flash_cs_n <= 1'b0;
-        end else if (state == ACTIVE) begin
-            if (remaining != 13'd0)
-                sck <= ~sck;
-            else
-                flash_cs_n <= 1'b1;
-        end
+        else if (state == ACTIVE && remaining == 13'd0)
+            flash_cs_n <= 1'b1;
+    end
+
+    // flash_sck toggles on the falling edge, half a cycle after the rising edge that launches flash_cs_n and
+    // flash_dq; toggled on that edge it reached the pads up to 3 ns after the pins had changed. Both leave through
+    // pads of about 4.4 ns (slow) or 2 ns (fast) into 10 pF, and host_clk's input pad passes a falling edge about
+    // 1.1 ns (slow) or 0.7 ns (fast) later than a rising one. So at the slow pins a byte changes about 3.7 ns after
+    // a flash_sck edge and 6.3 ns before the next: 6.3 - 4.0 - 0.6 = 1.7 ns of setup and 3.7 ns of hold. 5% OCV,
+    // the pads' rise and fall spread and the enable's release arc (about 2 ns faster than a drive) leave about
+    // 0.7 ns of setup and 1.0 ns of hold (0.6 and 2.8 ns at the fast corner).
+    always @(negedge host_clock or negedge host_reset_n) begin
+        if (!host_reset_n)
+            sck <= 1'b0;
+        else if (state == ACTIVE && remaining != 13'd0)
+            sck <= ~sck;
     end
 
     cld_clock_buffer u_sck_buffer (

@@ -9,7 +9,8 @@ module flash_tb;
     localparam real CORE_PERIOD = 8.511;
     localparam real HOST_PERIOD = 10.0;
     localparam real DQS_DELAY = 2.7;
-    localparam real DQ_BOARD_DELAY = 2.0;
+    localparam real PIN_SETUP = 4.0;
+    localparam real PIN_WINDOW = HOST_PERIOD - PIN_SETUP;
     localparam integer RESET_CYCLES = 32;
 
     reg         core_clk = 1'b0;
@@ -137,11 +138,11 @@ module flash_tb;
         return mixed[23:16] ^ address[7:0];
     endfunction
 
-    // flash model: the flash sees the chip's data 2 ns after each flash_sck edge
+    // flash model: the flash samples the chip's pins at each flash_sck edge
     wire [7:0] board_dq;
     wire       board_oe;
-    assign #(DQ_BOARD_DELAY) board_dq = flash_dq_out;
-    assign #(DQ_BOARD_DELAY) board_oe = flash_dq_oe;
+    assign board_dq = flash_dq_out;
+    assign board_oe = flash_dq_oe;
 
     integer     sck_edges = 0;
     logic [23:0] read_address;
@@ -185,6 +186,38 @@ module flash_tb;
         read_expected = 1'b0;
         if (flash_dqs)
             flash_dqs <= #3 1'b0;
+    end
+
+    // Output window at the pins: flash_dq and flash_cs_n change after a flash_sck edge, never with it, and stay
+    // stable PIN_SETUP before the next; within a read, flash_dq changes within PIN_WINDOW of its edge. flash_cs_n
+    // rises well after the last edge, since no edge follows. A reset changes the pins at once and is exempt.
+    wire [7:0]  pin_dq = flash_dq_oe ? flash_dq_out : 8'hzz;
+    realtime    sck_time = -1000.0;
+    realtime    pin_time = -1000.0;
+    realtime    select_time = -1000.0;
+    reg         pin_select = 1'b1;
+    integer     pin_changes = 0;
+
+    always @(flash_sck) begin
+        if (live && host_reset_n && $realtime == pin_time)
+            fail("flash_dq or flash_cs_n changed with a flash_sck edge");
+        else if (live && host_reset_n && !flash_cs_n && $realtime - pin_time < PIN_SETUP)
+            fail($sformatf("flash_dq or flash_cs_n changed %0.2f ns before a flash_sck edge", $realtime - pin_time));
+        sck_time = $realtime;
+    end
+
+    always @(pin_dq or flash_cs_n) begin
+        if (live && host_reset_n) begin
+            if ($realtime == sck_time)
+                fail("flash_dq or flash_cs_n changed with a flash_sck edge");
+            else if (!pin_select && !flash_cs_n && sck_time > select_time && $realtime - sck_time > PIN_WINDOW)
+                fail($sformatf("flash_dq or flash_cs_n changed %0.2f ns after a flash_sck edge", $realtime - sck_time));
+            pin_changes = pin_changes + 1;
+        end
+        if (pin_select && !flash_cs_n)
+            select_time = $realtime;
+        pin_select = flash_cs_n;
+        pin_time = $realtime;
     end
 
     always @(flash_sck) begin
@@ -406,6 +439,8 @@ module flash_tb;
             fail("flash_idle low after the last read");
         if (test_name == "resets" && read_cuts == 0)
             fail("no core reset fell during a read");
+        if (pin_changes < 5 * reads_done)
+            fail($sformatf("only %0d pin changes timed in %0d reads", pin_changes, reads_done));
         if (errors == 0)
             $display("PASS: flash_tb %s, %0d reads, %0d pairs, %0d resets (%0d core resets during a read)",
                      test_name, reads_done, pairs_checked, aborts, read_cuts);
