@@ -9,8 +9,10 @@ create_clock -name flash_dqs -period 20.0 [get_ports flash_dqs]
 create_generated_clock -name host_rclk -source [get_ports host_clk] -divide_by 1 [get_ports host_rclk]
 
 # flash_sck is divided on the buffer after its toggle register, since the tree builder stops on a clock
-# created on a register's own output, and then forwarded to its port like host_rclk
-create_generated_clock -name flash_sck_divided -source [get_ports host_clk] -divide_by 2 [get_pins u_core.u_flash_seq.u_sck_buffer.u_cell/X]
+# created on a register's own output, and then forwarded to its port like host_rclk. Its register toggles
+# on host_clk's falling edge, so that the flash pins, launched on the rising edge, change half an SCK
+# phase after each SCK edge
+create_generated_clock -name flash_sck_divided -source [get_ports host_clk] -edges {2 4 6} [get_pins u_core.u_flash_seq.u_sck_buffer.u_cell/X]
 create_generated_clock -name flash_sck -source [get_pins u_core.u_flash_seq.u_sck_buffer.u_cell/X] -divide_by 1 [get_ports flash_sck]
 
 # Setup uncertainty at 3% of each period

@@ -21,6 +21,10 @@ set tester_inputs [get_ports {host_clk host_rst_n host_req host_addr[*] core_rst
 set_input_delay {*}$tester -max 16.0 $tester_inputs
 set_input_delay {*}$tester -min 0.0 $tester_inputs
 
-set tester_outputs [get_ports {host_ready host_rvalid host_rerr host_rdata[*] flash_sck flash_cs_n flash_dq[*]}]
+set tester_outputs [get_ports {host_ready host_rvalid host_rerr host_rdata[*] flash_cs_n flash_dq[*]}]
 set_output_delay {*}$tester -max 16.0 $tester_outputs
 set_output_delay {*}$tester -min 0.0 $tester_outputs
+
+# flash_sck toggles on the falling clock edge in every mode, so its tester window counts from that edge
+set_output_delay {*}$tester -clock_fall -max 16.0 [get_ports flash_sck]
+set_output_delay {*}$tester -clock_fall -min 0.0 [get_ports flash_sck]

@@ -23,7 +23,7 @@ All signal pins are 3.3 V pad cells of the IHP SG13G2 I/O library. Outputs drive
    * - ``host_clk``
      - in
      -
-     - host clock, 100 MHz
+     - host clock, 100 MHz, 50% duty cycle
    * - ``host_rst_n``
      - in
      - async
@@ -242,7 +242,9 @@ as follows. ``flash_sck`` idles low and toggles only while ``flash_cs_n`` is low
      - count / 2 + 1
      - driven by the flash, one byte per ``flash_dqs`` edge
 
-The chip drives command and address bytes so that they are valid from 0 to 4.0 ns after each ``flash_sck`` edge at its pins.
+The chip changes command and address bytes and ``flash_cs_n`` no earlier than 0 ns after a ``flash_sck`` edge at its pins,
+and holds them stable from 4.0 ns before the next edge; they change about half an SCK phase after each edge. This relies on
+a ``host_clk`` duty cycle of 50%.
 During data, byte 0 is launched by the flash on the first rising edge of ``flash_dqs`` and byte ``n`` on edge ``n``. Data may
 change up to 4.5 ns after each strobe edge, so the chip captures byte ``n`` on strobe edge ``n+1``. The chip runs one
 ``flash_sck`` cycle more than its data needs so that the last byte has an edge, then raises ``flash_cs_n`` for at least two

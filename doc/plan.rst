@@ -272,7 +272,10 @@ column as the vertical corridor.
       +------------------------------------------------------+
               south pads: host request, VDD/VSS
 
-The cache rows (two 784 um banks and a 40 um gap) sit flush east and leave a west column of about 390 um. Channels start at
+The cache rows (two 784 um banks and a 40 um gap) sit 40 um from the east edge of the core and leave a west column of
+about 350 um. The east corridor carries the upright wires of the east pads and the bank channel, which the banks would
+otherwise force through the west column or the gap: with the rows flush east, global routing overflowed by 2,352 tracks,
+and with the corridor by none (run flow-04). Channels start at
 100 to 120 um between facing rows, with 20 um halos and soft blockages at the channel mouths, and about 200 um between pairs.
 The pads follow the previous part's pinout: host request on the south edge, read data on the north and east edges, flash and
 test pins on the west edge and the core clock in the south-west corner slot.
