@@ -31,6 +31,7 @@ check unit_bist tests/unit/bist/run.sh
 check signoff_function make signoff-ci
 check bench_slots tests/slots/run.sh
 check flow_place make place
+check placement_timing make place-timing
 check equivalence make eqcheck
 check signoff_early make early
 check floorplan_targets make check-floorplan
