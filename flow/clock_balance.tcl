@@ -12,17 +12,18 @@ set delay_cell [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 set port $::env(CLOCK_BALANCE_PORT)
 set added 0
 
-# A delay cell between a pin and its net, beside the pin's cell
+# A delay cell between a pin and its net, at the pin
+# An SRAM's origin lies about 400 um from its clock pins, and a cell placed there drove that wire and
+# came out 0.3 ns late once routed (run flow-06), so the cell goes to the pin itself.
 proc delay_before {iterm} {
   set block [ord::get_db_block]
-  set inst [$iterm getInst]
   set net [$iterm getNet]
   incr ::clock_balance_cells
   set cell [odb::dbInst_create $block $::clock_delay_master clock_delay_$::clock_balance_cells]
-  set location [$inst getLocation]
-  $cell setLocation [lindex $location 0] [lindex $location 1]
+  lassign [$iterm getAvgXY] found x y
+  $cell setLocation $x $y
   $cell setPlacementStatus PLACED
-  set padded [odb::dbNet_create $block clock_delay_$::clock_balance_cells]
+  set padded [odb::dbNet_create $block clock_delay_${::clock_balance_cells}_net]
   $padded setSigType CLOCK
   $iterm disconnect
   [$cell findITerm A] connect $net
@@ -87,7 +88,8 @@ dict for {branch mean} $means {
   utl::info FLW 91 [format "Core clock branch %s: registers' mean arrival %.3f ns." $branch $mean]
 }
 
-# SRAM clock pins that lead the latest register by more than the allowed lead
+# SRAM clock pins lead the latest register by CLOCK_SRAM_LEAD at most and CLOCK_SRAM_LEAD_MIN at
+# least, so that their reads start early and the pins stay within the skew target
 set latest_register -Inf
 set srams {}
 foreach sink [clock_sinks $port] {
@@ -99,8 +101,9 @@ foreach sink [clock_sinks $port] {
   }
 }
 set floor [expr {$latest_register - $::env(CLOCK_SRAM_LEAD)}]
+set ceiling [expr {$latest_register - $::env(CLOCK_SRAM_LEAD_MIN)}]
 # Each pin takes the larger cell where it fits, and else the smaller; a cell that would bring the
-# pin past the latest register is taken out again
+# pin past the ceiling is taken out again
 proc undo_delay {iterm net} {
   set padded [$iterm getNet]
   foreach pin [$padded getITerms] {
@@ -124,7 +127,7 @@ foreach name $srams {
       set net [$iterm getNet]
       delay_before $iterm
       estimate_parasitics -placement
-      if {[sink_arrival $name] > $latest_register} {
+      if {[sink_arrival $name] > $ceiling} {
         undo_delay $iterm $net
         estimate_parasitics -placement
         break
@@ -133,5 +136,14 @@ foreach name $srams {
   }
 }
 set ::clock_delay_master $delay_cell
-utl::info FLW 92 [format "Core clock balance: %d delay cells, latest register %.3f ns, SRAM clock pins from %.3f ns." \
-  $::clock_balance_cells $latest_register $floor]
+set late {}
+foreach name $srams {
+  if {[sink_arrival $name] > $ceiling} {
+    lappend late [format "%s %.3f" $name [sink_arrival $name]]
+  }
+}
+if {$late != {}} {
+  utl::warn FLW 93 "SRAM clock pins later than [format %.3f $ceiling] ns: [join $late {, }]."
+}
+utl::info FLW 92 [format "Core clock balance: %d delay cells, latest register %.3f ns, SRAM clock pins from %.3f to %.3f ns." \
+  $::clock_balance_cells $latest_register $floor $ceiling]

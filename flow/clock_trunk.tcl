@@ -206,7 +206,7 @@ proc buffer_chain {prefix route length stages input} {
   for {set i 1} {$i <= $stages} {incr i} {
     set inst [place_buffer ${prefix}_$i [along $route [expr {$length * $i / double($stages)}]]]
     [$inst findITerm A] connect $net
-    set net [clock_net ${prefix}_$i]
+    set net [clock_net ${prefix}_${i}_net]
     [$inst findITerm X] connect $net
   }
   return $net
