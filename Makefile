@@ -201,3 +201,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Own netlist checks: scan shift, four-state reset, BIST on gates
+include checks.mk

@@ -35,6 +35,8 @@ check placement_timing make place-timing
 check equivalence make eqcheck
 check signoff_early make early
 check floorplan_targets make check-floorplan
+check scan_shift make check-scan CHECK_NETLIST=build/flow/place/cld_chip.v
+check four_state make check-fourstate CHECK_NETLIST=build/flow/place/cld_chip.v
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
