@@ -37,6 +37,48 @@ proc arc_into {pin} {
   return [list $worst $from]
 }
 
+# How much later the master clock's input pad passes the edge that a divider's register samples
+# than the rising edge that launches the data beside it. Ideal clocks leave out the pad, which the
+# tree keeps: at the slow corner it passes a falling edge about 1.1 ns later than a rising one. Back
+# from the register's clock pin, through the inputs that carry its clock, each inverting arc flips the edge.
+proc edge_offset {clock_pin} {
+  set clock [lindex [get_property $clock_pin clocks] 0]
+  set pin $clock_pin
+  set falling 0
+  for {set step 0} {$step < 20} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver == {}} {
+      return 0.0
+    }
+    set arc {}
+    foreach edge [get_timing_edges -to $driver] {
+      set from [get_property $edge from_pin]
+      foreach other [get_property $from clocks] {
+        if {[get_name $other] == [get_name $clock]} {
+          set arc $edge
+        }
+      }
+      if {$arc != {}} {
+        break
+      }
+    }
+    if {$arc == {}} {
+      return 0.0
+    }
+    if {[get_property $arc sense] == "negative_unate"} {
+      set falling [expr {!$falling}]
+    }
+    if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      if {!$falling} {
+        return 0.0
+      }
+      return [expr {[get_property $arc delay_max_fall] - [get_property $arc delay_max_rise]}]
+    }
+    set pin $from
+  }
+  return 0.0
+}
+
 # Delay of the cells that carry a generated clock from its master's tree to its source pin:
 # back from the source, through the output pad and buffers, to the net where the branch leaves
 # the registers' clock pins, through a divider's clock-to-output arc, or to another generated
@@ -61,7 +103,7 @@ proc forwarding_delay {clock} {
     }
     set total [expr {$total + $delay}]
     if {[get_property $from is_register_clock]} {
-      break
+      return [expr {$total + [edge_offset $from]}]
     }
     foreach load [get_pins -of_objects [get_nets -of_objects $from] -filter "direction==input"] {
       if {[get_property $load is_register_clock]} {
