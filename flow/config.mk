@@ -43,6 +43,8 @@ export SCAN_CHAINS = 8
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.45
+# SRAM read registers go beside their macros' output pins after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)sram_registers.tcl
 
 # Placement repair: after detailed placement, setup repair in every mode at once. Without it
 # placement missed the core clock by 3.6 ns on weak drivers alone (run flow-02).
@@ -59,11 +61,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Balance behind the tree: delay cells bring each branch's registers to the latest branch, and
-# delay cells or buffers hold the SRAMs' clock pins to at most 0.4 ns ahead of the latest register
+# delay cells or buffers hold the SRAMs' clock pins 0.1 to 0.4 ns ahead of the latest register
 export CLOCK_BALANCE_PORT = core_clk
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_SRAM_DELAY_CELL = sg13g2_buf_2
 export CLOCK_SRAM_LEAD = 0.4
+export CLOCK_SRAM_LEAD_MIN = 0.1
 
 # Repair behind the tree: the stock repair is skipped for our own, which reads the constraints
 # again with the tree built. Hold into the SRAMs needs margin at the slow corner.
