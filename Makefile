@@ -49,7 +49,7 @@ SYNTH_INPUTS := $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) flow/config.mk flow/kit.mk flow/pads.tcl \
   flow/pad_ring.tcl flow/macro_place.tcl flow/power_grid.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(SDC_FILES) flow/config.mk flow/scan.tcl \
-  flow/scan_stitch.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
+  flow/scan_stitch.tcl flow/sram_registers.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
 PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl flow/slow_corner_rc.tcl
 
 $(eval $(call stage_sum,synth,$(SYNTH_INPUTS),$(RTL_SOURCES) $(FLOW_SDC)))
@@ -131,7 +131,8 @@ cts: $(RESULTS)/4_cts.odb
 
 # Global routing on Metal2 to Metal5 with antenna repair and the repairs in every mode; it
 # fails on any overflow
-GRT_INPUTS := $(RESULTS)/4_cts.odb $(SDC_FILES) flow/config.mk flow/global_route_setup.tcl flow/slow_corner_rc.tcl
+GRT_INPUTS := $(RESULTS)/4_cts.odb $(SDC_FILES) flow/config.mk flow/global_route_setup.tcl \
+  flow/global_route_layers.tcl flow/slow_corner_rc.tcl
 $(eval $(call stage_sum,grt,$(GRT_INPUTS),$(FLOW_SDC)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
@@ -145,8 +146,31 @@ grt: $(RESULTS)/5_1_grt.odb
 	  test -z "$$last" || echo "$$last" | grep -q "all have free tracks"
 
 # Detailed routing, antenna repair, fill cells
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ECO on the routed database: extraction, setup and hold repair in every mode at the slow and
+# fast corners, new and resized cells placed, their nets routed again, antenna repair and fill
+FAST_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS) \
+  $(KIT_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+ECO := $(BUILD)/eco
+ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(SDC_FILES) flow/config.mk flow/eco.tcl \
+  flow/global_route_layers.tcl flow/slow_corner_rc.tcl
+$(eval $(call stage_sum,eco,$(ECO_INPUTS),$(FLOW_SDC)))
+
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(ECO)
+	DATABASE=$(RESULTS)/5_3_fillcell.odb OUTPUT=$@ OUT=$(ECO)/eco SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  MODE_SDCS="$(foreach mode,$(MODES),$(dir $(FLOW_SDC))$(mode).sdc)" DONT_USE="$(KIT_DONT_USE)" \
+	  EXTRACTION_HOOK=$(patsubst PRE_FINAL_REPORT_TCL=%,%,$(LAYOUT_HOOKS)) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) ANTENNA_ROUNDS=3 \
+	  $(shell sed -n 's/^export \(HOLD_SLACK_MARGIN\|MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\|FILL_CELLS\) = \(.*\)/\1="\2"/p' flow/config.mk) \
+	  $(LAYOUT) -log $(ECO)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(ECO)/eco.log; false; }
+	@grep -h "FLW-011[0-2]\]" $(ECO)/eco.log
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+	cp $< $@
+	$(ORFS) do-5_route.sdc
 
 route: grt $(RESULTS)/5_route.odb
 
@@ -168,9 +192,11 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(SEAL_RING)
 	cd $(@D) && $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=6_final.gds -rd no_activ 6_final.gds \
 	  > $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/base/6_metal_fill.log 2>&1
 
+# The final report extracts at nominal RC; the checks take the slow corner's maximum, as sign-off does
 final: route $(RESULTS)/6_final.def
-	@$(call clock_check,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,$(RESULTS)/6_final.spef); \
-	  $(call time_modes,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,1,$(RESULTS)/6_final.spef) && test $$status = 0
+	@sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_CAPACITANCE_SCALE) PF/' $(RESULTS)/6_final.spef > $(RESULTS)/6_final.max.spef
+	@$(call clock_check,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,$(RESULTS)/6_final.max.spef); \
+	  $(call time_modes,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,1,$(RESULTS)/6_final.max.spef) && test $$status = 0
 
 eqcheck: place
 	@$(call equivalence,$(TOP),$(BUILD)/equivalence,$(abspath $(RTL_SOURCES)),$(PLACED).unscanned.v)

@@ -1,11 +1,6 @@
 # Global routing capacity by layer, set here and not at the floorplan, so that the placer's own
-# estimate keeps the platform's. Metal2 and Metal3 keep some room for pin access beside the
-# rails. Metal2 and Metal4 alone run upright through the 40 um gaps between the banks, so they
-# keep nearly all their tracks.
-set_global_routing_layer_adjustment Metal2 0.1
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.15
+# estimate keeps the platform's
+source [file join [file dirname [info script]] global_route_layers.tcl]
 
 # Every mode at the slow and fast corners for the repairs after global routing, as behind the
 # clock tree

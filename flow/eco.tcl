@@ -1,0 +1,128 @@
+# Timing repair on the routed database, in every mode at the slow and fast corners on extracted wires
+
+foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(DATABASE)
+set_dont_use $::env(DONT_USE)
+
+# Extraction at nominal RC; sign-off's slow corner takes 12% more capacitance and its fast one 12% less
+source $::env(EXTRACTION_HOOK)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set out $::env(OUT)
+write_spef $out.spef
+proc scaled_spef {from to scale} {
+  set in [open $from]
+  set text [read $in]
+  close $in
+  regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text
+  set file [open $to w]
+  puts -nonewline $file $text
+  close $file
+}
+scaled_spef $out.spef $out.max.spef $::env(RC_CAPACITANCE_SCALE)
+scaled_spef $out.spef $out.min.spef [expr {2.0 - $::env(RC_CAPACITANCE_SCALE)}]
+read_spef -name max_rc $out.max.spef
+read_spef -name min_rc $out.min.spef
+
+set ::clock_tree_built 1
+foreach sdc $::env(MODE_SDCS) {
+  set mode [file rootname [file tail $sdc]]
+  read_sdc -mode $mode $sdc
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS) -spef max_rc
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS) -spef min_rc
+}
+# New and resized cells' wires are estimated at the slow corner's maximum RC until routed
+source [file join [file dirname [info script]] slow_corner_rc.tcl]
+
+report_wns
+report_tns
+report_worst_slack -min
+
+# Connectivity and places before the repair, to find the nets that it touches
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] global_route_layers.tcl]
+global_route -start_incremental
+
+repair_timing -setup -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Only new and resized cells move into legal places; every other cell is locked meanwhile
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 110 "ECO placement violations [check_placement -verbose]."
+
+# Touched nets: a changed set of pins, or a pin on a new, resized or moved cell. Their old wires go,
+# and global routing gives them new guides.
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $cells_before $inst_name] ||
+          [dict get $cells_before $inst_name] != [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    lappend touched $net
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+utl::info FLW 111 "ECO: [llength $touched] nets touched."
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $out.drc.rpt -verbose 1
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $out.drc.rpt -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+utl::info FLW 112 "ECO placement violations after fill [check_placement -verbose]."
+write_db $::env(OUTPUT)
