@@ -149,26 +149,37 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# ECO on the routed database: extraction, setup and hold repair in every mode at the slow and
+# ECO on the routed database: extraction, then repair of limits, setup and hold in every mode at the slow and
 # fast corners, new and resized cells placed, their nets routed again, antenna repair and fill
 FAST_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS) \
   $(KIT_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 ECO := $(BUILD)/eco
+# Sign-off's slack came out 0.04 ns below our own after routing (run flow-07)
+ECO_SETUP_MARGIN := 0.05
 ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(SDC_FILES) flow/config.mk flow/eco.tcl \
   flow/global_route_layers.tcl flow/slow_corner_rc.tcl
 $(eval $(call stage_sum,eco,$(ECO_INPUTS),$(FLOW_SDC)))
 
-$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum
-	@mkdir -p $(ECO)
-	DATABASE=$(RESULTS)/5_3_fillcell.odb OUTPUT=$@ OUT=$(ECO)/eco SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+# One round: $(call eco_round,input database,output database,name)
+eco_round = mkdir -p $(ECO); \
+	DATABASE=$(1) OUTPUT=$(2) OUT=$(ECO)/$(3) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  MODE_SDCS="$(foreach mode,$(MODES),$(dir $(FLOW_SDC))$(mode).sdc)" DONT_USE="$(KIT_DONT_USE)" \
 	  EXTRACTION_HOOK=$(patsubst PRE_FINAL_REPORT_TCL=%,%,$(LAYOUT_HOOKS)) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) ANTENNA_ROUNDS=3 \
 	  $(shell sed -n 's/^export \(HOLD_SLACK_MARGIN\|MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\|FILL_CELLS\) = \(.*\)/\1="\2"/p' flow/config.mk) \
-	  $(LAYOUT) -log $(ECO)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(ECO)/eco.log; false; }
-	@grep -h "FLW-011[0-2]\]" $(ECO)/eco.log
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(LAYOUT) -log $(ECO)/$(3).log flow/eco.tcl > /dev/null || { tail -20 $(ECO)/$(3).log; false; } && \
+	grep -h "FLW-011[0-2]\]" $(ECO)/$(3).log
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+# Hold buffers of the first round take setup slack that only the next extraction shows, so a second
+# round follows on the first one's wires
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum
+	@$(call eco_round,$(RESULTS)/5_3_fillcell.odb,$@,eco)
+
+$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb
+	@$(call eco_round,$<,$@,eco2)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_5_eco.odb
 	cp $< $@
 	$(ORFS) do-5_route.sdc
 

@@ -65,7 +65,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] global_route_layers.tcl]
 global_route -start_incremental
 
-repair_timing -setup -repair_tns 100 -skip_pin_swap
+# Routed wires load some drivers past their Liberty limits, which placement estimates did not. The
+# pads' own nets to the board stay as they are.
+set board_nets [get_nets -of_objects [get_ports *]]
+set_dont_touch $board_nets
+repair_design
+unset_dont_touch $board_nets
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Only new and resized cells move into legal places; every other cell is locked meanwhile
