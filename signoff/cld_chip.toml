@@ -143,3 +143,29 @@ reason = "The chip's own command and address bytes seen back through the bidirec
 workload = "test=workload"
 from_ns = "storm_start_ns"
 to_ns = "storm_end_ns"
+
+# Coverage: code that no input reaches at MISS_SLOTS 3
+[[coverage.exclude]]
+module = "cld_bist_collar"
+text = ["else if (mismatch)"]
+reason = "A fail flag needs a faulty macro. The SRAM models keep every write, so a March read never differs from its background."
+
+[[coverage.exclude]]
+module = "cld_dict_load"
+text = ["default: begin"]
+reason = "The load state takes only IDLE, REQUEST and RECEIVE after reset, so the fourth code is never entered."
+
+[[coverage.exclude]]
+module = "cld_fill"
+text = ["if (tag_grant)"]
+reason = "The tag port is refused to a fill only while the tag array is cleared, after a core reset or a BIST. No fill runs then: a reset clears the fill, a BIST starts only with the core idle, and status lines make no fills."
+
+[[coverage.exclude]]
+module = "cld_lookup"
+text = ["if (replay_total < 3'd3)"]
+reason = "C0, C1 and C2 hold three requests at most, so the replay buffer never takes a fourth (replay_size asserts it)."
+
+[[coverage.exclude]]
+module = "cld_lookup"
+text = ["if (queue_pop)", "else if (queue_pop && !queue_push)", "queue_step = (pointer == QUEUE_LAST)"]
+reason = "With three slots at most three commands wait for the four-entry crossing, so it is full only while a fill holds off a host flush. The host reset run queues a command then, and the flush drops it, so the queue never pops and never reaches its last entry. At MISS_SLOTS 6 the random and hazard runs push and pop it."
