@@ -14,8 +14,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Tester budgets, 40% of the period on every port
-set tester [at_mean_arrival core_clk]
+# Tester budgets, 40% of the period on every port, from the clock's edge at its pad
+set tester [list -clock core_clk]
 
 set tester_inputs [get_ports {host_clk host_rst_n host_req host_addr[*] core_rst_n scan_en bist_en flash_dqs flash_dq[*]}]
 set_input_delay {*}$tester -max 16.0 $tester_inputs
