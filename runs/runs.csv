@@ -6,3 +6,7 @@ flow-03,c360568,detailed placement,-0.092,-0.442,-2.557,0.0985,,739733,setup rep
 flow-04,d5b3cd7,detailed routing,0.143,0.000,-3.418,0,0,797645,6c551f1 RTL; own core clock trunk and balance (2.778 ns insertion 0.591 ns skew routed); east corridor; extracted at nominal RC; hold fails on flash_dq against flash_sck
 flow-05,579326a,GDS,0.031,0.000,-3.042,0,0,721966,sign-off slack: setup -0.143 (one bank read) and flash_dq output hold -2.777; clock 2.631 ns insertion 0.538 ns skew; seal ring and metal fill in the GDS
 scan-01,9b487af,detailed placement,0.054,0.000,-2.552,,,675321,579326a RTL; chains by clock domain (6 x 884-885 core_clk, 331 host_clk, 149 flash_dqs); scan data false path gone; early constrained sdc exceptions pass; shift -0.089
+flow-06,97808ae,detailed routing,-0.326,-0.667,0.014,0,0,712477,f71dea5 RTL; SRAM delay cells at their clock pins and 0.1-0.4 ns ahead (insertion 2.719 skew 0.497); bank 3 read runs round its macro; placement func +0.064 with the falling-edge pad offset; max RC from here on
+flow-07,9be40f1,GDS,0.081,0.000,0.219,0,0,719179,read registers beside their SRAMs; ECO stage (514 hold buffers; fast hold -0.050 to +0.143); sign-off slack 63 of 63 (setup 0.039 hold 0.118); clocks port skew and sdc pin budgets fail
+flow-08,9be40f1,GDS,-0.005,-0.005,0.112,0,0,729779,port budgets from the clock's edge at its pad (sdc); 2004 hold buffers in all; ECO hold repair leaves host_addr[6] at -0.005 (slow max RC); fast hold 0.142; shift 0.283
+flow-09,6ed35fe,GDS,0.019,0.000,0.137,0,0,730742,two ECO rounds; sign-off slack 63 of 63 (setup 0.030 hold 0.001 shift fast) sdc constrained exceptions pass; clocks port skew fails (flash_dqs 1.118 shift 2.396); electrical open on flash_dq pads
