@@ -241,3 +241,8 @@ clean:
 
 # Own netlist checks: scan shift, four-state reset, BIST on gates
 include checks.mk
+
+# The README's picture, from the final layout
+picture:
+	test -f $(RESULTS)/6_final.def
+	DEF=$(RESULTS)/6_final.def PICTURE=doc/layout.png LEFS="$(ALL_LEFS)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1
