@@ -300,6 +300,11 @@ answers every fetch with a status line: eight words, each equal to the status wo
 ``bist_en`` falls, ``host_ready`` falls, the cache and index entries are invalidated and the dictionary is loaded again before
 ``host_ready`` rises.
 
+The tester must keep ``bist_en`` high until ``host_ready`` has risen with the status lines, and lower it only once every
+status fetch has been answered. A pulse that ends earlier, or a status line still owed when ``bist_en`` falls, gives no
+defined result: the status words may show done low, and a pulse that ends before the March test starts leaves the cache
+valid.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 85
