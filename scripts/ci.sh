@@ -5,6 +5,12 @@ mkdir -p build/ci
 passed=0
 failed=0
 failures=""
+misses=""
+
+# Own checks that are known to fail stand in signoff/pending under a key without a colon
+listed() {
+  [ -f signoff/pending ] && awk -v key="$1" '$1 == key {found = 1} END {exit !found}' signoff/pending
+}
 
 check() {
   local name=$1
@@ -12,8 +18,18 @@ check() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
+    if listed "$name"; then
+      failed=$((failed + 1))
+      failures="$failures $name"
+      echo "FAIL $name ($((SECONDS - start)) s): it passes, so its row in signoff/pending must go"
+      return
+    fi
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
+  elif listed "$name"; then
+    misses="$misses $name"
+    echo "MISS $name ($((SECONDS - start)) s), listed in signoff/pending; last lines of $log:"
+    tail -n 10 "$log" | sed 's/^/    /'
   else
     failed=$((failed + 1))
     failures="$failures $name"
@@ -39,5 +55,6 @@ check scan_shift make check-scan CHECK_NETLIST=build/flow/place/cld_chip.v
 check four_state make check-fourstate CHECK_NETLIST=build/flow/place/cld_chip.v
 
 echo "failed:${failures:- none}"
+echo "listed misses:${misses:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
