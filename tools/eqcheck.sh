@@ -26,7 +26,23 @@ gatesyn ref --top "$top" $(printf -- '--lib %s ' $libs) $boxes --all-boxes --thr
   -o "$out/ref/ref.v" --findings "$out/ref/findings.txt" $sources "$tools/pad_models.v" \
   > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 1; }
 
-# Scan enable held low; the scan-out muxes are tied low in this copy, as in the RTL
+# A read past the end of an array is x in the reference, and the netlist holds some value there, so a
+# proof from any power-up state cannot pair the registers behind it (INCONCLUSIVE). Name them first.
+past_end=$(grep -c 'can pass the end' "$out/ref/findings.txt" || true)
+if [ "$past_end" -gt 0 ]; then
+  echo "reference: $past_end reads can pass the end of an array, x in the reference:"
+  grep 'can pass the end' "$out/ref/findings.txt" | sed 's/^warning /  /; s/: this read of \([^ ]*\) .*/: \1/'
+fi
+
+# Keys that let something off, and why:
+# - mode replace, with free registers: a preset register is built as the complement of a reset flop,
+#   as the kit has no preset flop (flash_cs_n), and the reference keeps dead bits that synthesis drops
+#   (bit 2 of the lookup's slot numbers), so a register-by-register claim cannot pair them
+# - coarse_cells: the reference holds word-level cells, whose controls are not judged for their form
+# - control_rule off: three asynchronous clocks, so glitches and crossings are left to the crossing check
+# - scan_en held low: scan shift is tested by the netlist's own shift simulation; the scan-out muxes
+#   are tied low in this copy of the netlist, as in the RTL, so test_mode stays free
+# The budget bounds a run that finds no answer well inside the CI run, since a pass takes seconds.
 cat > "$out/job.yaml" <<JOB
 input_paths:
   - ['ref/ref.v', 'ref/ref.v.boxes']
@@ -43,7 +59,7 @@ constants: {scan_en: 0}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads
-budget_wall_s: 900
+budget_wall_s: 600
 JOB
 
 # Synthesis stages guide the search where synthesis could write them
