@@ -229,9 +229,9 @@ cases-check:
 	tclsh model/make_cases.tcl build/model_ref/cases
 	for file in $(MODEL_CASES); do cmp build/model_ref/cases/$$file tests/cases/$$file || exit 1; done
 
-# Sign-off's source checks: the lock, the design description, the bench and its mutants
+# Sign-off's source checks: the lock, the design description, the bench, its coverage and its mutants
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff_ci -j 8
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
 
 ci:
 	scripts/ci.sh
