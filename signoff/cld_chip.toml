@@ -169,3 +169,10 @@ reason = "C0, C1 and C2 hold three requests at most, so the replay buffer never 
 module = "cld_lookup"
 text = ["if (queue_pop)", "else if (queue_pop && !queue_push)", "queue_step = (pointer == QUEUE_LAST)"]
 reason = "With three slots at most three commands wait for the four-entry crossing, so it is full only while a fill holds off a host flush. The host reset run queues a command then, and the flush drops it, so the queue never pops and never reaches its last entry. At MISS_SLOTS 6 the random and hazard runs push and pop it."
+
+[[crossing]]
+scheme = "other"
+from = ["host_addr[0]", "host_addr[1]", "host_addr[2]", "host_addr[3]", "host_addr[4]", "host_addr[5]", "host_addr[6]", "host_addr[7]"]
+to = ["u_core.u_host_if.address_captured"]
+modes = ["func", "bist"]
+reason = "host_addr[7:0] are host_clk inputs, timed into these host_clk registers within the port's 4.5 ns budget. Only their paths into the scan chains' heads carry the 16 ns bound, which makes the check take them as asynchronous."
