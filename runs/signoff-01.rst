@@ -49,7 +49,7 @@ Causes and fixes
 
 - Crossings: the 16 ns bound on the scan inputs' paths into the chain heads makes sign-off take ``host_addr[7:0]`` as
   asynchronous inputs everywhere. They are host-clock inputs timed within their 4.5 ns budget, so they are now listed
-  as such, with that reason.
+  as such, with that reason. ``signoff run ... --only crossings`` on the same layout then passed, 15 of 15.
 - Gate-level simulation: from the all-ones start the host model judged ``host_rvalid`` at 0 ns, before reset. The bench
   now judges no output until both resets have been applied and released, and no longer expects ``host_rdata[7:0]`` to
   read 0 in test mode, which holds only while the RTL has no chains. The BIST run then passed on the final netlist from
@@ -61,4 +61,4 @@ Causes and fixes
   density deck finds Activ at 29.6% (35% at least) and GatPoly at 13.9% (15% at least), and window faults on the
   metal fill (``M1Fil.h`` to ``M5Fil.h``): the fill has no Activ and poly step yet.
 
-Not run again after the fixes: crossings, gatesim and drc.
+Not run again after the fixes: gatesim and drc.
