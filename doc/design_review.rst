@@ -76,17 +76,17 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - serious
      - The load stands. It lies inside the pads' characterized tables (to 15 pF), so each output pad's outside pin is listed
        as a macro pin with that reason.
-     - sign-off electrical and sdc checks at both corners (*planned*)
+     - sign-off sdc (pass) and electrical at every corner in signoff-01: the output pads pass; the ``flash_dq`` pads' 10.29 pF lies past their 10 pF tables and is listed open
    * - 10
      - Clock trunk taps from 0.2 to 3.5 mm from the pad spread arrivals by about 1.6 ns.
      - minor
      - Trunk to the sink centroid, matched branches with delay padding, the tree builder below the taps.
-     - own insertion and skew check after each clock tree (*planned*)
+     - own insertion and skew check (``flow/clock_report.tcl``): 2.684 ns and 0.407 ns in flow-09
    * - 11
      - SRAM input hold was understated (up to 1.38 ns at the slow corner).
      - minor
      - Per-pin values in the plan, early macro clocks within the skew target, room for hold buffers in the channels.
-     - sign-off hold at the slow and fast corners (*planned*)
+     - sign-off hold at every corner in signoff-01: +0.001 ns worst
    * - 12
      - Resident throughput falls to 940 words per 1000 cycles if bank reads wait for the head.
      - minor
