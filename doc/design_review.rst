@@ -42,7 +42,7 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - serious
      - Next-edge capture, and every read runs one ``flash_sck`` cycle longer than its data.
      - bench ``test=lengths`` at 0 and 4.5 ns of data skew; flash unit bench ``skew0`` and ``skew45``; sign-off timing
-       on ``flash_dq`` (*planned*)
+       on ``flash_dq`` in signoff-01 (setup +0.030 ns)
    * - 5
      - A host reset alone leaves the core waiting for data that never comes, or stops the dictionary load for good.
      - serious
