@@ -53,7 +53,7 @@ Causes and fixes
 - Gate-level simulation: from the all-ones start the host model judged ``host_rvalid`` at 0 ns, before reset. The bench
   now judges no output until both resets have been applied and released, and no longer expects ``host_rdata[7:0]`` to
   read 0 in test mode, which holds only while the RTL has no chains. The BIST run then passed on the final netlist from
-  three random starts and all ones (``make check-gate-bist``). The whole gatesim check has not been run again.
+  three random starts and all ones (``make check-gate-bist``), and ``signoff run ... --only gatesim`` passed, 24 of 24.
 - Routing: the port nets reach their pads' bond pads on TopMetal2, above the specification's Metal5 signal limit, and
   the checker cannot read a port with several pin shapes. Both are open; the port pins are to go on the pad cells' own
   pins.
@@ -61,4 +61,4 @@ Causes and fixes
   density deck finds Activ at 29.6% (35% at least) and GatPoly at 13.9% (15% at least), and window faults on the
   metal fill (``M1Fil.h`` to ``M5Fil.h``): the fill has no Activ and poly step yet.
 
-Not run again after the fixes: gatesim and drc.
+Not run again after the fixes: drc. The extra rules of the DRC deck had not finished when this record was written.
