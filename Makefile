@@ -34,7 +34,7 @@ LAYOUT := $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place place-timing cts grt route final eqcheck early check-floorplan model cases-check signoff-ci ci clean FORCE
+.PHONY: all synth floorplan place place-timing cts grt route final equivalence early check-floorplan model cases-check signoff-ci ci clean FORCE
 all: place-timing
 
 # Stage sums: one line for each input file, one for the settings given
@@ -209,7 +209,7 @@ final: route $(RESULTS)/6_final.def
 	@$(call clock_check,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,$(RESULTS)/6_final.max.spef); \
 	  $(call time_modes,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,1,$(RESULTS)/6_final.max.spef) && test $$status = 0
 
-eqcheck: place
+equivalence: place
 	@$(call equivalence,$(TOP),$(BUILD)/equivalence,$(abspath $(RTL_SOURCES)),$(PLACED).unscanned.v)
 
 early: place

@@ -48,7 +48,7 @@ check signoff_function make signoff-ci
 check bench_slots tests/slots/run.sh
 check flow_place make place
 check placement_timing make place-timing
-check equivalence make eqcheck
+check equivalence make equivalence
 check signoff_early make early
 check floorplan_targets make check-floorplan
 check scan_shift make check-scan CHECK_NETLIST=build/flow/place/cld_chip.v

@@ -60,7 +60,7 @@ It runs the reference model's self-check, the image check, the unit benches, sig
 placed timing in every mode, equivalence of the placed netlist, sign-off's early run on the placed layout, the floorplan
 check and the scan-shift and four-state checks on the placed netlist, and ends with a count of passed and failed checks.
 An own check that is known to fail is a listed miss when `signoff/pending` names it under a key without a colon. Other targets: `make synth`, `make floorplan`, `make place`, `make place-timing`,
-`make eqcheck`, `make early`, `make check-floorplan`, `make cts`, `make grt`, `make route`, `make final` (GDS),
+`make equivalence`, `make early`, `make check-floorplan`, `make cts`, `make grt`, `make route`, `make final` (GDS),
 `make picture`, `make netlist-checks` (scan shift, four-state reset and BIST on the final netlist) and `make model` (the
 protocol models, outside CI). `signoff run signoff/cld_chip.toml` on the final layout is the sign-off.
 
