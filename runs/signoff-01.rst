@@ -57,8 +57,15 @@ Causes and fixes
 - Routing: the port nets reach their pads' bond pads on TopMetal2, above the specification's Metal5 signal limit, and
   the checker cannot read a port with several pin shapes. Both are open; the port pins are to go on the pad cells' own
   pins.
-- DRC: the back-end deck's markers are ``Pad.fR`` at the kit's bond pads, which sign-off notes and does not count. The
-  density deck finds Activ at 29.6% (35% at least) and GatPoly at 13.9% (15% at least), and window faults on the
-  metal fill (``M1Fil.h`` to ``M5Fil.h``): the fill has no Activ and poly step yet.
+- DRC, 3 of 10 items, in 45 minutes: the main and extra rules are clean but for 1025 ``Pad.fR`` markers where the kit's
+  bond pads meet their I/O cells, which sign-off notes and does not count. The fill fails: Activ at 29.6% (35% at
+  least), GatPoly at 13.9% (15% at least), and 39 windows of 800 by 800 um under 25% on Metal1 to Metal5
+  (``M1Fil.h`` to ``M5Fil.h``). The fill has no Activ and poly step yet, and the metal fill leaves the SRAM rows'
+  windows short.
+- Record: ``runs/signoff.csv`` does not exist yet; it is written with ``--record`` once a run is fit to be the
+  reference.
 
-Not run again after the fixes: drc. The extra rules of the DRC deck had not finished when this record was written.
+The run ended ``SIGNOFF FAIL cld_chip (not signed off): 23 passed; failed: gatesim, crossings, routing, drc, record;
+open: clocks, electrical``.
+
+Not run again after the fixes: the whole run.
