@@ -28,3 +28,46 @@ netlist-checks:
 	scripts/check_fourstate.sh $(CHECK_NETLIST) || failed="$$failed fourstate"; \
 	scripts/check_gate_bist.sh $(CHECK_NETLIST) || failed="$$failed gate-bist"; \
 	test -z "$$failed" || { echo "netlist checks failed:$$failed"; false; }
+
+# Supply and outline checks that sign-off does not make
+
+# A whole sign-off run's folder: its report, its copy of the layout and the solver's currents
+CHECK_SIGNOFF ?= build/signoff_full
+CHECK_POWER_REPORT ?= $(CHECK_SIGNOFF)/report.json
+CHECK_POWER_LAYOUT ?= $(CHECK_SIGNOFF)/layout/final.odb
+CHECK_CURRENTS ?= $(CHECK_SIGNOFF)/ir/VDD.current.csv $(CHECK_SIGNOFF)/ir/VSS.current.csv
+
+# The placed database (6_final.odb or 6_final.def for the final one) and the synthesized netlist; an empty
+# UTILIZATION_LIMIT (percent) takes the bar that PLACE_DENSITY gives
+CHECK_PLACED ?= $(CHECK_FLOW)/results/ihp-sg13g2/cld_chip/base/3_place.odb
+CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/synth/cld_chip.v
+UTILIZATION_LIMIT ?=
+
+.PHONY: check-power check-utilization check-cases
+
+# Static drop per rail and current density in every strap and via, at 1.25 times the workload's power
+check-power:
+	REPORT=$(CHECK_POWER_REPORT) DATABASE=$(CHECK_POWER_LAYOUT) TECH_LEF=$(firstword $(KIT_LEFS)) \
+	  CURRENTS="$(CHECK_CURRENTS)" $(OPENROAD) scripts/check_power.tcl
+
+# Utilization of the placed design, and the outline from the synthesized cells and SRAMs
+check-utilization:
+	DATABASE=$(CHECK_PLACED) NETLIST=$(CHECK_SYNTH_NETLIST) LEFS="$(ALL_LEFS)" CONFIG=flow/config.mk \
+	  UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) $(LAYOUT) scripts/check_utilization.tcl
+
+# Each of these checks must fail on its bad inputs, and for the reason given
+expect_failure = out=$$($(MAKE) --no-print-directory $(1) 2>&1); \
+	if test $$? -ne 0 && echo "$$out" | grep -q "$(2)"; then echo "fails as it should: $(1)"; \
+	else echo "$$out" | tail -8; echo "FAIL  not seen to fail: $(1)"; failed=1; fi
+
+check-cases:
+	@failed=0; \
+	$(call expect_failure,check-power CHECK_CURRENTS=tests/cases/power_strap_over/VDD.current.csv,FAIL  TopMetal2); \
+	$(call expect_failure,check-power CHECK_CURRENTS=tests/cases/power_truncated/VDD.current.csv,line 4: 5 fields); \
+	$(call expect_failure,check-power CHECK_CURRENTS=tests/cases/power_unknown_layer/VDD.current.csv,no DC limit for Metal6); \
+	$(call expect_failure,check-power CHECK_CURRENTS=tests/cases/power_good/VDD.current.csv \
+	  CHECK_POWER_REPORT=tests/cases/power_drop_over.json,FAIL  VDD drop); \
+	$(call expect_failure,check-power CHECK_SIGNOFF=build/signoff_missing,missing or empty); \
+	$(call expect_failure,check-utilization CHECK_PLACED=tests/cases/utilization_truncated.def,ODB-0421); \
+	$(call expect_failure,check-utilization UTILIZATION_LIMIT=10,FAIL  utilization); \
+	test $$failed = 0
