@@ -95,7 +95,7 @@ foreach edge {NORTH EAST SOUTH WEST} {
 connect_by_abutment
 global_connect
 
-# Bond pads over the pad cells, and the ports on them
+# Bond pads outside the pad cells, and the ports on the pad cells
 set pad_cells {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
@@ -103,6 +103,6 @@ foreach inst [$block getInsts] {
   }
 }
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pad_cells
-place_io_terminals -allow_non_top_layer */pad
+source [file join [file dirname [info script]] port_pins.tcl]
 remove_io_rows
 
