@@ -251,8 +251,9 @@ proc bin_keys {layer x0 y0 x1 y1} {
   return $keys
 }
 
-proc add_rect {layer rect} {
-  set box [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {expr {$value / $::dbu}}]
+proc add_rect {layer rect {dx 0} {dy 0}} {
+  set box [list [expr {([$rect xMin] + $dx) / $::dbu}] [expr {([$rect yMin] + $dy) / $::dbu}] \
+    [expr {([$rect xMax] + $dx) / $::dbu}] [expr {([$rect yMax] + $dy) / $::dbu}]]
   foreach key [bin_keys $layer {*}$box] {
     dict lappend ::wire_bins $key $box
   }
@@ -277,9 +278,12 @@ proc load_rail {rail} {
         set via [$box getBlockVia]
       }
       set cuts 0
+      lassign [$box getViaXY] via_x via_y
       foreach shape [$via getBoxes] {
         set layer [$shape getTechLayer]
-        if {[$layer getType] eq "CUT"} {
+        if {[$layer getType] eq "ROUTING"} {
+          add_rect [$layer getName] $shape $via_x $via_y
+        } elseif {[$layer getType] eq "CUT"} {
           incr cuts
           set cut_layer [$layer getName]
           set cut_area [expr {[$shape getDX] * [$shape getDY] / $::dbu / $::dbu}]

@@ -112,10 +112,10 @@ set core_height [expr {[lindex $core_area 3] - [lindex $core_area 1]}]
 set die_width [expr {[lindex $die_area 2] - [lindex $die_area 0]}]
 set ring_margin [expr {$die_width - $core_width}]
 set start_side [expr {sqrt(($synth_cells + $synth_srams) / ($start_utilization / 100))}]
-puts [format "synthesized cells %.0f um2 with their buffers (%.0f um2 of buffers), without the %d pads and the SRAMs" \
-  $synth_cells $synth_buffers $synth_pads]
+puts [format "synthesized cells %.0f um2 with their buffers (%.0f um2 without), leaving out the %d pads and the SRAMs" \
+  $synth_cells [expr {$synth_cells - $synth_buffers}] $synth_pads]
 puts [format "synthesized SRAMs %.0f um2" $synth_srams]
-puts [format "at %.0f%%: a core of %.1f um square, a die of %.1f um with the same %.1f um around the core" \
+puts [format "at %.0f%%: a core of %.1f um square, and a die of %.1f um with the %.1f um that pads and ring add across" \
   $start_utilization $start_side [expr {$start_side + $ring_margin}] $ring_margin]
 puts [format "pads: a die of %.1f um by %.1f um (DIE_AREA), a core of %.2f by %.2f um (CORE_AREA), %.1f%% at the start" \
   $die_width [expr {[lindex $die_area 3] - [lindex $die_area 1]}] $core_width $core_height \
