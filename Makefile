@@ -34,7 +34,7 @@ LAYOUT := $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place place-timing cts grt route final equivalence early check-floorplan model cases-check signoff-ci ci clean FORCE
+.PHONY: all synth floorplan place place-timing cts grt route final equivalence early check-floorplan model cases-check signoff-ci ci signoff clean FORCE
 all: place-timing
 
 # Stage sums: one line for each input file, one for the settings given
@@ -47,7 +47,7 @@ endef
 
 SYNTH_INPUTS := $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) flow/config.mk flow/kit.mk flow/pads.tcl \
-  flow/pad_ring.tcl flow/macro_place.tcl flow/power_grid.tcl flow/scan.tcl flow/scan_swap.tcl
+  flow/pad_ring.tcl flow/port_pins.tcl flow/macro_place.tcl flow/power_grid.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(SDC_FILES) flow/config.mk flow/scan.tcl \
   flow/scan_stitch.tcl flow/sram_registers.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
 PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl flow/slow_corner_rc.tcl
@@ -112,7 +112,7 @@ place-timing: $(RESULTS)/3_5_place_dp.odb
 CLOCK_INSERTION_LIMIT := 3.5
 CLOCK_SKEW_LIMIT := 0.6
 CTS_INPUTS := $(RESULTS)/3_5_place_dp.odb $(SDC_FILES) flow/config.mk flow/clock_trunk.tcl \
-  flow/clock_sinks.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/slow_corner_rc.tcl
+  flow/clock_sinks.tcl flow/clock_balance.tcl flow/clock_ports.tcl flow/cts_repair.tcl flow/slow_corner_rc.tcl
 $(eval $(call stage_sum,cts,$(CTS_INPUTS),$(FLOW_SDC)))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
@@ -235,6 +235,21 @@ signoff-ci:
 
 ci:
 	scripts/ci.sh
+
+# The whole sign-off: every stage to the filled GDS, the sign-off command on it, then the own checks
+# (core clock insertion and skew run in final; the two latencies in the unit benches). The command
+# runs even where an earlier step failed, and the target fails if any part did.
+SIGNOFF_OUT := build/signoff/$(TOP)
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory final || failed="$$failed final"; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory netlist-checks || failed="$$failed netlist-checks"; \
+	$(MAKE) --no-print-directory check-power CHECK_SIGNOFF=$(SIGNOFF_OUT) || failed="$$failed check-power"; \
+	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
+	tests/unit/core/run.sh || failed="$$failed latency-lookup"; \
+	tests/unit/decode/run.sh || failed="$$failed latency-decode"; \
+	test -z "$$failed" || { echo "make signoff failed:$$failed"; false; }
 
 clean:
 	rm -rf $(BUILD)

@@ -1,5 +1,5 @@
-# Sinks of a pad clock's tree: every load that is not one of its buffers, inverters or test clock
-# muxes, found from the pad's net down, each with the trunk branch it hangs from and whether it
+# Sinks of a pad clock's tree: every load that is not one of its buffers, inverters, antenna diodes
+# or test clock muxes, found from the pad's net down, each with the trunk branch it hangs from and whether it
 # is an SRAM pin
 
 source [file join [file dirname [info script]] pads.tcl]
@@ -24,7 +24,7 @@ proc clock_sinks {port} {
         if {$output != "NULL"} {
           lappend pending [list $output $branch]
         }
-      } elseif {![string match sg13g2_mux2_* $master]} {
+      } elseif {![string match sg13g2_mux2_* $master] && ![string match sg13g2_antenna* $master]} {
         lappend sinks [list [$inst getName]/[[$iterm getMTerm] getName] $branch [[$inst getMaster] isBlock]]
       }
     }

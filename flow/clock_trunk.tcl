@@ -1,7 +1,7 @@
 # Core clock trunk after the plan: placed buffers from the south-west pad to the centroid of
 # the core clock's sinks, then branches of equal stage count to one tap in each SRAM channel and
-# one in the west column. Every sink moves to its tap, and the tree builder works below the taps
-# and on the host and strobe clocks behind the test clock muxes.
+# one in the west column. Every sink but the test clock muxes moves to its tap, and the tree builder
+# works below the taps and on the host and strobe clocks behind those muxes.
 
 source [file join [file dirname [info script]] pads.tcl]
 
@@ -73,13 +73,16 @@ lappend taps [dict create kind west sinks {}]
 set tap_names {lookup copy bank west}
 
 # Sinks: west of the column's edge to its tap, else to the channel nearest in y
+# The test clock muxes stay at the pad. In shift the host and strobe trees hang from them, and
+# those trees are shallower than the core tree, so they start at the pad and are delayed behind the
+# tree as needed (clock_ports.tcl).
 set root [pad_core_net core_clk]
 set pad_pin [[pad_of_port core_clk] findITerm p2c]
 set sum_x 0.0
 set sum_y 0.0
 set sinks {}
 foreach iterm [$root getITerms] {
-  if {[$iterm isOutputSignal]} {
+  if {[$iterm isOutputSignal] || [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
     continue
   }
   lassign [$iterm getAvgXY] found x y
@@ -225,6 +228,22 @@ foreach iterm $sinks {
 }
 set trunk_end [buffer_chain clock_trunk $trunk_route $trunk_length $trunk_stages $root]
 
+# The test clock muxes behind one buffer at the pad, so that the pad drives no long wire
+set test_muxes {}
+foreach iterm [$root getITerms] {
+  if {[[$iterm getMTerm] getName] == "A1" && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+    lappend test_muxes $iterm
+  }
+}
+if {[llength $test_muxes] != 2} {
+  utl::error FLW 84 "Expected two test clock muxes on the core clock pad's net, found [llength $test_muxes]."
+}
+set test_root [buffer_chain clock_test [list $pad_point] 0 1 $root]
+foreach iterm $test_muxes {
+  $iterm disconnect
+  $iterm connect $test_root
+}
+
 # Branches: every branch takes as many stages as the longest, so the short ones are padded
 set branch_stages 1
 set routes {}
@@ -254,13 +273,8 @@ close $report
 
 # The tree builder: below the taps, and on each test clock mux's output
 set tree_nets $tap_nets
-foreach tap_net $tap_nets {
-  foreach iterm [[$block findNet $tap_net] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] == "A1" && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
-      lappend tree_nets [[[$inst findITerm X] getNet] getName]
-    }
-  }
+foreach iterm $test_muxes {
+  lappend tree_nets [[[[$iterm getInst] findITerm X] getNet] getName]
 }
 set ::env(CTS_ARGS) [concat [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUF_LIST)]]

@@ -2,6 +2,10 @@
 # The constraints are read again with the tree built, so the clocks are propagated and the port
 # budgets count from the mean clock arrival at the registers.
 
+# Port registers' clocks first, in the functional constraints that the flow loaded
+source [file join [file dirname [info script]] slow_corner_rc.tcl]
+source [file join [file dirname [info script]] clock_ports.tcl]
+
 set ::clock_tree_built 1
 foreach sdc $::env(MODE_SDCS) {
   set mode [file rootname [file tail $sdc]]
