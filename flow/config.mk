@@ -70,11 +70,12 @@ export CLOCK_SRAM_LEAD_MIN = 0.1
 
 # Port registers' clocks: the strobe's rising-edge capture registers level with its falling-edge
 # ones. In shift each test clock mux's rising-edge registers are delayed toward the core's, to 0.3 ns
-# before them at most, and the strobe registers stand 1.0 ns after them at most (sign-off allows 1.2).
+# before them at most, and the strobe registers stand up to 1.2 ns after them. That figure is taken
+# before the core balance, and sign-off saw the strobe group 0.2 to 0.4 ns nearer in flow-10.
 export CLOCK_PORT_BUFFER = sg13g2_buf_4
 export CLOCK_STROBE_LEAD = 0.0
 export CLOCK_TEST_LAG = 0.3
-export CLOCK_STROBE_SHIFT_LATE = 1.0
+export CLOCK_STROBE_SHIFT_LATE = 1.2
 
 # Repair behind the tree: the stock repair is skipped for our own, which reads the constraints
 # again with the tree built. Hold into the SRAMs needs margin at the slow corner.

@@ -1,7 +1,7 @@
 flow-10: port registers' clocks, and ports on the pad cells
 ===========================================================
 
-Five runs of ``make final`` (flow folders ``flow_a`` to ``flow_e``) with the flow of c5e33d5 on the RTL of 7e65038, each judged with
+Six runs of ``make final`` (flow folders ``flow_a`` to ``flow_f``, flow_e with the flow of c5e33d5) on the RTL of 7e65038, each judged with
 ``signoff run --only clocks,slack,routing,electrical`` on its DEF. They take the port skew and routing misses of
 signoff-01 in turn. The whole flow to GDS takes about 13 minutes on 8 threads.
 
@@ -31,8 +31,9 @@ buffer at the pad, ahead of the trunk. The host registers then come 0.3 to 0.4 n
 falling-edge ``sck`` divider 0.7 ns after them. The strobe registers' falling-edge capture of ``flash_dq`` in ``shift``
 has only 4 ns after the port's 16 ns budget, and with the mux at the pad it missed setup by 0.020 to 0.026 ns (flow_b,
 flow_c). One delay cell ahead of the strobe mux's core clock input (flow_e) puts that group at the late end of the
-window and leaves the path at +0.002 ns, which is too thin to keep, so the aim goes from 1.0 to 1.2 ns after the core
-registers for the next run.
+window and leaves the path at +0.002 ns, which is too thin to keep. A sixth run (flow_f) with the aim at 1.2 ns took two
+cells and gave +0.049 ns setup and +0.129 ns hold at sign-off, with the strobe registers 0.897 ns after the mean in
+``shift`` (``odd_byte[3]``, bar 1.2 ns).
 
 An antenna diode that the router put on the pad's net in flow_a counted as a clock sink in the own insertion and skew
 check (skew 2.313 ns); diodes are no longer sinks there.
