@@ -430,13 +430,21 @@ module cld_lookup #(
     assign queue_pop  = queue_busy & ~fcmd_full & ~flush;
 
     assign fcmd_push    = (queue_busy | c5_flash) & ~fcmd_full & ~flush;
-    assign fcmd_address = queue_busy ? {queue_address[queue_read], 1'b0} : {c5_address[23:1], 1'b0};
-    assign fcmd_count   = queue_busy ? {6'd0, queue_pairs[queue_read], 1'b0} : {6'd0, c5_pairs, 1'b0};
+    assign fcmd_address = queue_busy ? {queue_address[row(queue_read)], 1'b0} : {c5_address[23:1], 1'b0};
+    assign fcmd_count   = queue_busy ? {6'd0, queue_pairs[row(queue_read)], 1'b0} : {6'd0, c5_pairs, 1'b0};
 
     function [QUEUE_BITS-1:0] queue_step;
         input [QUEUE_BITS-1:0] pointer;
         begin
             queue_step = (pointer == QUEUE_LAST) ? {QUEUE_BITS{1'b0}} : pointer + 1'b1;
+        end
+    endfunction
+
+    // queue read clamp
+    function automatic [QUEUE_BITS-1:0] row;
+        input [QUEUE_BITS-1:0] index;
+        begin
+            row = (index > QUEUE_LAST) ? QUEUE_LAST : index;
         end
     endfunction
 

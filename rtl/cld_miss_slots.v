@@ -119,9 +119,19 @@ module cld_miss_slots #(
         end
     endfunction
 
+    // Every read clamps its index to the last slot, which no pointer passes but a proof from any start state would.
+    // The function is automatic: a static one's argument is a single shared variable, and some readings register it
+    // in every clocked block that calls it.
+    function automatic [INDEX_BITS-1:0] row;
+        input [INDEX_BITS-1:0] index;
+        begin
+            row = (index > LAST) ? LAST : index;
+        end
+    endfunction
+
     // command bookkeeping
     assign command_index  = command_slot[INDEX_BITS-1:0];
-    assign command_record = (state[command_index] == ISSUE_RECORD);
+    assign command_record = (state[row(command_index)] == ISSUE_RECORD);
     assign command_bytes  = command_record ? 6'd16 : command_length;
     assign command_pairs  = {1'b0, command_bytes[5:1]} + {5'd0, command_bytes[0] | command_offset};
     assign command_queued = command_valid & (command_bytes != 6'd0);
@@ -133,11 +143,11 @@ module cld_miss_slots #(
     assign received_next = (fdata_valid && receive_last) ? 6'd0 : pairs_received + {5'd0, fdata_valid};
 
     always @(posedge clock) begin
-        receive_slot   <= queue_slot[read_next];
-        receive_single <= queue_offset[read_next] & (received_next == 6'd0);
-        receive_last   <= (received_next + 6'd1 == queue_pairs[read_next]);
-        position       <= (queue_offset[read_next] && received_next == 6'd0) ? 6'd0 :
-                          {received_next[4:0], 1'b0} - {5'd0, queue_offset[read_next]};
+        receive_slot   <= queue_slot[row(read_next)];
+        receive_single <= queue_offset[row(read_next)] & (received_next == 6'd0);
+        receive_last   <= (received_next + 6'd1 == queue_pairs[row(read_next)]);
+        position       <= (queue_offset[row(read_next)] && received_next == 6'd0) ? 6'd0 :
+                          {received_next[4:0], 1'b0} - {5'd0, queue_offset[row(read_next)]};
     end
 
     assign first_byte     = receive_single ? fdata_pair[15:8] : fdata_pair[7:0];
@@ -154,7 +164,7 @@ module cld_miss_slots #(
         if (command_valid)
             state_next[command_index] = command_record ? RECORD : LINE;
 
-        if (fdata_valid && receive_last && state[receive_slot] == RECORD)
+        if (fdata_valid && receive_last && state[row(receive_slot)] == RECORD)
             state_next[receive_slot] = RECORD_DONE;
 
         if (record_written)
@@ -181,7 +191,7 @@ module cld_miss_slots #(
         for (s = 0; s < MISS_SLOTS; s = s + 1)
             record_state[s] = state[s];
 
-        if (fdata_valid && receive_last && state[receive_slot] == RECORD)
+        if (fdata_valid && receive_last && state[row(receive_slot)] == RECORD)
             record_state[receive_slot] = RECORD_DONE;
 
         if (record_written)
@@ -224,7 +234,7 @@ module cld_miss_slots #(
         end
 
         if (fdata_valid)
-            count[receive_slot] <= receive_last ? {1'b0, length[receive_slot]} : next_count;
+            count[receive_slot] <= receive_last ? {1'b0, length[row(receive_slot)]} : next_count;
     end
 
     // byte buffers
@@ -296,7 +306,7 @@ module cld_miss_slots #(
     end
 
     // allocation at the ring's tail
-    assign allocate_ready = (state[tail] == FREE);
+    assign allocate_ready = (state[row(tail)] == FREE);
     assign allocate_slot  = {{(3-INDEX_BITS){1'b0}}, tail};
 
     // index record for the lookup, chosen a cycle ahead: first the index write, then the line into C3
@@ -323,8 +333,8 @@ module cld_miss_slots #(
             injected_last   <= 1'b0;
         end else begin
             record_index    <= record_choice;
-            record_write_q  <= record_found & (record_state[record_choice] == RECORD_DONE);
-            record_inject_q <= record_found & (record_state[record_choice] == LINE_READY);
+            record_write_q  <= record_found & (record_state[row(record_choice)] == RECORD_DONE);
+            record_inject_q <= record_found & (record_state[row(record_choice)] == LINE_READY);
             injected_last   <= record_injected;
         end
     end
@@ -332,22 +342,22 @@ module cld_miss_slots #(
     assign record_write  = record_write_q;
     assign record_inject = record_inject_q & ~injected_last;
     assign record_slot  = {{(3-INDEX_BITS){1'b0}}, record_index};
-    assign record_data  = buffer[record_index][119:0];
-    assign record_line  = line[record_index];
+    assign record_data  = buffer[row(record_index)][119:0];
+    assign record_line  = line[row(record_index)];
 
     // decoder view
-    assign slot_valid    = (state[decode] == LINE);
+    assign slot_valid    = (state[row(decode)] == LINE);
     assign slot_index    = {{(3-INDEX_BITS){1'b0}}, decode};
-    assign slot_bytes    = buffer[decode];
-    assign slot_count    = count[decode];
-    assign slot_length   = length[decode];
-    assign slot_critical = critical[decode];
+    assign slot_bytes    = buffer[row(decode)];
+    assign slot_count    = count[row(decode)];
+    assign slot_length   = length[row(decode)];
+    assign slot_critical = critical[row(decode)];
 
     // oldest slot, for the fill
-    assign head_valid = (state[head] == DECODED) & ~receiving[head];
+    assign head_valid = (state[row(head)] == DECODED) & ~receiving[row(head)];
     assign head_slot  = {{(3-INDEX_BITS){1'b0}}, head};
-    assign head_line  = line[head];
-    assign head_way   = way[head];
+    assign head_line  = line[row(head)];
+    assign head_way   = way[row(head)];
 
     // hazard view for the lookup
     generate
