@@ -243,9 +243,10 @@ Floorplan
 ---------
 
 The south edge sets the die. Its 26 pads of 80 um, two 180 um corners, the 70 um bond pads on each side and the 70 um seal
-ring offset on each side make 2720 um, and the I/O fillers beside the supply pads about 2740 um square. The cells (about
-0.7 mm\ :sup:`2`) and the SRAMs (1.02 mm\ :sup:`2`) would need only a 1.82 mm core at 52% utilization, so the pads set the
-size and the core of about 2020 um square starts near 42%. The exact outline is fixed at RTL freeze.
+ring offset on each side make 2720 um, and the I/O fillers beside the supply pads 2740 um square. The synthesized cells
+(0.54 mm\ :sup:`2` with their buffers) and the SRAMs (1.02 mm\ :sup:`2`) would fill a 1734 um core at 52% utilization, a
+2454 um die with the 720 um that the pad ring, bond pads and seal ring take across. The pads therefore set the outline,
+and the core of 2019.84 by 2018.52 um starts at 38.3% (``make check-utilization``). The outline is fixed at RTL freeze.
 
 No vertical signal layer crosses an SRAM, because the macros block Metal1 to Metal4 and Metal5 runs horizontally. The macros
 therefore sit in rows, in R0 (pins down) or MX (pins up) only, in pairs that face a shared channel, with a macro-free west
@@ -288,11 +289,21 @@ other edge. TopMetal1 (vertical) and TopMetal2 (horizontal) form the core mesh, 
 supply pins. Signals use Metal1 to Metal5. The static drop may be 2% at 1.25 times the miss-storm power, so sign-off holds
 it to 1.6% at that power itself, and each strap and via carries at most 70% of its LEF DC limit at 1.25 times that power.
 
-The core clock enters at the south-west pad, passes the test clock mux and runs on a trunk of placed buffers to the centroid
-of its sinks, then on matched branches to taps in the three channels and the west column, with the tree builder below the
-taps. Insertion must stay within 3.5 ns from the pad and skew within 0.6 ns over every sink, SRAM clock pins included. The
-branch to the east end of the bank channel is the longest, about 3.5 mm from the pad, and at about 0.5 ns/mm for a repeated
-trunk at the slow corner we expect 3.1 to 3.2 ns of insertion.
+The core clock enters at the south-west pad and runs on a trunk of placed buffers to the centroid of its sinks, then on
+matched branches to taps in the three channels and the west column, with the tree builder below the taps. Insertion must
+stay within 3.5 ns from the pad and skew within 0.6 ns over every sink, SRAM clock pins included. The branch to the east
+end of the bank channel is the longest, about 3.5 mm from the pad, and at about 0.5 ns/mm for a repeated trunk at the slow
+corner we expected 3.1 to 3.2 ns of insertion. The routed tree has 2.43 ns and 0.41 ns of skew (run flow-10).
+
+The host and strobe clocks pass their test clock muxes, and the tree builder makes a tree behind each. Sign-off holds the
+registers on a port's paths within 0.6 ns of their clock's mean arrival (1.2 ns in ``shift``). The strobe pad passes a
+falling edge about 1.1 ns after a rising one at the slow corner, because of the 1 ns board transition, so on one tree the
+rising-edge capture registers of ``flash_dq`` would stand that much before the falling-edge ones. They therefore take a
+driver of their own behind delay cells, which bring them level with the falling-edge registers. In ``shift`` the muxes
+take the core clock from a buffer at its pad, ahead of the trunk, because the host and strobe trees are shallower than
+the core tree. Delay cells ahead of a mux then bring its registers toward the core registers. The strobe registers take
+the late end of that window, since a falling-edge capture of ``flash_dq`` in ``shift`` has only the 4 ns after the
+port's 16 ns budget, and its data path carries the delay that functional hold needs.
 
 Sizes and margins
 -----------------
@@ -336,4 +347,34 @@ protocol models run with ``make model``.
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is frozen at commit 9705b7e, with ``MISS_SLOTS`` at 3. Coverage runs in CI from there (``make ci``, sign-off's
+coverage check with the exclusions and reasons in ``signoff/cld_chip.toml``). A later change of the RTL needs a reason
+from a report, a review or a failing test, and is named with it in ``runs/``.
+
+The outline is fixed with it. The rule is 52% starting utilization of the synthesized cells and SRAMs, enlarged only
+where the 89 pads need it.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - synthesized cells, buffers included, pads and SRAMs left out
+     - 540,419 um\ :sup:`2`
+   * - SRAMs (four 512x64, four 256x64, one 256x32)
+     - 1,022,620 um\ :sup:`2`
+   * - core side at 52%
+     - sqrt(1,563,039 / 0.52) = 1734 um
+   * - die side at 52%, with 360 um a side for pads, bond pads and seal ring
+     - 1734 + 720 = 2454 um
+   * - die side the south edge's 26 pads need
+     - 26 x 80 + 20 + 2 x 180 + 2 x 70 + 2 x 70 = 2740 um
+   * - die (``DIE_AREA``), set by the pads
+     - 2740 by 2740 um
+   * - core (``CORE_AREA``), on the site and row grid
+     - 2019.84 by 2018.52 um, from (360, 359.10)
+   * - starting utilization in that core
+     - 38.3%
+
+The figures come from ``make check-utilization`` on the frozen RTL's synthesized netlist (34,577 cells, 32,185 without
+buffers, pads and SRAMs).
