@@ -203,7 +203,8 @@ foreach mux {u_core.u_clk_rst.u_host_clock_mux.u_cell u_core.u_clk_rst.u_strobe_
 
 # The strobe registers capture flash_dq on both edges in shift too, and a falling-edge capture has only
 # the 4 ns after the port's 16 ns budget, while the data path carries the delay that functional hold
-# needs. Their group takes the late end of the window, CLOCK_STROBE_SHIFT_LATE after the core registers.
+# needs. Their group takes the late end of the window, CLOCK_STROBE_SHIFT_LATE after the core registers,
+# in delay cells and then in the smaller buffers for the last step.
 set inst [$block findInst u_core.u_clk_rst.u_strobe_clock_mux.u_cell]
 set registers [clock_registers [[$inst findITerm X] getNet]]
 set rising {}
@@ -215,18 +216,22 @@ proc strobe_latest {rising falling half_period} {
   return [expr {max([mean_arrival $rising 0], [mean_arrival $falling $half_period])}]
 }
 set delays 0
-while {$delays < 12 && [strobe_latest $rising $falling [expr {$core_period / 2.0}]] - $core_mean < $::env(CLOCK_STROBE_SHIFT_LATE)} {
-  set iterm [$inst findITerm A1]
-  set net [$iterm getNet]
-  delay_pin $iterm strobe_shift_delay
-  estimate_parasitics -placement
-  if {[strobe_latest $rising $falling [expr {$core_period / 2.0}]] - $core_mean > $::env(CLOCK_STROBE_SHIFT_LATE)} {
-    undo_delay $iterm $net
+foreach master [list $::port_delay_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_DELAY_CELL)]] {
+  set ::port_delay_master $master
+  while {$delays < 12 && [strobe_latest $rising $falling [expr {$core_period / 2.0}]] - $core_mean < $::env(CLOCK_STROBE_SHIFT_LATE)} {
+    set iterm [$inst findITerm A1]
+    set net [$iterm getNet]
+    delay_pin $iterm strobe_shift_delay
     estimate_parasitics -placement
-    break
+    if {[strobe_latest $rising $falling [expr {$core_period / 2.0}]] - $core_mean > $::env(CLOCK_STROBE_SHIFT_LATE)} {
+      undo_delay $iterm $net
+      estimate_parasitics -placement
+      break
+    }
+    incr delays
   }
-  incr delays
 }
+set ::port_delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 utl::info FLW 113 [format "Shift clock of the strobe registers: %d more delay cells, latest group %.3f ns, core registers %.3f ns." \
   $delays [strobe_latest $rising $falling [expr {$core_period / 2.0}]] $core_mean]
 

@@ -43,8 +43,10 @@ export SCAN_CHAINS = 8
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.45
-# SRAM read registers go beside their macros' output pins after global placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)sram_registers.tcl
+# SRAM read registers go beside their macros' output pins after global placement, and the flash
+# clock's divider and buffer beside its pad
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_moves.tcl
+export FLASH_CLOCK_BUFFER = sg13g2_buf_8
 
 # Placement repair: after detailed placement, setup repair in every mode at once. Without it
 # placement missed the core clock by 3.6 ns on weak drivers alone (run flow-02).
@@ -70,12 +72,12 @@ export CLOCK_SRAM_LEAD_MIN = 0.1
 
 # Port registers' clocks: the strobe's rising-edge capture registers level with its falling-edge
 # ones. In shift each test clock mux's rising-edge registers are delayed toward the core's, to 0.3 ns
-# before them at most, and the strobe registers stand up to 1.2 ns after them. That figure is taken
+# before them at most, and the strobe registers stand up to 1.3 ns after them. That figure is taken
 # before the core balance, and sign-off saw the strobe group 0.2 to 0.4 ns nearer in flow-10.
 export CLOCK_PORT_BUFFER = sg13g2_buf_4
 export CLOCK_STROBE_LEAD = 0.0
 export CLOCK_TEST_LAG = 0.3
-export CLOCK_STROBE_SHIFT_LATE = 1.2
+export CLOCK_STROBE_SHIFT_LATE = 1.3
 
 # Repair behind the tree: the stock repair is skipped for our own, which reads the constraints
 # again with the tree built. Hold into the SRAMs needs margin at the slow corner.

@@ -1,0 +1,4 @@
+# Cells moved after global placement, before the repairs and detailed placement
+
+source [file join [file dirname [info script]] sram_registers.tcl]
+source [file join [file dirname [info script]] flash_clock.tcl]
