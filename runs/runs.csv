@@ -12,4 +12,4 @@ flow-08,9be40f1,GDS,-0.005,-0.005,0.112,0,0,729779,port budgets from the clock's
 flow-09,6ed35fe,GDS,0.019,0.000,0.137,0,0,730742,two ECO rounds; sign-off slack 63 of 63 (setup 0.030 hold 0.001 shift fast) sdc constrained exceptions pass; clocks port skew fails (flash_dqs 1.118 shift 2.396); electrical open on flash_dq pads
 signoff-01,6ed35fe,sign-off,0.030,0.000,0.001,0,,730742,whole sign-off on flow-09: slack lvs ir power coverage mutants equiv rtl pass; clocks port skew, electrical flash_dq load, routing at the ports, drc fill density, crossings host_addr, gatesim from ones fail or open
 flow-10,2a4ad72,GDS,0.049,0.000,0.129,0,0,718729,port pins on Metal5 (routing passes); strobe rising-edge capture registers delayed (flash_dqs port skew 0.163); test clock muxes at the core pad (shift port skew 0.897); sign-off slack clocks routing pass (flow_f); flash_dq load open
-flow-11,f5b7192,GDS,0.051,0.000,0.134,0,0,,frozen RTL 9705b7e; flash clock divider and buf_8 at its pad (flash_dq output hold -0.080 to +1.152); shift strobe delay in finer steps (shift setup -0.088 to +0.051; shift port skew 1.062 of 1.2)
+flow-11,f5b7192,GDS,0.051,0.000,0.134,0,0,715690,frozen RTL 9705b7e; flash clock divider and buf_8 at its pad (flash_dq output hold -0.080 to +1.152); shift strobe delay in finer steps (shift setup -0.088 to +0.051; shift port skew 1.062 of 1.2)
