@@ -186,8 +186,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_5_eco.odb
 route: grt $(RESULTS)/5_route.odb
 
 # Final database, extracted parasitics and the merged GDS with the kit's seal ring around the
-# die and its metal fill; then the core clock and every mode's timing on the extracted wires.
-# The kit's Activ and poly fill takes far longer on this die and is left out.
+# die, the kit's metal fill and our own fill; then the core clock and every mode's timing on the
+# extracted wires. The kit's Activ and poly fill takes far longer on this die, so our fill draws
+# those in tiles, and metal where the routed core stays under the density rules.
+PYTHON_EXE ?= python3
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIZE := $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk))
@@ -202,6 +204,8 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(SEAL_RING)
 	$(ORFS) SEAL_GDS=$(abspath $(SEAL_RING)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cd $(@D) && $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=6_final.gds -rd no_activ 6_final.gds \
 	  > $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/base/6_metal_fill.log 2>&1
+	$(PYTHON_EXE) flow/fill.py $(RESULTS)/6_final.gds $(RESULTS)/6_final.gds \
+	  > $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/base/6_fill.log 2>&1
 
 # The final report extracts at nominal RC; the checks take the slow corner's maximum, as sign-off does
 final: route $(RESULTS)/6_final.def
@@ -239,11 +243,13 @@ ci:
 # The whole sign-off: every stage to the filled GDS, the sign-off command on it, then the own checks
 # (core clock insertion and skew run in final; the two latencies in the unit benches). The command
 # runs even where an earlier step failed, and the target fails if any part did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory final || failed="$$failed final"; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory netlist-checks || failed="$$failed netlist-checks"; \
 	$(MAKE) --no-print-directory check-power CHECK_SIGNOFF=$(SIGNOFF_OUT) || failed="$$failed check-power"; \
 	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
