@@ -42,7 +42,7 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - serious
      - Next-edge capture, and every read runs one ``flash_sck`` cycle longer than its data.
      - bench ``test=lengths`` at 0 and 4.5 ns of data skew; flash unit bench ``skew0`` and ``skew45``; sign-off timing
-       on ``flash_dq`` in signoff-01 (setup +0.030 ns)
+       on ``flash_dq`` in signoff-02 (worst setup +0.051 ns, the falling-edge capture in ``shift``)
    * - 5
      - A host reset alone leaves the core waiting for data that never comes, or stops the dictionary load for good.
      - serious
@@ -76,17 +76,17 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - serious
      - The load stands. It lies inside the pads' characterized tables (to 15 pF), so each output pad's outside pin is listed
        as a macro pin with that reason.
-     - sign-off sdc (pass) and electrical at every corner in signoff-01: the output pads pass; the ``flash_dq`` pads' 10.29 pF lies past their 10 pF tables and is listed open
+     - sign-off sdc (pass) and electrical at every corner in signoff-02: the output pads pass; the ``flash_dq`` pads' 10.29 pF lies past their 10 pF tables and is listed open
    * - 10
      - Clock trunk taps from 0.2 to 3.5 mm from the pad spread arrivals by about 1.6 ns.
      - minor
      - Trunk to the sink centroid, matched branches with delay padding, the tree builder below the taps.
-     - own insertion and skew check (``flow/clock_report.tcl``): 2.684 ns and 0.407 ns in flow-09
+     - own insertion and skew check (``flow/clock_report.tcl``): 2.351 ns and 0.397 ns on the layout of signoff-02
    * - 11
      - SRAM input hold was understated (up to 1.38 ns at the slow corner).
      - minor
      - Per-pin values in the plan, early macro clocks within the skew target, room for hold buffers in the channels.
-     - sign-off hold at every corner in signoff-01: +0.001 ns worst
+     - sign-off hold at every corner in signoff-02: +0.134 ns worst
    * - 12
      - Resident throughput falls to 940 words per 1000 cycles if bank reads wait for the head.
      - minor
@@ -95,8 +95,8 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
    * - 13
      - The die was larger than the pads need (2720 um, not 2760).
      - minor
-     - About 2740 um with the fillers beside the supply pads, fixed at RTL freeze.
-     - floorplan check in CI (``scripts/check_floorplan.tcl``)
+     - 2740 um with the fillers beside the supply pads, fixed at RTL freeze; 52% utilization alone would give 2454 um.
+     - floorplan check in CI (``scripts/check_floorplan.tcl``); ``make check-utilization`` (outline arithmetic in the plan)
    * - 14
      - A host reset during a line fill leaves a valid tag on a half-written line, so the victim or the new line hits on mixed
        data.
