@@ -293,7 +293,7 @@ The core clock enters at the south-west pad and runs on a trunk of placed buffer
 matched branches to taps in the three channels and the west column, with the tree builder below the taps. Insertion must
 stay within 3.5 ns from the pad and skew within 0.6 ns over every sink, SRAM clock pins included. The branch to the east
 end of the bank channel is the longest, about 3.5 mm from the pad, and at about 0.5 ns/mm for a repeated trunk at the slow
-corner we expected 3.1 to 3.2 ns of insertion. The routed tree has 2.43 ns and 0.41 ns of skew (run flow-10).
+corner we expected 3.1 to 3.2 ns of insertion. The routed tree has 2.35 ns and 0.40 ns of skew (the layout of run signoff-02).
 
 The host and strobe clocks pass their test clock muxes, and the tree builder makes a tree behind each. Sign-off holds the
 registers on a port's paths within 0.6 ns of their clock's mean arrival (1.2 ns in ``shift``). The strobe pad passes a
@@ -333,7 +333,7 @@ Sizes and margins
      - Each miss slot costs about 3,900 cells, mostly its 64-byte buffer. At the first synthesis (run synth-slots) two to
        six slots gave 27,761, 31,716, 34,616, 38,734 and 41,926 cells without buffers, pads and macros, so
        ``MISS_SLOTS`` is 3, nearest the planned 30,000. Three slots still overlap two line reads with the decode of a
-       third, and the flash serves one read at a time.
+       third, and the flash serves one read at a time. The frozen RTL gives 32,185.
 
 Verification
 ------------
