@@ -1,9 +1,10 @@
-# Flash clock divider and its buffer beside the flash_sck pad
+# Flash clock buffer beside the flash_sck pad
 # The flash clock leaves its divider's register through a buffer to the pad. Placed by its logic, the
 # buffer drove a long wire and gave the pad a 0.59 ns transition, which the pad turned into 4.9 ns to
 # the board load (2.0 ns from a sharp input), so flash_dq, which changes half a flash clock phase after
-# each edge, missed output hold by 0.08 ns (run flow-11). Both cells go to the core edge at the pad's
-# pin, and the buffer takes a stronger size.
+# each edge, missed output hold by 0.08 ns (run flow-11). The buffer goes to the core edge at the pad's
+# pin and takes a stronger size. The register stays by its logic: at the pad, its reset's recovery in
+# shift, a falling-edge capture 4 ns after the port's 16 ns budget, missed placed timing (run flow-12).
 
 source [file join [file dirname [info script]] pads.tcl]
 
@@ -26,5 +27,4 @@ if {$register == {} || ![regexp {^sg13g2_s?df} [[$register getMaster] getName]]}
 }
 $buffer swapMaster [[ord::get_db] findMaster $::env(FLASH_CLOCK_BUFFER)]
 $buffer setLocation $x $y
-$register setLocation $x $y
-utl::info FLW 131 "Flash clock: [$register getName] and its buffer ($::env(FLASH_CLOCK_BUFFER)) beside the flash_sck pad."
+utl::info FLW 131 "Flash clock: the buffer after [$register getName] ($::env(FLASH_CLOCK_BUFFER)) beside the flash_sck pad."
