@@ -44,7 +44,7 @@ export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.45
 # SRAM read registers go beside their macros' output pins after global placement, and the flash
-# clock's buffers from its register to its pad
+# clock's divider and buffer beside its pad
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_moves.tcl
 export FLASH_CLOCK_BUFFER = sg13g2_buf_8
 
