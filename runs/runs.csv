@@ -14,3 +14,5 @@ signoff-01,6ed35fe,sign-off,0.030,0.000,0.001,0,,730742,whole sign-off on flow-0
 flow-10,2a4ad72,GDS,0.049,0.000,0.129,0,0,718729,port pins on Metal5 (routing passes); strobe rising-edge capture registers delayed (flash_dqs port skew 0.163); test clock muxes at the core pad (shift port skew 0.897); sign-off slack clocks routing pass (flow_f); flash_dq load open
 flow-11,f5b7192,GDS,0.051,0.000,0.134,0,0,715690,frozen RTL 9705b7e; flash clock divider and buf_8 at its pad (flash_dq output hold -0.080 to +1.152); shift strobe delay in finer steps (shift setup -0.088 to +0.051; shift port skew 1.062 of 1.2)
 signoff-02,a68bdcb,sign-off,0.051,0.000,0.134,0,0,715690,make signoff from an empty build on the frozen RTL: 27 passed; drc (fill density) and record pass but fail on their stale pending rows; electrical flash_dq load open; own checks pass (IR x1.25 0.476% current density 37.3%)
+signoff-03,581aae2,sign-off,0.051,0.000,0.134,0,0,715690,signoff-02's build with the stale pending rows removed: SIGNOFF OPEN, 29 passed, electrical flash_dq load open
+flow-12,70c6985,GDS,-0.137,,0.120,0,0,,flash clock register by its logic (placed shift -0.079 passes) but routed flash_dq output setup -0.063 and shift -0.137 (sign-off slack only); backed out in 993b386, placed miss listed

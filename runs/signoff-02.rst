@@ -20,7 +20,14 @@ now takes the own fill.
    SIGNOFF FAIL cld_chip (not signed off): 27 passed; failed: drc, record; open: electrical
 
 Both failures are rows of ``signoff/pending`` that nothing failed under any more: the fill of 22e9e62 closed the density
-rules, and this run wrote ``runs/signoff.csv``. The rows are removed. The own checks that ``make signoff`` runs after the
+rules, and this run wrote ``runs/signoff.csv``. The rows are removed. The whole command again on the same build at
+581aae2 (run signoff-03, 46 minutes) then gave:
+
+.. code-block:: text
+
+   PASS  drc          ran 863 KLayout rules, density
+   PASS  record       19 of 19 items passed
+   SIGNOFF OPEN cld_chip (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults The own checks that ``make signoff`` runs after the
 command all passed.
 
 .. code-block:: text
