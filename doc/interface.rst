@@ -10,7 +10,9 @@ memory BIST, is read in-band as a line.
 Pins
 ----
 
-All signal pins are 3.3 V pad cells of the IHP SG13G2 I/O library. Outputs drive a 10 pF board load.
+All signal pins are 3.3 V pad cells of the IHP SG13G2 I/O library. Outputs drive a 10 pF board load, and the flash data
+lines (``flash_dq[7:0]``) 9.5 pF, because the bidirectional pads are characterized only up to 10 pF with their own 0.27 pF
+pin. Every input takes a 1 ns board transition.
 
 .. list-table::
    :header-rows: 1

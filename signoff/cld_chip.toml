@@ -56,7 +56,7 @@ name = [
   "u_pad_host_ready/pad", "u_pad_host_rclk/pad", "u_pad_host_rvalid/pad", "u_pad_host_rerr/pad", "u_pad_host_rdata_*/pad",
   "u_pad_flash_sck/pad", "u_pad_flash_cs_n/pad", "u_pad_flash_dq_*/pad",
 ]
-reason = "The 10 pF board load lies above the pads' Liberty limits (2.1 pF and 1.2 ns at the slow corner) but inside their characterized delay tables, which reach 15 pF."
+reason = "The board load (10 pF, or 9.5 pF on flash_dq) lies above the pads' Liberty limits (2.1 pF and 1.2 ns at the slow corner) but inside their characterized delay tables, which end at 15 pF for the output pads and at 10 pF, their own 0.27 pF pin included, for the bidirectional ones."
 
 # Modes
 [[mode]]
