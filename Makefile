@@ -262,6 +262,7 @@ clean:
 
 # Own netlist checks: scan shift, four-state reset, BIST on gates
 include checks.mk
+include pinout.mk
 
 # The README's picture, from the final layout
 picture:
