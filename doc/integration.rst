@@ -1,0 +1,421 @@
+Chafer-CLD integration notes
+============================
+
+``cld_chip`` is a flat IHP SG13G2 die of 2740 by 2740 um with 89 pads. It returns 32-byte lines of a 4 MB code image to
+a host over a 100 MHz port, from a line cache or from an octal xSPI flash through a decompressor on a 117.5 MHz core
+clock. This page is for the chip and board teams that take the design. It gives what the board must supply and what a
+tester needs. The protocol at the pins is in `interface.rst <interface.rst>`_ and every pad with its bond pad position
+is in `pinout.rst <pinout.rst>`_.
+
+Figures name the run that made them. The sign-off runs signoff-02 and signoff-03 (``runs/signoff-02.rst``) ran on one
+layout with a 10 pF load on every output. The ``flash_dq`` load has since been lowered to 9.5 pF, and that load has not
+yet been through a whole sign-off run.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 26 50
+
+   * - supply
+     - pads
+     - voltage
+     - feeds
+   * - ``VDD``
+     - 5
+     - 1.20 V (timed from 1.08 to 1.32 V)
+     - core cells, the nine SRAMs and the core side of the pad cells, through the core ring
+   * - ``VSS``
+     - 5
+     - 0 V
+     - core ground
+   * - ``IOVDD``
+     - 2
+     - 3.3 V (timed from 3.0 to 3.6 V)
+     - the pad ring's drivers and receivers
+   * - ``IOVSS``
+     - 2
+     - 0 V
+     - pad ring ground
+
+The five ``VDD`` and ``VSS`` pairs sit one on the south, east and west edges and two on the north edge. ``IOVDD`` and
+``IOVSS`` have one pair on the east edge and one on the west edge. Every signal pin is a 3.3 V pad. The order in which
+the supplies ramp up has not been studied for this design.
+
+Power
+-----
+
+Peak power comes from the miss storm of the testbench's workload run, in which resident fetches mix with missing,
+match-heavy lines so that every bank and the copy engine work each cycle. The sign-off command computes it at the
+typical corner from that run's switching activity. No figure exists for the slow or fast corner, so these are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - figure
+     - value
+     - run
+   * - whole chip, miss storm (typical corner, 1.20 V, 25 C)
+     - 134.6 mW
+     - signoff-02
+   * - core without the pad cells, miss storm
+     - 56.8 mW (about 47 mA on ``VDD``)
+     - signoff-02
+   * - whole chip, resident loop
+     - not yet measured, to be renewed from the final sign-off run
+     -
+   * - static drop at 1.25 times the miss storm's power (limit 2%)
+     - 0.476% on ``VDD``, 0.372% on ``VSS``
+     - own power check on signoff-02
+   * - current density at 1.25 times that power (limit 70% of the LEF DC limit)
+     - 37.3% in the worst item (a cell's Metal1 rail), 9.5% in the grid
+     - own power check on signoff-02
+
+The 47 mA is the core power divided by the supply voltage, shared by the five ``VDD`` pads.
+
+Board loads and inputs
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - pins
+     - board
+     - note
+   * - every output (``host_*``, ``flash_sck``, ``flash_cs_n``)
+     - 10 pF
+     - above the output pads' Liberty limits (2.1 pF, 1.2 ns at the slow corner) but inside their delay tables,
+       which end at 15 pF
+   * - ``flash_dq[7:0]``
+     - 9.5 pF
+     - the kit's bidirectional pads are characterized to 10 pF, their own 0.27 pF pin included
+   * - every input, clocks included
+     - 1 ns transition
+     - the timing of every mode assumes it
+
+A heavier load or a slower input edge is outside what was timed. The ``shift`` window on ``flash_dq`` in particular
+rests on the 1 ns transition (see `Weaknesses and open items`_).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 22 14 42
+
+   * - clock
+     - pad
+     - frequency
+     - duty cycle
+     - source and relation
+   * - ``core_clk``
+     - 89
+     - 117.5 MHz (timed at 8.51 ns), 25 MHz in scan
+     - 50%
+     - board oscillator beside the south-west corner, asynchronous to both other clocks
+   * - ``host_clk``
+     - 14
+     - 100 MHz
+     - 50%, required
+     - the host, asynchronous to ``core_clk`` and ``flash_dqs``
+   * - ``host_rclk``
+     - 49
+     - 100 MHz
+     - as ``host_clk``
+     - ``host_clk`` forwarded through its output pad with the read data
+   * - ``flash_sck``
+     - 81
+     - 50 MHz, only while ``flash_cs_n`` is low
+     - 50%
+     - ``host_clk`` divided by 2 on its falling edge, then through an output pad, idle low
+   * - ``flash_dqs``
+     - 76
+     - 50 MHz, both edges, only during read data
+     - 50%
+     - the flash's read strobe, taken as asynchronous to every other clock
+
+The timing reserves 3% of each period for setup uncertainty (0.256 ns on ``core_clk``, 0.30 ns on the host clocks, 0.60
+ns on the flash clocks, 1.20 ns in scan) and 0.05 ns for hold. Clock jitter at the pins must stay within that. The flash
+pins change half a ``flash_sck`` phase after each of its edges, so a ``host_clk`` duty cycle away from 50% eats into the
+flash's setup or hold. The flash must be in octal DDR mode (8D-8D-8D) from power-up, because the chip sends no mode
+command.
+
+Port budgets
+------------
+
+Each budget counts from the clock's edge at its own pad, as the SDC (``constraints/host_port.sdc``,
+``constraints/flash_port.sdc``, ``constraints/test.sdc``) and the specification's limits set it. An input budget [0, d]
+means the board may change the pin from 0 to d ns after the edge that launches it, and the chip captures it at a later
+edge. An output budget [0, d] means the pin is stable from d ns before each capturing edge at the pins until that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 40
+
+   * - pins
+     - modes
+     - budget
+     - reference
+   * - ``host_req``, ``host_addr[19:0]``
+     - func, bist
+     - input [0, 4.5] ns
+     - rising ``host_clk``
+   * - ``host_ready``, ``host_rvalid``, ``host_rerr``, ``host_rdata[31:0]``
+     - func, bist
+     - output [0, 4.0] ns
+     - rising ``host_rclk``
+   * - ``flash_dq[7:0]`` in
+     - func, bist
+     - input [0, 4.5] ns
+     - both ``flash_dqs`` edges, each byte captured on the edge after the one that launched it
+   * - ``flash_dq[7:0]`` out
+     - func, bist
+     - output [0, 4.0] ns
+     - both ``flash_sck`` edges
+   * - ``flash_cs_n``
+     - func, bist
+     - output [0, 4.0] ns
+     - rising ``flash_sck``
+   * - every port but ``test_mode``
+     - shift
+     - input and output [0, 16] ns
+     - rising ``core_clk`` (``flash_sck``: falling ``core_clk``)
+   * - ``core_rst_n``, ``host_rst_n``, ``bist_en``
+     - func, bist
+     - none, asynchronous
+     - each meets a synchronizer first
+   * - ``test_mode``
+     - every mode
+     - none, static
+     - 0 in func and bist, 1 in shift
+
+The output pads take several nanoseconds into the 10 pF load at the slow corner. The host budget holds because
+``host_rclk`` leaves through the same kind of output pad as the read data, so the pad delay cancels. The host should
+therefore capture the read data with ``host_rclk``, and the board should keep their traces matched in length.
+
+Resets
+------
+
+Both resets are active low and asynchronous, and their release is synchronized inside the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - reset
+     - clears
+     - minimum length and order
+   * - ``host_rst_n``
+     - the host port, the flash sequencer and the strobe capture
+     - low for 32 ``host_clk`` and 32 ``core_clk`` cycles with both clocks running (at least 320 ns)
+   * - ``core_rst_n``
+     - the core, its cache and index entries and its dictionary
+     - as ``host_rst_n``
+
+The two may be asserted alone or together and released in any order, and ``flash_dqs`` need not run. At power-up both
+are held low for that length after both clocks have started. ``host_ready`` rises once both domains are out of reset and
+the dictionary has been read from flash, about 42 us after a core reset. A host reset alone keeps the cache and reloads
+the dictionary only if its load was under way. What each reset does to traffic in flight is in the interface
+specification.
+
+Memory BIST
+-----------
+
+The BIST runs March C- on all nine SRAMs at once at the core clock. A tester runs it as follows.
+
+1. Bring the chip out of reset and wait for ``host_ready``.
+2. Raise ``bist_en``. ``host_ready`` falls (within 16 host cycles in the bench), and the chip finishes the responses it
+   still owes.
+3. Wait for ``host_ready`` to rise. The test takes about 5,200 core cycles (44 us), and in the bench's BIST run
+   (signoff-03) ``host_ready`` rose 4,908 host cycles after ``bist_en``. Wait on the pin rather than a fixed time.
+4. Fetch any address. Every fetch now returns eight words, each equal to the status word, with ``host_rerr`` low.
+5. Lower ``bist_en`` only after every status fetch has been answered. ``host_ready`` falls, the cache and index are
+   invalidated and the dictionary is read again (about 42 us) before ``host_ready`` rises.
+
+A ``bist_en`` pulse that ends before step 3 gives no defined result. A passing part reads 0xC000_0000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bit
+     - status word
+   * - 31
+     - done
+   * - 30
+     - pass, every SRAM passed
+   * - 29:9
+     - 0
+   * - 8:0
+     - fail flags: 0 to 3 for ``u_data_bank0`` to ``u_data_bank3``, 4 for ``u_tag``, 5 and 6 for ``u_index0`` and
+       ``u_index1``, 7 for ``u_dict_even``, 8 for ``u_dict_odd``
+
+A failing dictionary bank, for example, gives 0x8000_0080 or 0x8000_0100. The BIST run passes in simulation on the final
+netlist (gate BIST on ``6_final.v``, signoff-02: 96 status words, each done and pass with no fail flag).
+
+Scan
+----
+
+With ``test_mode`` high every flip-flop runs on ``core_clk``, the reset synchronizers pass the raw resets and the clock
+gates are open. Eight chains shift while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - pin
+     - level
+     - note
+   * - ``test_mode``
+     - 1
+     - static, changed only while ``core_clk``, ``host_clk`` and ``flash_dqs`` are low, because the test clock muxes
+       are plain multiplexers
+   * - ``scan_en``
+     - 1 shift, 0 capture
+     - input budget [0, 16] ns, capture is timed like shift
+   * - ``core_clk``
+     - 25 MHz
+     - the only clock
+   * - ``host_addr[7:0]``
+     - scan inputs
+     - chain ``i`` starts at ``host_addr[i]``
+   * - ``host_rdata[7:0]``
+     - scan outputs
+     - chain ``i`` ends at ``host_rdata[i]``, whenever ``test_mode`` is high
+   * - ``core_rst_n``, ``host_rst_n``
+     - 1
+     - a low level resets flops at once, since the synchronizers are bypassed
+   * - ``bist_en``, ``host_req``, ``host_addr[19:8]``
+     - 0
+     - held
+   * - ``host_clk``, ``flash_dqs``
+     - any
+     - not used as clocks (the scan check keeps them running)
+   * - ``flash_dq[7:0]``
+     - not driven
+     - the chip may drive them at any time in scan, so the tester only observes them
+   * - other outputs
+     - ignored
+     - they follow the scan data
+
+The tester applies each scan bit and ``scan_en`` within 16 ns after a rising edge of ``core_clk`` and strobes the scan
+outputs from 24 ns after it until the next rising edge. A full load takes 885 shifts, 35.4 us at 25 MHz. After scan,
+both resets must be applied at their minimum length before functional use.
+
+.. list-table:: Chains (the flow's chain report of the final layout in ``build/flow``)
+   :header-rows: 1
+
+   * - chain
+     - in, out
+     - functional clock
+     - flops
+     - falling-edge flops at the head
+     - shifts from in to out at the tester timing
+   * - 0 to 5
+     - ``host_addr[i]``, ``host_rdata[i]``
+     - ``core_clk``
+     - 884, 884, 885, 884, 884, 885
+     - 0
+     - as the flops
+   * - 6
+     - ``host_addr[6]``, ``host_rdata[6]``
+     - ``host_clk``
+     - 331
+     - 1
+     - 330
+   * - 7
+     - ``host_addr[7]``, ``host_rdata[7]``
+     - ``flash_dqs``
+     - 149
+     - 141
+     - 148
+
+A falling-edge head takes a bit applied in the first 16 ns at the falling edge of the same cycle, so chains 6 and 7 show
+their bits one shift earlier than their flop count. The project's scan check (``make check-scan``) applies its bits late
+in the low phase, after the falling edge, where every chain shows its flop count, and passed in signoff-02 (SCAN PASS 8
+chains, 1141 shifts at 40 ns). The tester timing was simulated once on the final netlist of ``build/flow`` with a copy
+of that bench whose bits change 8 ns after the rising edge. It gave the last column, and it is not one of the committed
+checks. The order of flops in each chain is in the flow's chain report, ``scan_chains.rpt``. No test patterns beyond the
+shift check have been generated.
+
+Hand-off views
+--------------
+
+The views are built and read back from the final sign-off run. Rows marked pending are completed from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 16 22 20
+
+   * - view
+     - file
+     - make target
+     - read back by
+     - run
+   * - GDS
+     - pending
+     - pending
+     - pending
+     - pending
+   * - LEF
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Liberty (slow, typical, fast)
+     - pending
+     - pending
+     - pending
+     - pending
+   * - netlist
+     - pending
+     - pending
+     - pending
+     - pending
+   * - SPEF
+     - pending
+     - pending
+     - pending
+     - pending
+   * - SDC (func, bist, shift)
+     - pending
+     - pending
+     - pending
+     - pending
+   * - scan chain list
+     - pending
+     - pending
+     - pending
+     - pending
+   * - pinout
+     - ``doc/pinout.rst``
+     - ``make pinout``
+     - pending
+     - pending
+   * - IR drop and current density at peak power
+     - pending
+     - pending
+     - pending
+     - pending
+
+Weaknesses and open items
+-------------------------
+
+The design is not signed off. signoff-03 gave SIGNOFF OPEN, 29 checks passed, with the ``flash_dq`` pads' load open at
+10.29 pF against pad tables that end at 10 pF. The 9.5 pF board load above answers it, and the next whole sign-off run
+checks it.
+
+- Placed timing in ``shift`` misses its bar by 3 ps (-0.433 against -0.43 ns) on ideal clocks, at the flash clock
+  divider's reset recovery. It is listed in ``signoff/pending`` and meets its check once the clock tree is built.
+- The ``shift`` window on ``flash_dq`` is narrow. Its falling-edge capture keeps 0.051 ns of setup, and the strobe
+  registers stand 1.062 ns from the mean clock arrival against 1.2 ns allowed (signoff-03). Both come from the pads'
+  slow falling edges under the 1 ns board transition.
+- The metal fill is not in the extracted parasitics, because extraction reads the layout before the fill is drawn.
+- The output pads' delay into the 10 pF load rises by about 3 ns from a sharp input to a 0.5 ns transition, and nothing
+  yet bounds that transition inside the chip.
+- Power is known only at the typical corner, and the resident loop's power has not been measured.
+- Six mutants survive the bench (``runs/signoff-02.rst``). One, the strobe clock mux's test input, is covered by the
+  scan check on the netlist instead.
