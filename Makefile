@@ -268,3 +268,6 @@ include pinout.mk
 picture:
 	test -f $(RESULTS)/6_final.def
 	DEF=$(RESULTS)/6_final.def PICTURE=doc/layout.png LEFS="$(ALL_LEFS)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# Hand-off views
+include views.mk
