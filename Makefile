@@ -34,7 +34,7 @@ LAYOUT := $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place place-timing cts grt route final equivalence early check-floorplan model cases-check signoff-ci ci signoff clean FORCE
+.PHONY: all synth floorplan place place-timing check-pad-inputs cts grt route final fill-timing equivalence early check-floorplan model cases-check signoff-ci ci signoff clean FORCE
 all: place-timing
 
 # Stage sums: one line for each input file, one for the settings given
@@ -49,7 +49,7 @@ SYNTH_INPUTS := $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) flow/config.mk flow/kit.mk flow/pads.tcl \
   flow/pad_ring.tcl flow/port_pins.tcl flow/macro_place.tcl flow/power_grid.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(SDC_FILES) flow/config.mk flow/scan.tcl \
-  flow/scan_stitch.tcl flow/place_moves.tcl flow/sram_registers.tcl flow/flash_clock.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
+  flow/scan_stitch.tcl flow/place_moves.tcl flow/sram_registers.tcl flow/flash_clock.tcl flow/pad_drivers.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
 PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl flow/slow_corner_rc.tcl
 
 $(eval $(call stage_sum,synth,$(SYNTH_INPUTS),$(RTL_SOURCES) $(FLOW_SDC)))
@@ -104,8 +104,25 @@ time_modes = mkdir -p $(2); failed=""; for mode in $(MODES); do \
 	done; \
 	test -z "$$failed" || { echo "timing fails in:$$failed (reports in $(2))"; false; }
 
+# Transition at the output pads' core-side inputs: $(call pad_inputs,database,report,spef)
+# 0.25 ns keeps the slow corner's pad delay into the board load within 0.09 ns of a sharp input's
+PAD_INPUT_TRANSITION_LIMIT := 0.25
+pad_inputs = DATABASE=$(1) OUT=$(2) SPEF=$(3) SDC=$(FLOW_SDC) PAD_INPUT_TRANSITION_LIMIT=$(PAD_INPUT_TRANSITION_LIMIT) \
+	  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) LIBS="$(SLOW_LIBS)" \
+	  $(LAYOUT) -log $(2:.rpt=.log) scripts/check_pad_inputs.tcl > /dev/null; \
+	  status=$$?; grep -h "FLW-012[0-2]\]" $(2:.rpt=.log) || tail -3 $(2:.rpt=.log); test $$status = 0
+
+# The same check on any database; its bad input for check-cases is a limit that no buffer meets
+CHECK_PAD_DATABASE ?= $(RESULTS)/6_final.odb
+CHECK_PAD_SPEF ?= $(RESULTS)/6_final.max.spef
+check-pad-inputs:
+	@mkdir -p $(BUILD)/timing/check
+	@test -s $(CHECK_PAD_DATABASE) || { echo "FAIL  no database $(CHECK_PAD_DATABASE)"; false; }
+	@$(call pad_inputs,$(CHECK_PAD_DATABASE),$(BUILD)/timing/check/pad_inputs.rpt,$(CHECK_PAD_SPEF))
+
 place-timing: $(RESULTS)/3_5_place_dp.odb
 	@$(call time_modes,$<,$(PLACE_TIMING),0,)
+	@$(call pad_inputs,$<,$(PLACE_TIMING)/pad_inputs.rpt,)
 
 # Clock trees: our core clock trunk and balance, the tree builder below it, repair behind it;
 # then the core clock's insertion and skew, and each mode's timing on propagated clocks
@@ -212,6 +229,29 @@ final: route $(RESULTS)/6_final.def
 	@sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_CAPACITANCE_SCALE) PF/' $(RESULTS)/6_final.spef > $(RESULTS)/6_final.max.spef
 	@$(call clock_check,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,$(RESULTS)/6_final.max.spef); \
 	  $(call time_modes,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,1,$(RESULTS)/6_final.max.spef) && test $$status = 0
+	@$(call pad_inputs,$(RESULTS)/6_final.odb,$(BUILD)/timing/route/pad_inputs.rpt,$(RESULTS)/6_final.max.spef)
+
+# Timing with the metal fill: the extractor reads no fill objects, so the fill shapes of the final GDS
+# join a copy of the database as one grounded net, and every mode is timed at the slow corner with and
+# without them by the same extraction. Grounded fill overstates the coupling of floating fill, so the
+# figures are estimates.
+FILL_TIMING := $(BUILD)/timing/fill
+FILL_WINDOW := 200 200 2540 2540
+fill_extract = DATABASE=$(RESULTS)/6_final.odb FILL_SHAPES=$(1) OUTPUT=$(FILL_TIMING)/$(2) \
+	  EXTRACTION_HOOK=$(patsubst PRE_FINAL_REPORT_TCL=%,%,$(LAYOUT_HOOKS)) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) $(LAYOUT) -log $(FILL_TIMING)/$(2).log flow/fill_parasitics.tcl > /dev/null \
+	  || { tail -5 $(FILL_TIMING)/$(2).log; false; }
+
+fill-timing: final
+	@mkdir -p $(FILL_TIMING)
+	$(PYTHON_EXE) flow/fill_shapes.py $(RESULTS)/6_final.gds $(FILL_TIMING)/fill.txt $(FILL_WINDOW) > $(FILL_TIMING)/fill_shapes.log
+	@tail -1 $(FILL_TIMING)/fill_shapes.log
+	@$(call fill_extract,$(FILL_TIMING)/fill.txt,filled)
+	@$(call fill_extract,,unfilled)
+	@awk '/^\*D_NET/ {total[FILENAME] += $$3} END {for (file in total) printf "%s: %.1f pF of net capacitance\n", file, total[file]}' \
+	  $(FILL_TIMING)/filled.spef $(FILL_TIMING)/unfilled.spef
+	@$(call time_modes,$(RESULTS)/6_final.odb,$(FILL_TIMING)/unfilled,1,$(FILL_TIMING)/unfilled.max.spef); \
+	  $(call time_modes,$(RESULTS)/6_final.odb,$(FILL_TIMING)/filled,1,$(FILL_TIMING)/filled.max.spef)
 
 equivalence: place
 	@$(call equivalence,$(TOP),$(BUILD)/equivalence,$(abspath $(RTL_SOURCES)),$(PLACED).unscanned.v)

@@ -43,10 +43,11 @@ export SCAN_CHAINS = 8
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.45
-# SRAM read registers go beside their macros' output pins after global placement, and the flash
-# clock's divider and buffer beside its pad
+# SRAM read registers go beside their macros' output pins after global placement, the flash clock's
+# buffer beside its pad, and a driver beside every other output pad's input
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_moves.tcl
 export FLASH_CLOCK_BUFFER = sg13g2_buf_8
+export PAD_DRIVER = sg13g2_buf_8
 
 # Placement repair: after detailed placement, setup repair in every mode at once. Without it
 # placement missed the core clock by 3.6 ns on weak drivers alone (run flow-02).

@@ -1,9 +1,10 @@
-# Flash clock divider and its buffer beside the flash_sck pad
-# The flash clock leaves its divider's register through a buffer to the pad. Placed by its logic, the
-# buffer drove a long wire and gave the pad a 0.59 ns transition, which the pad turned into 4.9 ns to
-# the board load (2.0 ns from a sharp input), so flash_dq, which changes half a flash clock phase after
-# each edge, missed output hold by 0.08 ns (run flow-11). Both cells go to the core edge at the pad's
-# pin, and the buffer takes a stronger size.
+# Flash clock buffers from its divider's register to the flash_sck pad
+# The buffer after the divider's register goes to the core edge at the pad's pin and takes a strong
+# size, so the pad sees a sharp input and flash_dq's output hold against flash_sck stays positive
+# (run flow-11). The register stays by its logic, because at the pad its reset's recovery in shift
+# missed placed timing (run flow-12), and a second buffer beside it drives the wire to the pad. Repair
+# took out a plain buffer there and left the wire to two small inverters, so this one is kept from
+# repair.
 
 source [file join [file dirname [info script]] pads.tcl]
 
@@ -26,5 +27,16 @@ if {$register == {} || ![regexp {^sg13g2_s?df} [[$register getMaster] getName]]}
 }
 $buffer swapMaster [[ord::get_db] findMaster $::env(FLASH_CLOCK_BUFFER)]
 $buffer setLocation $x $y
-$register setLocation $x $y
-utl::info FLW 131 "Flash clock: [$register getName] and its buffer ($::env(FLASH_CLOCK_BUFFER)) beside the flash_sck pad."
+
+set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FLASH_CLOCK_BUFFER)] flash_clock_repeater]
+$repeater setLocation {*}[$register getLocation]
+$repeater setPlacementStatus PLACED
+set wire [odb::dbNet_create $block flash_clock_wire]
+$wire setSigType CLOCK
+[$repeater findITerm A] connect [[$buffer findITerm A] getNet]
+[$repeater findITerm X] connect $wire
+[$buffer findITerm A] disconnect
+[$buffer findITerm A] connect $wire
+global_connect
+$repeater setDoNotTouch 1
+utl::info FLW 131 "Flash clock: a buffer beside [$register getName] and one beside the flash_sck pad ($::env(FLASH_CLOCK_BUFFER))."

@@ -66,5 +66,11 @@ proc pad_core_net {port} {
     set net [odb::dbNet_create [ord::get_db_block] ${port}_core]
     $iterm connect $net
   }
+
+  # Past the driver that pad_drivers.tcl puts beside an output pad
+  set driver [[ord::get_db_block] findInst "[$pad getName]_c2p_driver"]
+  if {$driver != "NULL" && [[$driver findITerm X] getNet] == $net} {
+    set net [[$driver findITerm A] getNet]
+  }
   return $net
 }
