@@ -90,7 +90,9 @@ Lookup pipeline
 A miss with an index hit so reaches its queued flash command 6 core cycles after it left C0. A request waits at C2 when its
 line is in a slot or is a slot's victim, when both ways of its set are pinned or being filled, or when no slot or ticket is
 free. The wait flushes C0 and C1, and it and the younger requests are reissued in order from the replay buffer, so each reads
-the tag array again and none overtakes it. A request takes exactly one ticket, on the pass that resolves it.
+the tag array again and none overtakes it. A request takes exactly one ticket, on the pass that resolves it. A fetch whose
+index entry gives its line length 0 takes an error ticket at C2 and needs no slot and no way. It waits only when no ticket
+is free, or while an index-miss slot still holds its line.
 
 An index miss takes a slot and its ticket on its first pass. The slot reads the group's 16-byte record, writes it into the
 index arrays and then runs its own line through C3 to C5 with no new ticket, so hits behind it keep flowing. Lookup issue is
@@ -105,7 +107,8 @@ way (way 0 first), else the LRU way, else the other way, and a way is unusable w
 
 A slot is released once its line is in the data banks and the order queue has rewritten its ticket: an unserved ticket then
 takes over (set, way) as a pin, and a corrupt line's ticket becomes an error ticket. Freeing the slot any earlier would let
-a reused slot be named by two tickets. A line assembly buffer is reused once both its fill and its response are done.
+a reused slot be named by two tickets. A line's assembly buffer is freed in the same cycle as its slot. By then a good line
+is in the data banks and the response sequencer has taken its copy.
 
 The ordering rules were model-checked before the lookup, order-queue and response RTL was written; see
 `protocol_models.rst <protocol_models.rst>`_.
@@ -153,6 +156,11 @@ queue and the response crossing has room, so the word leaves at T4 and never wai
 its last token, 4 cycles after it, and is then written into the data banks over a 64-bit fill bus, one doubleword a cycle,
 with its tag. The token format and the corrupt cases are in the interface specification. A corrupt line frees its slot
 without a tag write, and the rest of its response carries ``host_rerr``.
+
+Lines take the two buffers in turn. A line waits for the line two before it to free its buffer, but never for the line just
+before it, which can still be sent and filled while the line is decoded. The first token of a line is parsed two cycles
+after the last token of the line before, or in the cycle after its buffer is freed, whichever is later, if its first bytes
+are in the slot and that token does not wait for the hold before the critical word.
 
 Responses
 ---------

@@ -392,6 +392,33 @@ module tb_lookup;
             handovers = handovers + 1;
     end
 
+    // length-0 fetch at C2: error ticket, no slot, no way
+    // It may wait only for a ticket, or while an index-miss slot still holds its line.
+    int zero_length = 0;
+    int zero_length_pressed = 0;
+    reg zero_length_free;
+
+    always @(posedge clock) begin
+        if (reset_n && !flush && u_lookup.c2_valid && u_lookup.index_hit && !u_lookup.hit &&
+            line_length(u_lookup.c2_address[19:3]) == 6'd0) begin
+            zero_length_free = !ticket_full;
+            for (int v = 0; v < MISS_SLOTS; v = v + 1) begin
+                if (slot_active[v] && slot_lines[17 * v +: 17] == u_lookup.c2_address[19:3])
+                    zero_length_free = 1'b0;
+            end
+            if (zero_length_free) begin
+                zero_length = zero_length + 1;
+                if (!allocate_ready || !u_lookup.victim_found)
+                    zero_length_pressed = zero_length_pressed + 1;
+                if (!ticket_push || ticket_kind != 2'd2)
+                    fail($sformatf("length-0 fetch of line %05x waits at C2 with a ticket free (slot free %0b, way usable %0b)",
+                                   u_lookup.c2_address[19:3], allocate_ready, u_lookup.victim_found));
+            end
+            if (allocate)
+                fail($sformatf("length-0 fetch of line %05x takes a slot", u_lookup.c2_address[19:3]));
+        end
+    end
+
     // a pinned way is never a victim: no new victim on a pin, no new pin on a victim
     always @(posedge clock) begin
         if (reset_n && !flush) begin
@@ -497,7 +524,24 @@ module tb_lookup;
     // a good line's buffer is released only after the response has taken its copy
     reg buffer_copied [0:1];
 
+    // a line's buffer is freed in the cycle in which its slot is released
+    reg [1:0] release_expected;
+    int       releases_checked = 0;
+
     always @(posedge clock) begin
+        release_expected = 2'b00;
+        for (int b = 0; b < 2; b = b + 1) begin
+            if (slot_release && buffer_busy[b] && line_ready[b] && line_slot[b] == slot_release_slot)
+                release_expected[b] = 1'b1;
+        end
+        if (reset_n && slot_release && release_expected == 2'b00)
+            fail($sformatf("slot %0d released with its line in no buffer", slot_release_slot));
+        if (reset_n && line_release != release_expected)
+            fail($sformatf("line_release %b with slot %0d released %0b, expected %b", line_release, slot_release_slot,
+                           slot_release, release_expected));
+        if (reset_n && slot_release)
+            releases_checked = releases_checked + 1;
+
         for (int b = 0; b < 2; b = b + 1) begin
             if (buffer_taken[b])
                 buffer_copied[b] = 1'b1;
@@ -819,6 +863,12 @@ module tb_lookup;
                  wait_full, wait_line, wait_victim, wait_way, wait_slot);
         $display("record lines into C3 %0d, LRU writes %0d, fill tag writes %0d, LRU writes dropped for a fill %0d, pin hand-overs %0d",
                  injected, lru_writes, fill_tags, lru_dropped, handovers);
+        $display("length-0 fetches at C2 with a ticket free %0d, with no free slot or usable way %0d; buffer releases checked %0d",
+                 zero_length, zero_length_pressed, releases_checked);
+        if (zero_length_pressed == 0)
+            fail("no length-0 fetch met C2 without a free slot or usable way");
+        if (releases_checked == 0)
+            fail("no slot release to check its buffer against");
         if (errors == 0)
             $display("PASS");
         else

@@ -9,6 +9,8 @@ module cld_decode_tb;
     localparam int SLOTS = 6;
     localparam int LATENCY_LIMIT = 6;
     localparam int READY_LATENCY = 4;
+    localparam int LINE_GAP = 2;
+    localparam int FREE_LATENCY = 2;
     localparam int WATCHDOG = 3000;
 
     logic clock = 1'b0;
@@ -168,6 +170,7 @@ module cld_decode_tb;
     int    response_words;
     int    fill_cycles;
     int    flush_period;
+    bit    overlap;
     bit    running = 1'b0;
 
     // bench state
@@ -182,6 +185,8 @@ module cld_decode_tb;
     int    line_buffer [0:LINE_LIMIT-1];
     int    critical_t0 [0:LINE_LIMIT-1];
     int    last_t0 [0:LINE_LIMIT-1];
+    int    first_t0 [0:LINE_LIMIT-1];
+    int    release_cycle [0:LINE_LIMIT-1];
     bit    critical_seen [0:LINE_LIMIT-1];
     bit    ready_seen [0:LINE_LIMIT-1];
     int    ready_cycle [0:LINE_LIMIT-1];
@@ -191,6 +196,7 @@ module cld_decode_tb;
     int    corrupt_done;
     int    tokens;
     int    max_latency;
+    int    overlap_starts;
     int    progress_cycle;
     int    next_flush;
     bit    critical_grant_before;
@@ -281,6 +287,7 @@ module cld_decode_tb;
         int line;
         int word;
         int number;
+        int start_bound;
         bit found;
         logic [1:0] release_now = 2'b00;
 
@@ -300,6 +307,13 @@ module cld_decode_tb;
         // last entry of a line, seen at T1
         if (token_valid && token_last && view_line_before < pass_lines)
             last_t0[view_line_before] = cycle - 1;
+
+        // first entry of a line, seen at T1
+        if (line_start && view_line_before < pass_lines) begin
+            first_t0[view_line_before] = cycle - 1;
+            if (view_line_before >= 1 && release_cycle[view_line_before - 1] < 0)
+                overlap_starts++;
+        end
 
         // token completing the critical word, seen at T1
         if (token_valid && token_write) begin
@@ -397,6 +411,7 @@ module cld_decode_tb;
                 head_words--;
             if (head_words == 0 && cycle >= ready_cycle[line] + fill_cycles) begin
                 release_now[line_buffer[line]] = 1'b1;
+                release_cycle[line] = cycle;
                 ready_state[line_buffer[line]] = 2;
                 lines_done++;
                 if (case_corrupt(number))
@@ -421,6 +436,21 @@ module cld_decode_tb;
                 view_arrived = slot_cap(view_line);
         end
         drive_view();
+
+        // first token of the next line
+        // With two buffers it starts once the line two before it is released, while the line before may still be held.
+        if (overlap && view_line >= 1 && view_line < pass_lines && first_t0[view_line] < 0 &&
+            last_t0[view_line - 1] >= 0 && (view_line < 2 || release_cycle[view_line - 2] >= 0)) begin
+            start_bound = last_t0[view_line - 1] + LINE_GAP;
+            if (view_line >= 2 && release_cycle[view_line - 2] + FREE_LATENCY > start_bound)
+                start_bound = release_cycle[view_line - 2] + FREE_LATENCY;
+            if (cycle - 1 == start_bound)
+                fail($sformatf("line %0d: no first token by cycle %0d (line %0d ended at %0d and is %s%s)",
+                               view_line, start_bound, view_line - 1, last_t0[view_line - 1],
+                               release_cycle[view_line - 1] < 0 ? "still held" : "released",
+                               view_line < 2 ? "" : $sformatf(", line %0d released at %0d", view_line - 2,
+                                                              release_cycle[view_line - 2])));
+        end
 
         critical_grant_before = critical_grant;
         if (ordered)
@@ -450,6 +480,8 @@ module cld_decode_tb;
         for (int line = 0; line < LINE_LIMIT; line++) begin
             critical_t0[line] = -1;
             last_t0[line] = -1;
+            first_t0[line] = -1;
+            release_cycle[line] = -1;
             critical_seen[line] = 1'b0;
             ready_seen[line] = 1'b0;
             ready_cycle[line] = 0;
@@ -470,6 +502,7 @@ module cld_decode_tb;
         corrupt_done = 0;
         tokens = 0;
         max_latency = 0;
+        overlap_starts = 0;
         critical_grant_before = 1'b0;
         next_flush = cycle + flush_period;
         start_view();
@@ -487,9 +520,11 @@ module cld_decode_tb;
         repeat (8) @(posedge clock);
         if (line_ready !== 2'b00 || critical_valid !== 1'b0)
             fail($sformatf("%s: line_ready %b or critical_valid %b left after the pass", name, line_ready, critical_valid));
-        $display("pass %-18s lines %4d (corrupt %3d, dropped %3d)  tokens %5d  cycles %6d  tokens/cycle %.3f  critical latency max %0d",
+        if (overlap && pass_lines > 2 && overlap_starts == 0)
+            fail($sformatf("%s: no line started while the line before was held", name));
+        $display("pass %-18s lines %4d (corrupt %3d, dropped %3d)  tokens %5d  cycles %6d  tokens/cycle %.3f  critical latency max %0d  overlapped starts %0d",
                  name, lines_done, corrupt_done, lines_dropped, tokens, cycle - start_cycle,
-                 real'(tokens) / real'(cycle - start_cycle), max_latency);
+                 real'(tokens) / real'(cycle - start_cycle), max_latency, overlap_starts);
     endtask
 
     task automatic set_lines(int copies);
@@ -508,6 +543,7 @@ module cld_decode_tb;
         response_words = words;
         fill_cycles = fill;
         flush_period = flushes;
+        overlap = !in_order && !slow_bytes && flushes == 0;
     endtask
 
     initial begin
@@ -530,12 +566,16 @@ module cld_decode_tb;
         run_pass("hand");
         settings(1, 1, 50, 30, 8, 4, 0);
         run_pass("hand_slow");
+        settings(0, 0, 100, 0, 8, 6, 0);
+        run_pass("hand_overlap");
 
         load_cases({cases_dir, "/decode_model.hex"});
         load_dictionary({cases_dir, "/decode_dictionary.hex"});
         set_lines(1);
         settings(0, 0, 100, 0, 0, 0, 0);
         run_pass("model_raw");
+        settings(0, 0, 100, 0, 8, 6, 0);
+        run_pass("model_overlap");
         settings(1, 0, 100, 0, 8, 4, 0);
         run_pass("model_ordered");
         settings(1, 1, 60, 20, 8, 4, 0);
