@@ -55,6 +55,25 @@ check-utilization:
 	DATABASE=$(CHECK_PLACED) NETLIST=$(CHECK_SYNTH_NETLIST) LEFS="$(ALL_LEFS)" CONFIG=flow/config.mk \
 	  UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) $(LAYOUT) scripts/check_utilization.tcl
 
+# Tables and drop maps of doc/power_integrity.rst from a whole sign-off run, written to doc/power. POWER_RUN
+# names the run in every figure (signoff-03 for build/signoff_03). The density check runs first for its table;
+# it may fail a bar and still give one, and the report fails where there is none.
+POWER_RUN ?= $(subst _,-,$(notdir $(CHECK_SIGNOFF)))
+POWER_REPORT_OUT ?= doc/power
+POWER_REPORT_WORK ?= build/power_report
+POWER_FIGURES = $(POWER_REPORT_WORK)/figures.tsv
+
+.PHONY: power-report
+power-report:
+	@mkdir -p $(POWER_REPORT_WORK)
+	@rm -f $(POWER_FIGURES)
+	@REPORT=$(CHECK_POWER_REPORT) DATABASE=$(CHECK_POWER_LAYOUT) TECH_LEF=$(firstword $(KIT_LEFS)) \
+	  CURRENTS="$(CHECK_CURRENTS)" TABLE=$(POWER_FIGURES) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads 4 -exit scripts/check_power.tcl > $(POWER_REPORT_WORK)/check_power.log 2>&1 \
+	  || echo "power-report: the density check failed, see $(POWER_REPORT_WORK)/check_power.log"
+	$(PYTHON_EXE) scripts/power_report.py --signoff $(CHECK_SIGNOFF) --figures $(POWER_FIGURES) \
+	  --log $(POWER_REPORT_WORK)/check_power.log --run $(POWER_RUN) --sram-lib $(SRAM_DIR)/lib --out $(POWER_REPORT_OUT)
+
 # Each of these checks must fail on its bad inputs, and for the reason given
 expect_failure = out=$$($(MAKE) --no-print-directory $(1) 2>&1); \
 	if test $$? -ne 0 && echo "$$out" | grep -q "$(2)"; then echo "fails as it should: $(1)"; \
@@ -70,4 +89,10 @@ check-cases:
 	$(call expect_failure,check-power CHECK_SIGNOFF=build/signoff_missing,missing or empty); \
 	$(call expect_failure,check-utilization CHECK_PLACED=tests/cases/utilization_truncated.def,ODB-0421); \
 	$(call expect_failure,check-utilization UTILIZATION_LIMIT=10,FAIL  utilization); \
+	$(call expect_failure,power-report CHECK_SIGNOFF=build/signoff_missing POWER_RUN=signoff-00 \
+	  POWER_REPORT_OUT=build/power_report/cases,missing sign-off folder); \
+	$(call expect_failure,power-report CHECK_SIGNOFF=tests/cases/power_report_no_window POWER_RUN=signoff-00 \
+	  POWER_REPORT_OUT=build/power_report/cases,no activity window); \
+	$(call expect_failure,power-report CHECK_SIGNOFF=tests/cases/power_report_bad_voltage POWER_RUN=signoff-00 \
+	  POWER_REPORT_OUT=build/power_report/cases,VDD.voltage.csv line 4: 5 fields); \
 	test $$failed = 0

@@ -75,6 +75,7 @@ foreach item $items {
   }
   dict set drops [string range $name 5 end] [list $percent $millivolts $place]
 }
+set drop_rows {}
 foreach rail $rails {
   if {![dict exists $drops $rail]} {
     stop "$::env(REPORT) has no drop for $rail"
@@ -85,6 +86,7 @@ foreach rail $rails {
   }
   set supply [expr {$millivolts / $percent / 10.0}]
   set scaled [expr {$percent * $power_scale}]
+  lappend drop_rows [list $rail $percent $millivolts $supply $place]
   check {$scaled <= $drop_limit_pct} [format \
     "%s drop %.3f%% (%.2f mV) at the workload's power, %.3f%% (%.2f mV) at x %.2f, at most %.1f%% of the %.2f V supply, worst at %s" \
     $rail $percent $millivolts $scaled [expr {$millivolts * $power_scale}] $power_scale $drop_limit_pct $supply $place]
@@ -251,12 +253,62 @@ proc bin_keys {layer x0 y0 x1 y1} {
   return $keys
 }
 
-proc add_rect {layer rect {dx 0} {dy 0}} {
+# Each shape keeps its kind (strap, ring, rail, pin, via landing), which the power report groups by
+proc add_rect {layer rect kind {dx 0} {dy 0}} {
   set box [list [expr {([$rect xMin] + $dx) / $::dbu}] [expr {([$rect yMin] + $dy) / $::dbu}] \
-    [expr {([$rect xMax] + $dx) / $::dbu}] [expr {([$rect yMax] + $dy) / $::dbu}]]
-  foreach key [bin_keys $layer {*}$box] {
+    [expr {([$rect xMax] + $dx) / $::dbu}] [expr {([$rect yMax] + $dy) / $::dbu}] $kind]
+  foreach key [bin_keys $layer {*}[lrange $box 0 3]] {
     dict lappend ::wire_bins $key $box
   }
+}
+
+# Macro outlines
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$inst getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    expr {$value / $dbu}
+  }]]
+}
+
+# The SRAM grid's vias stand on the macros' pins and on its own straps
+set sram_grid_layers {Metal4 Metal5}
+proc inside_macro {x y} {
+  foreach macro $::macro_boxes {
+    lassign $macro name bx0 by0 bx1 by1
+    if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Straps beyond the ring's outer edge join it to the pads
+proc wire_kind {box ring} {
+  switch -- [$box getWireShapeType] {
+    RING {
+      return ring
+    }
+    FOLLOWPIN {
+      return rail
+    }
+    DRCFILL {
+      return landing
+    }
+    STRIPE {
+      lassign $ring rx0 ry0 rx1 ry1
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {$ring ne {} && ($x < $rx0 || $x > $rx1 || $y < $ry0 || $y > $ry1)} {
+        return pad_link
+      }
+      return strap
+    }
+  }
+  return [string tolower [$box getWireShapeType]]
 }
 
 proc load_rail {rail} {
@@ -267,10 +319,25 @@ proc load_rail {rail} {
   if {$net eq "NULL"} {
     stop "no net $rail in $::env(DATABASE)"
   }
+  set ring {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING"} {
+        continue
+      }
+      set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$ring eq {}} {
+        set ring $outline
+      }
+      lassign $ring rx0 ry0 rx1 ry1
+      lassign $outline bx0 by0 bx1 by1
+      set ring [list [expr {min($rx0, $bx0)}] [expr {min($ry0, $by0)}] [expr {max($rx1, $bx1)}] [expr {max($ry1, $by1)}]]
+    }
+  }
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {![$box isVia]} {
-        add_rect [[$box getTechLayer] getName] $box
+        add_rect [[$box getTechLayer] getName] $box [wire_kind $box $ring]
         continue
       }
       set via [$box getTechVia]
@@ -282,7 +349,7 @@ proc load_rail {rail} {
       foreach shape [$via getBoxes] {
         set layer [$shape getTechLayer]
         if {[$layer getType] eq "ROUTING"} {
-          add_rect [$layer getName] $shape $via_x $via_y
+          add_rect [$layer getName] $shape landing $via_x $via_y
         } elseif {[$layer getType] eq "CUT"} {
           incr cuts
           set cut_layer [$layer getName]
@@ -291,7 +358,15 @@ proc load_rail {rail} {
       }
       set id [dict size $::vias]
       set outline [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $::dbu}}]
-      dict set ::vias $id [list $cut_layer $cuts $cut_area $outline]
+      if {[$box getWireShapeType] eq "RING"} {
+        set kind ring
+      } elseif {[$via getBottomLayer] ne "NULL" && [[$via getBottomLayer] getName] in $::sram_grid_layers
+          && [inside_macro [expr {$via_x / $::dbu}] [expr {$via_y / $::dbu}]]} {
+        set kind sram_strap
+      } else {
+        set kind stack
+      }
+      dict set ::vias $id [list $cut_layer $cuts $cut_area $outline $kind]
       foreach key [bin_keys $cut_layer {*}$outline] {
         dict lappend ::via_bins $key $id
       }
@@ -300,15 +375,23 @@ proc load_rail {rail} {
   foreach port [$net getBTerms] {
     foreach pin [$port getBPins] {
       foreach box [$pin getBoxes] {
-        add_rect [[$box getTechLayer] getName] $box
+        add_rect [[$box getTechLayer] getName] $box pad_pin
       }
     }
   }
   foreach iterm [$net getITerms] {
+    set type [[[$iterm getInst] getMaster] getType]
+    if {$type eq "BLOCK"} {
+      set kind sram_pin
+    } elseif {[string match PAD* $type] || $type eq "COVER"} {
+      set kind pad_pin
+    } else {
+      set kind rail
+    }
     foreach shape [$iterm getGeometries] {
       lassign $shape layer rect
       if {[$layer getType] eq "ROUTING"} {
-        add_rect [$layer getName] $rect
+        add_rect [$layer getName] $rect $kind
       }
     }
   }
@@ -344,6 +427,8 @@ proc segment_width {layer x0 y0 x1 y1} {
   }
   set whole ""
   set either ""
+  set whole_kind ""
+  set either_kind ""
   foreach box [lsort -unique $boxes] {
     set first [holds $box $x0 $y0]
     set second [holds $box $x1 $y1]
@@ -351,17 +436,29 @@ proc segment_width {layer x0 y0 x1 y1} {
       continue
     }
     set width [across $box $x0 $y0 $x1 $y1]
+    set kind [lindex $box 4]
     if {$first && $second && ($whole eq "" || $width < $whole)} {
       set whole $width
+      set whole_kind $kind
+    } elseif {$first && $second && abs($width - $whole) < $::tolerance && [rank $kind] < [rank $whole_kind]} {
+      set whole_kind $kind
     }
     if {$either eq "" || $width < $either} {
       set either $width
+      set either_kind $kind
+    } elseif {abs($width - $either) < $::tolerance && [rank $kind] < [rank $either_kind]} {
+      set either_kind $kind
     }
   }
   if {$whole ne ""} {
-    return [list $whole whole]
+    return [list $whole whole $whole_kind]
   }
-  return [list $either either]
+  return [list $either either $either_kind]
+}
+
+# Between shapes of equal width, a segment counts as the wire's own rather than a via's landing
+proc rank {kind} {
+  expr {$kind eq "landing" ? 1 : 0}
 }
 
 # The via array of a cut layer under either end of a via item
@@ -383,9 +480,21 @@ proc via_at {cut_layer x0 y0 x1 y1} {
 
 # Current density per item, as a fraction of the LEF limit at the scaled power
 set worst [dict create]
-proc note {layer ratio text} {
+set worst_kind [dict create]
+proc note {layer ratio text kind limit} {
   if {![dict exists $::worst $layer] || $ratio > [lindex [dict get $::worst $layer] 0]} {
     dict set ::worst $layer [list $ratio $text]
+  }
+  set key [list $layer $kind]
+  if {![dict exists $::worst_kind $key]} {
+    dict set ::worst_kind $key [list $ratio $text $limit 1]
+  } else {
+    lassign [dict get $::worst_kind $key] old_ratio old_text old_limit count
+    if {$ratio > $old_ratio} {
+      dict set ::worst_kind $key [list $ratio $text $limit [incr count]]
+    } else {
+      dict set ::worst_kind $key [list $old_ratio $old_text $old_limit [incr count]]
+    }
   }
 }
 
@@ -403,16 +512,17 @@ foreach file $::env(CURRENTS) {
     incr rows
     set milliamps [expr {abs($current) * 1000.0 * $::power_scale}]
     if {$layer0 eq $layer1} {
-      lassign [segment_width $layer0 $x0 $y0 $x1 $y1] width fit
+      lassign [segment_width $layer0 $x0 $y0 $x1 $y1] width fit kind
       if {$width eq ""} {
         set width [dict get $layer_width $layer0]
+        set kind outside
         dict incr narrowed $layer0
       } elseif {$fit eq "either"} {
         dict incr spanning $layer0
       }
       set ratio [expr {$milliamps / ([limit_of $layer0 $width] * $width)}]
       note $layer0 $ratio [format "%.3f mA over %.2f um, %s (%.2f, %.2f) to (%.2f, %.2f)" \
-        $milliamps $width $rail $x0 $y0 $x1 $y1]
+        $milliamps $width $rail $x0 $y0 $x1 $y1] $kind [limit_of $layer0 $width]
       continue
     }
     set cut_layer [cut_between $layer0 $layer1]
@@ -420,7 +530,7 @@ foreach file $::env(CURRENTS) {
     if {$id eq ""} {
       # No via of the layout here (one inside a pad or macro): judged as a single cut
       set id "$cut_layer $x0 $y0"
-      dict set vias $id [list $cut_layer 1 0 [list $x0 $y0 $x0 $y0]]
+      dict set vias $id [list $cut_layer 1 0 [list $x0 $y0 $x0 $y0] one_cut]
       dict incr narrowed $cut_layer
     }
     if {![dict exists $via_current $id]} {
@@ -432,12 +542,13 @@ foreach file $::env(CURRENTS) {
 
   # A via array carries the sum of its items, shared by its cuts
   dict for {id milliamps} $via_current {
-    lassign [dict get $vias $id] cut_layer cuts cut_area outline
+    lassign [dict get $vias $id] cut_layer cuts cut_area outline kind
     set per_cut [expr {$milliamps / $cuts}]
     set ratio [expr {$per_cut / [limit_of $cut_layer $cut_area]}]
     lassign $outline vx0 vy0 vx1 vy1
     note $cut_layer $ratio [format "%.3f mA in %d cut%s, %s (%.2f, %.2f)" \
-      $milliamps $cuts [expr {$cuts == 1 ? "" : "s"}] $rail [expr {($vx0 + $vx1) / 2}] [expr {($vy0 + $vy1) / 2}]]
+      $milliamps $cuts [expr {$cuts == 1 ? "" : "s"}] $rail [expr {($vx0 + $vx1) / 2}] [expr {($vy0 + $vy1) / 2}]] \
+      $kind [limit_of $cut_layer $cut_area]
   }
   puts "$file: $rows items, [dict size $via_current] via arrays"
   dict for {layer count} $spanning {
@@ -466,6 +577,35 @@ foreach layer $layer_order {
   }
 }
 puts [format "worst item %.1f%% of its limit, %s" [expr {$overall_ratio * 100}] $overall]
+
+# Figures for the power report: the power, each drop, the worst item of every layer and shape kind, and the
+# outlines for its drop maps. The last line marks a whole table.
+if {[info exists ::env(TABLE)] && $::env(TABLE) ne ""} {
+  set channel [open $::env(TABLE) w]
+  puts $channel [join [list power $core_mw $power_mw $pad_mw $corner $power_scale $drop_limit_pct $density_limit] \t]
+  foreach row $drop_rows {
+    puts $channel [join [list drop {*}$row] \t]
+  }
+  foreach layer $layer_order {
+    dict for {key value} $worst_kind {
+      lassign $key item_layer kind
+      if {$item_layer ne $layer} {
+        continue
+      }
+      lassign $value ratio text limit count
+      puts $channel [join [list density $layer [dict get $layer_type $layer] $kind $ratio $limit $count $text] \t]
+    }
+  }
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  puts $channel [join [list outline die {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / $dbu}}]] \t]
+  puts $channel [join [list outline core {*}[lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / $dbu}}]] \t]
+  foreach macro $macro_boxes {
+    puts $channel [join [list outline {*}$macro] \t]
+  }
+  puts $channel end
+  close $channel
+}
 
 if {$failures} {
   puts "check_power: $failures failed"
