@@ -281,9 +281,10 @@ ci:
 	scripts/ci.sh
 
 # The whole sign-off: every stage to the filled GDS, the sign-off command on it, then the own checks
-# (core clock insertion and skew run in final; the two latencies in the unit benches). The command
+# (core clock insertion and skew and the pad inputs run in final; the two latencies in the unit
+# benches), the hand-off views, the timing with fill and the pinout. The command
 # runs even where an earlier step failed, and the target fails if any part did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and SIGNOFF_RUN names it in the power page.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 signoff:
@@ -293,6 +294,13 @@ signoff:
 	$(MAKE) --no-print-directory netlist-checks || failed="$$failed netlist-checks"; \
 	$(MAKE) --no-print-directory check-power CHECK_SIGNOFF=$(SIGNOFF_OUT) || failed="$$failed check-power"; \
 	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory check-views-cases || failed="$$failed check-views-cases"; \
+	$(MAKE) --no-print-directory fill-timing || failed="$$failed fill-timing"; \
+	$(MAKE) --no-print-directory pinout || failed="$$failed pinout"; \
+	$(MAKE) --no-print-directory power-report CHECK_SIGNOFF=$(SIGNOFF_OUT) $(if $(SIGNOFF_RUN),POWER_RUN=$(SIGNOFF_RUN)) \
+	  || failed="$$failed power-report"; \
+	$(MAKE) --no-print-directory check-cases CHECK_SIGNOFF=$(SIGNOFF_OUT) || failed="$$failed check-cases"; \
 	tests/unit/core/run.sh || failed="$$failed latency-lookup"; \
 	tests/unit/decode/run.sh || failed="$$failed latency-decode"; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; false; }

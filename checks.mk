@@ -95,4 +95,13 @@ check-cases:
 	  POWER_REPORT_OUT=build/power_report/cases,no activity window); \
 	$(call expect_failure,power-report CHECK_SIGNOFF=tests/cases/power_report_bad_voltage POWER_RUN=signoff-00 \
 	  POWER_REPORT_OUT=build/power_report/cases,VDD.voltage.csv line 4: 5 fields); \
+	$(call expect_failure,check-pad-inputs PAD_INPUT_TRANSITION_LIMIT=0.05,pad inputs are above); \
+	$(call expect_failure,check-pad-inputs CHECK_PAD_DATABASE=build/missing.odb,no database); \
+	$(call expect_failure,fill-timing-case,Unreadable fill shape); \
 	test $$failed = 0
+
+# The fill extraction on a shape list with an unreadable line
+.PHONY: fill-timing-case
+fill-timing-case:
+	@mkdir -p $(FILL_TIMING)
+	@$(call fill_extract,tests/cases/fill_shapes_bad.txt,case)
