@@ -337,6 +337,16 @@ Sizes and margins
      - 4096 bytes at two a ``flash_sck`` cycle plus overhead: about 2,060 cycles of 20 ns, 41 us.
    * - miss slot size
      - 63 bytes of line plus one dropped leading byte: 64 bytes.
+   * - output pad inputs
+     - At the slow corner an ``sg13g2_IOPadOut16mA`` rising into the 10 pF board load takes 4.24 ns from a 0.02 ns input
+       transition, 4.33 ns from 0.25 ns and 5.50 ns from 2.5 ns, the end of its table. The bidirectional pad into 9.77 pF
+       moves less. Every output and bidirectional pad input is held to 0.25 ns, so no pad is more than 0.09 ns slower than
+       with a sharp input. A ``buf_8`` on the row next to each pad's pin drives it, fixed in place and kept from repair
+       with its short net, so that hold delay goes ahead of it.
+   * - metal fill
+     - The fill is drawn into the GDS after extraction, and the extractor reads no fill objects. Timed with the fill as a
+       grounded net, the slow corner's setup moved by -0.07 ns in ``func`` and +0.05 ns in ``shift`` (run flow-14, an
+       estimate on the slow side, since the drawn fill floats).
    * - cell count
      - Each miss slot costs about 3,900 cells, mostly its 64-byte buffer. At the first synthesis (run synth-slots) two to
        six slots gave 27,761, 31,716, 34,616, 38,734 and 41,926 cells without buffers, pads and macros, so

@@ -16,3 +16,5 @@ flow-11,f5b7192,GDS,0.051,0.000,0.134,0,0,715690,frozen RTL 9705b7e; flash clock
 signoff-02,a68bdcb,sign-off,0.051,0.000,0.134,0,0,715690,make signoff from an empty build on the frozen RTL: 27 passed; drc (fill density) and record pass but fail on their stale pending rows; electrical flash_dq load open; own checks pass (IR x1.25 0.476% current density 37.3%)
 signoff-03,581aae2,sign-off,0.051,0.000,0.134,0,0,715690,signoff-02's build with the stale pending rows removed: SIGNOFF OPEN, 29 passed, electrical flash_dq load open
 flow-12,70c6985,GDS,-0.137,,0.120,0,0,,flash clock register by its logic (placed shift -0.079 passes) but routed flash_dq output setup -0.063 and shift -0.137 (sign-off slack only); backed out in 993b386, placed miss listed
+flow-13,29eb75e~,GDS,,,,0,,,drivers beside the output pads free to move: west drivers moved up to 609 um and hold cells went between driver and pad (pad input 0.405 ns against 0.25); not timed by sign-off
+flow-14,29eb75e,GDS,0.103,0.000,0.123,0,,715866,fixed pad drivers with kept short nets (pad input 0.124 ns); flash clock register by its logic (placed shift -0.058); flash_dq 9.5 pF (electrical pass); sign-off slack clocks electrical only; fill estimate func +0.151 to +0.079 shift +0.060 to +0.107
