@@ -42,7 +42,7 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - serious
      - Next-edge capture, and every read runs one ``flash_sck`` cycle longer than its data.
      - bench ``test=lengths`` at 0 and 4.5 ns of data skew; flash unit bench ``skew0`` and ``skew45``; sign-off timing
-       on ``flash_dq`` in signoff-02 (worst setup +0.051 ns, the falling-edge capture in ``shift``)
+       on ``flash_dq`` in signoff-04 (worst setup +0.103 ns, the falling-edge capture in ``shift``)
    * - 5
      - A host reset alone leaves the core waiting for data that never comes, or stops the dictionary load for good.
      - serious
@@ -83,12 +83,12 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - Clock trunk taps from 0.2 to 3.5 mm from the pad spread arrivals by about 1.6 ns.
      - minor
      - Trunk to the sink centroid, matched branches with delay padding, the tree builder below the taps.
-     - own insertion and skew check (``flow/clock_report.tcl``): 2.351 ns and 0.397 ns on the layout of signoff-02
+     - own insertion and skew check (``flow/clock_report.tcl``): 2.563 ns and 0.583 ns on the layout of signoff-04
    * - 11
      - SRAM input hold was understated (up to 1.38 ns at the slow corner).
      - minor
      - Per-pin values in the plan, early macro clocks within the skew target, room for hold buffers in the channels.
-     - sign-off hold at every corner in signoff-02: +0.134 ns worst
+     - sign-off hold at every corner in signoff-04: +0.123 ns worst
    * - 12
      - Resident throughput falls to 940 words per 1000 cycles if bank reads wait for the head.
      - minor

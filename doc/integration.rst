@@ -7,9 +7,8 @@ clock. This page is for the chip and board teams that take the design. It gives 
 tester needs. The protocol at the pins is in `interface.rst <interface.rst>`_ and every pad with its bond pad position
 is in `pinout.rst <pinout.rst>`_.
 
-Figures name the run that made them. The sign-off runs signoff-02 and signoff-03 (``runs/signoff-02.rst``) ran on one
-layout with a 10 pF load on every output. The ``flash_dq`` load has since been lowered to 9.5 pF, and that load has not
-yet been through a whole sign-off run.
+Figures name the run that made them. signoff-04 (``runs/signoff-04.rst``) signed the layout that ``make signoff``
+builds from this repository, with a 9.5 pF load on ``flash_dq`` and 10 pF on every other output.
 
 Supplies
 --------
@@ -58,20 +57,20 @@ typical corner from that run's switching activity. No figure exists for the slow
      - value
      - run
    * - whole chip, miss storm (typical corner, 1.20 V, 25 C)
-     - 134.6 mW
-     - signoff-02
+     - 134.1 mW, of which 77.2 mW in the pad cells
+     - signoff-04
    * - core without the pad cells, miss storm
-     - 56.8 mW (about 47 mA on ``VDD``)
-     - signoff-02
+     - 56.9 mW (about 47 mA on ``VDD``)
+     - signoff-04
    * - whole chip, resident loop
-     - not yet measured, to be renewed from the final sign-off run
+     - not measured
      -
    * - static drop at 1.25 times the miss storm's power (limit 2%)
-     - 0.476% on ``VDD``, 0.372% on ``VSS``
-     - own power check on signoff-02
+     - 0.508% on ``VDD``, 0.389% on ``VSS``
+     - own power check on signoff-04
    * - current density at 1.25 times that power (limit 70% of the LEF DC limit)
-     - 37.3% in the worst item (a cell's Metal1 rail), 9.5% in the grid
-     - own power check on signoff-02
+     - 48.1% in the worst item (a cell's Metal1 pin), 9.5% in a pad cell's TopMetal1 pin, 9.1% in the Metal5 straps
+     - own power check on signoff-04
 
 The 47 mA is the core power divided by the supply voltage, shared by the five ``VDD`` pads.
 
@@ -97,7 +96,8 @@ Board loads and inputs
      - the timing of every mode assumes it
 
 A heavier load or a slower input edge is outside what was timed. The ``shift`` window on ``flash_dq`` in particular
-rests on the 1 ns transition (see `Weaknesses and open items`_).
+rests on the 1 ns transition (see `Weaknesses and open items`_). Inside the chip every output and bidirectional pad is
+driven by a buffer beside it, and its input transition is held to 0.25 ns at the slow corner (0.124 ns worst).
 
 Clocks
 ------
@@ -254,7 +254,7 @@ A ``bist_en`` pulse that ends before step 3 gives no defined result. A passing p
        ``u_index1``, 7 for ``u_dict_even``, 8 for ``u_dict_odd``
 
 A failing dictionary bank, for example, gives 0x8000_0080 or 0x8000_0100. The BIST run passes in simulation on the final
-netlist (gate BIST on ``6_final.v``, signoff-02: 96 status words, each done and pass with no fail flag).
+netlist (gate BIST on ``6_final.v``, signoff-04: 96 status words, each done and pass with no fail flag).
 
 Scan
 ----
@@ -335,7 +335,7 @@ both resets must be applied at their minimum length before functional use.
 
 A falling-edge head takes a bit applied in the first 16 ns at the falling edge of the same cycle, so chains 6 and 7 show
 their bits one shift earlier than their flop count. The project's scan check (``make check-scan``) applies its bits late
-in the low phase, after the falling edge, where every chain shows its flop count, and passed in signoff-02 (SCAN PASS 8
+in the low phase, after the falling edge, where every chain shows its flop count, and passed in signoff-04 (SCAN PASS 8
 chains, 1141 shifts at 40 ns). The tester timing was simulated once on the final netlist of ``build/flow`` with a copy
 of that bench whose bits change 8 ns after the rising edge. It gave the last column, and it is not one of the committed
 checks. The order of flops in each chain is in the flow's chain report, ``scan_chains.rpt``. No test patterns beyond the
@@ -344,78 +344,79 @@ shift check have been generated.
 Hand-off views
 --------------
 
-The views are built and read back from the final sign-off run. Rows marked pending are completed from that run.
+``make views`` writes the views from the final database into ``build/views`` and reads each back in the same step, with
+the tool that takes it. A view that does not read back fails its step and is removed. ``make signoff`` builds them too,
+and ``make check-views-cases`` shows each read-back refusing a bad input. The views below come from the build of
+signoff-04.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 16 22 20
+   :widths: 16 28 14 42
 
    * - view
-     - file
+     - file under ``build/views``
      - make target
      - read back by
-     - run
-   * - GDS
-     - pending
-     - pending
-     - pending
-     - pending
-   * - LEF
-     - pending
-     - pending
-     - pending
-     - pending
-   * - Liberty (slow, typical, fast)
-     - pending
-     - pending
-     - pending
-     - pending
+   * - GDS, filled and sealed
+     - ``cld_chip.gds``
+     - ``views-gds``
+     - KLayout: one top cell, the 2740 um outline, seal ring and fill present, equal to the GDS that sign-off read
    * - netlist
-     - pending
-     - pending
-     - pending
-     - pending
-   * - SPEF
-     - pending
-     - pending
-     - pending
-     - pending
-   * - SDC (func, bist, shift)
-     - pending
-     - pending
-     - pending
-     - pending
-   * - scan chain list
-     - pending
-     - pending
-     - pending
-     - pending
-   * - pinout
-     - ``doc/pinout.rst``
-     - ``make pinout``
-     - pending
-     - pending
-   * - IR drop and current density at peak power
-     - pending
-     - pending
-     - pending
-     - pending
+     - ``cld_chip.v``
+     - ``views-netlist``
+     - static timer, linked against the slow libraries
+   * - netlist with supplies
+     - ``cld_chip.supply.v``
+     - ``views-netlist``
+     - the router's reader, every supply pin on a supply port
+   * - abstract
+     - ``cld_chip.lef``
+     - ``views-lef``
+     - the router's reader: outline equal to the die, one pin on a bond pad for each signal port, obstructions
+   * - timing models
+     - ``cld_chip_slow_1p08V_125C.lib``, ``cld_chip_typ_1p20V_25C.lib``, ``cld_chip_fast_1p32V_m40C.lib``
+     - ``views-liberty``
+     - static timer, every signal port with an arc except ``test_mode`` and ``scan_en``, which ``func`` holds constant
+   * - parasitics
+     - ``cld_chip.max.spef``, ``cld_chip.min.spef``
+     - ``views-spef``
+     - the router's timer on the final DEF, capacitance scale 1.12 and 0.88, every driver annotated
+   * - constraints
+     - ``cld_chip.func.sdc``, ``cld_chip.bist.sdc``, ``cld_chip.shift.sdc``
+     - ``views-sdc``
+     - static timer on the netlist, the same clocks, slacks and checks as the mode's own files
+
+The timing models cover ``func``, one corner a session, the slow corner at maximum RC, the typical at nominal and the
+fast at minimum. They carry the 5% derates of the SDC, no three-state arcs on ``flash_dq``, and setup and hold arcs on
+``host_addr[7:0]`` against the core and strobe clocks, because the model writer drops the bounded crossings into the
+scan heads. ``flash_sck`` is modelled from the falling edge of ``host_clk`` (about 10.4 ns at the slow corner), since
+the model writer does not follow a clock divided by a register. The parasitics come from one extraction with the kit's
+rules and the technology LEF's cut resistances.
+
+The pinout (``doc/pinout.rst``, ``make pinout``) is generated from the final DEF, and the IR drop and current density
+at peak power are in `power_integrity.rst <power_integrity.rst>`_ (``make power-report``). The scan chain order is in
+the flow's ``scan_chains.rpt``.
 
 Weaknesses and open items
 -------------------------
 
-The design is not signed off. signoff-03 gave SIGNOFF OPEN, 29 checks passed, with the ``flash_dq`` pads' load open at
-10.29 pF against pad tables that end at 10 pF. The 9.5 pF board load above answers it, and the next whole sign-off run
-checks it.
+The verdict of the final sign-off run is in the README and in ``runs/signoff-04.rst``. What that run and our own checks
+leave thin or unmeasured:
 
-- Placed timing in ``shift`` misses its bar by 3 ps (-0.433 against -0.43 ns) on ideal clocks, at the flash clock
-  divider's reset recovery. It is listed in ``signoff/pending`` and meets its check once the clock tree is built.
-- The ``shift`` window on ``flash_dq`` is narrow. Its falling-edge capture keeps 0.051 ns of setup, and the strobe
-  registers stand 1.062 ns from the mean clock arrival against 1.2 ns allowed (signoff-03). Both come from the pads'
-  slow falling edges under the 1 ns board transition.
-- The metal fill is not in the extracted parasitics, because extraction reads the layout before the fill is drawn.
-- The output pads' delay into the 10 pF load rises by about 3 ns from a sharp input to a 0.5 ns transition, and nothing
-  yet bounds that transition inside the chip.
-- Power is known only at the typical corner, and the resident loop's power has not been measured.
-- Six mutants survive the bench (``runs/signoff-02.rst``). One, the strobe clock mux's test input, is covered by the
-  scan check on the netlist instead.
+- The ``shift`` window on ``flash_dq`` is narrow. Its falling-edge capture keeps 0.103 ns of setup, and the strobe
+  registers stand 1.061 ns from the mean clock arrival against 1.2 ns allowed. A later capture would break that bar, and
+  less delay in the data path would break functional hold at the fast corner.
+- The core clock's skew is 0.583 ns against its 0.6 ns target (own check).
+- The metal fill is drawn into the GDS after extraction, and the extractor reads no fill objects. Timed with the fill as
+  a grounded net, setup moved by -0.07 ns in ``func`` and +0.05 ns in ``shift`` at the slow corner, both still met. These
+  are estimates (``runs/flow-13.rst``).
+- Power is known only at the typical corner, from the miss storm alone; the resident loop's power has not been measured.
+  The miss storm is bounded by the flash, so the data banks are enabled in about 6% of core cycles, not in every cycle.
+  The sign-off command's SRAM power takes the enables as independent signals and gives 12.55 mW where the enables' own
+  duty gives about 16.31 mW; with that and every pad cell's internal power on VDD the drop at 1.25 times would be
+  about 0.67%, still far inside 2%
+  (`power_integrity.rst <power_integrity.rst>`_).
+- The flow's own extraction keeps the platform's 2 ohm cut resistance on Via1 to Via4, where the technology LEF and
+  sign-off take 20 ohm. Sign-off's timing, which passes, uses the LEF's values.
+- Three mutants of sign-off's draw survive the top-level bench but are caught by unit benches (16, 97 and 106), and
+  three cannot be seen at the pins or at a unit's ports (``runs/signoff-04.rst``).

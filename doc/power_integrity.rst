@@ -14,8 +14,8 @@ of at most 70% of the technology LEF's DC limit in every strap and via at that p
 the whole 2% belongs to this level. Sign-off holds the drop to 1.6% at the peak power itself, and our own check scales
 the same solution by 1.25 and holds it to 2%. It also judges the current density, which sign-off leaves to the project.
 
-Every figure on this page comes from run signoff-03 (the whole sign-off of the routed layout, in
-``build/signoff_03``), through ``make power-report``. The tables and maps under ``doc/power/`` are written by that
+Every figure on this page comes from run signoff-04 (the whole sign-off of the routed layout, in
+``build/signoff/cld_chip``), through ``make power-report``. The tables and maps under ``doc/power/`` are written by that
 target and say so in their first line.
 
 Peak workload
@@ -83,11 +83,11 @@ far below the bar.
 
 .. image:: power/VDD.png
    :width: 45%
-   :alt: static drop on VDD, run signoff-03
+   :alt: static drop on VDD, run signoff-04
 
 .. image:: power/VSS.png
    :width: 45%
-   :alt: static drop on VSS, run signoff-03
+   :alt: static drop on VSS, run signoff-04
 
 .. include:: power/maps.rst
 
@@ -115,11 +115,11 @@ current of a supply pad enters the ring.
 What was run
 ------------
 
-The figures come from ``make power-report CHECK_SIGNOFF=build/signoff_03`` (4 threads), which runs our current density
-check on that run's report, layout and solver currents, and then ``scripts/power_report.py`` on the same folder.
+The figures come from ``make power-report CHECK_SIGNOFF=build/signoff/cld_chip POWER_RUN=signoff-04`` (4 threads), which
+``make signoff`` ran after the sign-off command. It runs our current density check on that run's report, layout and
+solver currents, and then ``scripts/power_report.py`` on the same folder.
 ``make check-cases`` shows the report failing on a missing sign-off folder, on a report without an activity window and
-on a voltage file with a short line. The sign-off run itself was not repeated. The final run is regenerated with
-``make power-report CHECK_SIGNOFF=build/signoff/cld_chip POWER_RUN=NAME``, where NAME is that run's record.
+on a voltage file with a short line.
 
 Not checked here:
 
