@@ -22,7 +22,8 @@ Release 1.0 is **signed off**. `make signoff` rebuilt every stage from an empty 
 and gave **SIGNOFF PASS** (run signoff-04, 28 checks passed) with every one of our own checks passing, and
 `signoff run signoff/cld_chip.toml --release` on that build gave **SIGNOFF PASS** (30 passed, the lock and the recorded
 figures compared). `signoff/pending` is empty. The records are [runs/signoff-04.rst](runs/signoff-04.rst) and
-[runs/release-1.0.rst](runs/release-1.0.rst), and every figure below comes from that build unless named otherwise.
+[runs/release-1.0.rst](runs/release-1.0.rst), and every figure below comes from that build unless named otherwise. CI (`make ci`) on c8434b8 passed 16 checks,
+with no failure and no listed miss.
 
 | target | specification | measured | from |
 |---|---|---|---|
