@@ -6,30 +6,13 @@
 # target; each SRAM clock pin that leads further gets delay cells or buffers of its own.
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
+source [file join [file dirname [info script]] clock_delay.tcl]
 
 set block [ord::get_db_block]
 set delay_cell [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 set port $::env(CLOCK_BALANCE_PORT)
 set added 0
 
-# A delay cell between a pin and its net, at the pin
-# An SRAM's origin lies about 400 um from its clock pins, and a cell placed there drove that wire and
-# came out 0.3 ns late once routed (run flow-06), so the cell goes to the pin itself.
-proc delay_before {iterm} {
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  incr ::clock_balance_cells
-  set cell [odb::dbInst_create $block $::clock_delay_master clock_delay_$::clock_balance_cells]
-  lassign [$iterm getAvgXY] found x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  set padded [odb::dbNet_create $block clock_delay_${::clock_balance_cells}_net]
-  $padded setSigType CLOCK
-  $iterm disconnect
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $padded
-  $iterm connect $padded
-}
 set ::clock_delay_master $delay_cell
 set ::clock_balance_cells 0
 
@@ -102,39 +85,8 @@ foreach sink [clock_sinks $port] {
 }
 set floor [expr {$latest_register - $::env(CLOCK_SRAM_LEAD)}]
 set ceiling [expr {$latest_register - $::env(CLOCK_SRAM_LEAD_MIN)}]
-# Each pin takes the larger cell where it fits, and else the smaller; a cell that would bring the
-# pin past the ceiling is taken out again
-proc undo_delay {iterm net} {
-  set padded [$iterm getNet]
-  foreach pin [$padded getITerms] {
-    if {[$pin isOutputSignal]} {
-      set cell [$pin getInst]
-    }
-  }
-  $iterm disconnect
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $padded
-  $iterm connect $net
-  incr ::clock_balance_cells -1
-}
-set masters [list $delay_cell [[ord::get_db] findMaster $::env(CLOCK_SRAM_DELAY_CELL)]]
-foreach name $srams {
-  lassign [split $name /] inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  foreach master $masters {
-    set ::clock_delay_master $master
-    for {set count 0} {$count < 8 && [sink_arrival $name] < $floor} {incr count} {
-      set net [$iterm getNet]
-      delay_before $iterm
-      estimate_parasitics -placement
-      if {[sink_arrival $name] > $ceiling} {
-        undo_delay $iterm $net
-        estimate_parasitics -placement
-        break
-      }
-    }
-  }
-}
+lead_sram_pins $srams $floor $ceiling [list $delay_cell [[ord::get_db] findMaster $::env(CLOCK_SRAM_DELAY_CELL)]] \
+  {estimate_parasitics -placement}
 set ::clock_delay_master $delay_cell
 set late {}
 foreach name $srams {

@@ -19,6 +19,9 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIBS)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(call sram_view,gds,$(m).gds))
 export CORNERS = slow fast
 
+# Every stage's wire and via parasitics, with the technology LEF's cut resistances
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)layer_rc.tcl
+
 # Outline
 # The south edge sets the die: 26 pads of 80 um, 20 um of I/O filler beside its two supply
 # pads, two 180 um corners, the 70 um bond pads and the 70 um seal-ring offset on each side
@@ -64,21 +67,22 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Balance behind the tree: delay cells bring each branch's registers to the latest branch, and
-# delay cells or buffers hold the SRAMs' clock pins 0.1 to 0.4 ns ahead of the latest register
+# delay cells or buffers hold the SRAMs' clock pins 0.05 to 0.25 ns ahead of the latest register
 export CLOCK_BALANCE_PORT = core_clk
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_SRAM_DELAY_CELL = sg13g2_buf_2
-export CLOCK_SRAM_LEAD = 0.4
-export CLOCK_SRAM_LEAD_MIN = 0.1
+export CLOCK_SRAM_LEAD = 0.25
+export CLOCK_SRAM_LEAD_MIN = 0.05
 
 # Port registers' clocks: the strobe's rising-edge capture registers level with its falling-edge
 # ones. In shift each test clock mux's rising-edge registers are delayed toward the core's, to 0.3 ns
-# before them at most, and the strobe registers stand up to 1.3 ns after them. That figure is taken
-# before the core balance, and sign-off saw the strobe group 0.2 to 0.4 ns nearer in flow-10.
+# before them at most, and the strobe registers stand up to 1.55 ns after them. That figure is taken
+# before the core balance, and sign-off saw the strobe group 0.2 to 0.4 ns nearer in flow-10, and
+# 0.46 ns nearer once the flow took the LEF's cut resistances (flow-15).
 export CLOCK_PORT_BUFFER = sg13g2_buf_4
 export CLOCK_STROBE_LEAD = 0.0
 export CLOCK_TEST_LAG = 0.3
-export CLOCK_STROBE_SHIFT_LATE = 1.3
+export CLOCK_STROBE_SHIFT_LATE = 1.55
 
 # Repair behind the tree: the stock repair is skipped for our own, which reads the constraints
 # again with the tree built. Hold into the SRAMs needs margin at the slow corner.
@@ -92,8 +96,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
 
-# Global routing: our layer adjustments, and the repairs after it in every mode
+# Global routing: our layer adjustments, and the repairs after it in every mode. Then the core
+# clock is balanced again on the global routes: leaves whose latest register is more than
+# CLOCK_LEAF_LATE after the median take a larger driver, and the SRAM clock pins are set into their
+# window again.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)clock_route_balance.tcl
+export CLOCK_LEAF_LATE = 0.1
+export CLOCK_LEAF_BUFFERS = $(CTS_BUF_LIST)
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 

@@ -8,6 +8,7 @@ set_dont_use $::env(DONT_USE)
 
 # Extraction at nominal RC; sign-off's slow corner takes 12% more capacitance and its fast one 12% less
 source $::env(EXTRACTION_HOOK)
+source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set out $::env(OUT)

@@ -13,7 +13,7 @@ foreach command {set_layer_rc set_wire_rc} {
     platform_COMMAND {*}$args
   }]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 foreach command {set_layer_rc set_wire_rc} {
   rename $command {}
   rename platform_$command $command
