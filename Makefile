@@ -46,11 +46,13 @@ $(STAMPS)/$(1).sum: $(2) FORCE
 endef
 
 SYNTH_INPUTS := $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk
-FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) flow/config.mk flow/kit.mk flow/pads.tcl \
+# Every stage takes its wire and via parasitics from these
+RC_SCRIPTS := flow/slow_corner_rc.tcl flow/layer_rc.tcl flow/cut_resistance.tcl
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) flow/config.mk flow/kit.mk flow/pads.tcl $(RC_SCRIPTS) \
   flow/pad_ring.tcl flow/port_pins.tcl flow/macro_place.tcl flow/power_grid.tcl flow/scan.tcl flow/scan_swap.tcl
-PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(SDC_FILES) flow/config.mk flow/scan.tcl \
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(SDC_FILES) flow/config.mk flow/scan.tcl $(RC_SCRIPTS) \
   flow/scan_stitch.tcl flow/place_moves.tcl flow/sram_registers.tcl flow/flash_clock.tcl flow/pad_drivers.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
-PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl flow/slow_corner_rc.tcl
+PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl $(RC_SCRIPTS)
 
 $(eval $(call stage_sum,synth,$(SYNTH_INPUTS),$(RTL_SOURCES) $(FLOW_SDC)))
 $(eval $(call stage_sum,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_SDC)))
@@ -129,7 +131,7 @@ place-timing: $(RESULTS)/3_5_place_dp.odb
 CLOCK_INSERTION_LIMIT := 3.5
 CLOCK_SKEW_LIMIT := 0.6
 CTS_INPUTS := $(RESULTS)/3_5_place_dp.odb $(SDC_FILES) flow/config.mk flow/clock_trunk.tcl \
-  flow/clock_sinks.tcl flow/clock_balance.tcl flow/clock_ports.tcl flow/cts_repair.tcl flow/slow_corner_rc.tcl
+  flow/clock_sinks.tcl flow/clock_delay.tcl flow/clock_balance.tcl flow/clock_ports.tcl flow/cts_repair.tcl $(RC_SCRIPTS)
 $(eval $(call stage_sum,cts,$(CTS_INPUTS),$(FLOW_SDC)))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
@@ -149,7 +151,7 @@ cts: $(RESULTS)/4_cts.odb
 # Global routing on Metal2 to Metal5 with antenna repair and the repairs in every mode; it
 # fails on any overflow
 GRT_INPUTS := $(RESULTS)/4_cts.odb $(SDC_FILES) flow/config.mk flow/global_route_setup.tcl \
-  flow/global_route_layers.tcl flow/slow_corner_rc.tcl
+  flow/global_route_layers.tcl flow/clock_route_balance.tcl flow/clock_sinks.tcl flow/clock_delay.tcl $(RC_SCRIPTS)
 $(eval $(call stage_sum,grt,$(GRT_INPUTS),$(FLOW_SDC)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
@@ -174,7 +176,7 @@ ECO := $(BUILD)/eco
 # Sign-off's slack came out 0.04 ns below our own after routing (run flow-07)
 ECO_SETUP_MARGIN := 0.05
 ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(SDC_FILES) flow/config.mk flow/eco.tcl \
-  flow/global_route_layers.tcl flow/slow_corner_rc.tcl
+  flow/global_route_layers.tcl $(RC_SCRIPTS)
 $(eval $(call stage_sum,eco,$(ECO_INPUTS),$(FLOW_SDC)))
 
 # One round: $(call eco_round,input database,output database,name)
@@ -237,7 +239,7 @@ final: route $(RESULTS)/6_final.def
 # figures are estimates.
 FILL_TIMING := $(BUILD)/timing/fill
 FILL_WINDOW := 200 200 2540 2540
-fill_extract = DATABASE=$(RESULTS)/6_final.odb FILL_SHAPES=$(1) OUTPUT=$(FILL_TIMING)/$(2) \
+fill_extract = DATABASE=$(RESULTS)/6_final.odb FILL_SHAPES=$(1) OUTPUT=$(FILL_TIMING)/$(2) PLATFORM_DIR=$(KIT_DIR) \
 	  EXTRACTION_HOOK=$(patsubst PRE_FINAL_REPORT_TCL=%,%,$(LAYOUT_HOOKS)) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) $(LAYOUT) -log $(FILL_TIMING)/$(2).log flow/fill_parasitics.tcl > /dev/null \
 	  || { tail -5 $(FILL_TIMING)/$(2).log; false; }
@@ -282,9 +284,11 @@ ci:
 
 # The whole sign-off: every stage to the filled GDS, the sign-off command on it, then the own checks
 # (core clock insertion and skew and the pad inputs run in final; the two latencies in the unit
-# benches), the hand-off views, the timing with fill and the pinout. The command
+# benches), the hand-off views, the timing with fill and the pinout, written under build/. The command
 # runs even where an earlier step failed, and the target fails if any part did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and SIGNOFF_RUN names it in the power page.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. The committed pinout and the power page's
+# tables are renewed from a finished run by name (make pinout, make power-report POWER_RUN=...), and are
+# no part of the sign-off.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 signoff:
@@ -297,9 +301,8 @@ signoff:
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory check-views-cases || failed="$$failed check-views-cases"; \
 	$(MAKE) --no-print-directory fill-timing || failed="$$failed fill-timing"; \
-	$(MAKE) --no-print-directory pinout || failed="$$failed pinout"; \
-	$(MAKE) --no-print-directory power-report CHECK_SIGNOFF=$(SIGNOFF_OUT) $(if $(SIGNOFF_RUN),POWER_RUN=$(SIGNOFF_RUN)) \
-	  || failed="$$failed power-report"; \
+	$(MAKE) --no-print-directory pinout PINOUT_OUTPUT=build/pinout/pinout.rst || failed="$$failed pinout"; \
+	$(MAKE) --no-print-directory io-supply || failed="$$failed io-supply"; \
 	$(MAKE) --no-print-directory check-cases CHECK_SIGNOFF=$(SIGNOFF_OUT) || failed="$$failed check-cases"; \
 	tests/unit/core/run.sh || failed="$$failed latency-lookup"; \
 	tests/unit/decode/run.sh || failed="$$failed latency-decode"; \
@@ -319,3 +322,17 @@ picture:
 
 # Hand-off views
 include views.mk
+
+# Simultaneous switching at the I/O supplies: pad currents, the ring's drop and the package inductance, an
+# estimate from the pads' views, the board loads and the final DEF's pad ring
+IO_SUPPLY_DEF ?= $(RESULTS)/6_final.def
+IO_SUPPLY_OUT ?= build/io_supply
+IO_SUPPLY_FAST_LIB ?= $(KIT_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+.PHONY: io-supply
+io-supply:
+	@mkdir -p $(IO_SUPPLY_OUT)
+	@$(PYTHON_EXE) scripts/io_supply.py --liberty $(PAD_SLOW_LIB) $(KIT_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	  $(IO_SUPPLY_FAST_LIB) --lef $(KIT_DIR)/lef/sg13g2_io.lef --tech-lef $(firstword $(KIT_LEFS)) \
+	  --def $(IO_SUPPLY_DEF) --sdc constraints/board.sdc --out $(IO_SUPPLY_OUT) > $(IO_SUPPLY_OUT)/io_supply.log 2>&1 \
+	  || { tail -3 $(IO_SUPPLY_OUT)/io_supply.log; false; }
+	@echo "io-supply: $(IO_SUPPLY_OUT)/io_supply.txt"

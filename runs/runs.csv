@@ -20,3 +20,4 @@ flow-13,29eb75e~,GDS,,,,0,,,drivers beside the output pads free to move: west dr
 flow-14,29eb75e,GDS,0.103,0.000,0.123,0,,715866,fixed pad drivers with kept short nets (pad input 0.124 ns); flash clock register by its logic (placed shift -0.058); flash_dq 9.5 pF (electrical pass); sign-off slack clocks electrical only; fill estimate func +0.151 to +0.079 shift +0.060 to +0.107
 signoff-04,ebd0e20,sign-off,0.103,0.000,0.123,0,0,715986,make signoff from an empty build: SIGNOFF PASS 28 passed (lock N/A in the clone); own checks pass (IR x1.25 0.508% current density 48.1% insertion 2.563 skew 0.583 pad inputs 0.124)
 release-1.0,ebd0e20,release,0.103,0.000,0.123,0,0,715986,signoff run --release on signoff-04's build: SIGNOFF PASS 30 passed (lock and record compared)
+flow-15,8f3dc83,GDS,0.083,0.000,0.128,0,,,LEF cut resistances in every stage; core clock balanced again on global routes (101 leaf drivers resized; SRAM window 0.05 to 0.25 ns); strobe shift capture 1.55 ns late: skew 0.583 to 0.253 insertion 2.871; sign-off slack clocks electrical only (func +0.239 shift +0.083); first layout flow_r missed shift by 0.121
