@@ -282,7 +282,8 @@ signoff-ci:
 ci:
 	scripts/ci.sh
 
-# The whole sign-off: every stage to the filled GDS, the sign-off command on it, then the own checks
+# The whole sign-off: every stage to the filled GDS, the sign-off command on it (with the miss storm's power and
+# drop from a second configuration), then the own checks
 # (core clock insertion and skew and the pad inputs run in final; the two latencies in the unit
 # benches), the hand-off views, the timing with fill and the pinout, written under build/. The command
 # runs even where an earlier step failed, and the target fails if any part did.
@@ -295,8 +296,11 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory final || failed="$$failed final"; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run signoff/$(TOP)_storm.toml --only power,ir --out $(SIGNOFF_OUT)_storm -j $(THREADS) \
+	  || failed="$$failed signoff-storm"; \
 	$(MAKE) --no-print-directory netlist-checks || failed="$$failed netlist-checks"; \
-	$(MAKE) --no-print-directory check-power CHECK_SIGNOFF=$(SIGNOFF_OUT) || failed="$$failed check-power"; \
+	$(MAKE) --no-print-directory check-power CHECK_SIGNOFF=$(SIGNOFF_OUT) CHECK_SIGNOFF_SECOND=$(SIGNOFF_OUT)_storm \
+	  || failed="$$failed check-power"; \
 	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory check-views-cases || failed="$$failed check-views-cases"; \

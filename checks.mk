@@ -31,8 +31,11 @@ netlist-checks:
 
 # Supply and outline checks that sign-off does not make
 
-# A whole sign-off run's folder: its report, its copy of the layout and the solver's currents
+# A whole sign-off run's folder: its report, its copy of the layout and the solver's currents. The second
+# scenario's power and drop come from a run with --only power,ir beside it.
 CHECK_SIGNOFF ?= build/signoff_full
+CHECK_SIGNOFF_SECOND ?= $(CHECK_SIGNOFF)_storm
+CHECK_POWER_RUNS ?= $(CHECK_SIGNOFF) $(CHECK_SIGNOFF_SECOND)
 CHECK_POWER_REPORT ?= $(CHECK_SIGNOFF)/report.json
 CHECK_POWER_LAYOUT ?= $(CHECK_SIGNOFF)/layout/final.odb
 CHECK_CURRENTS ?= $(CHECK_SIGNOFF)/ir/VDD.current.csv $(CHECK_SIGNOFF)/ir/VSS.current.csv
@@ -43,36 +46,53 @@ CHECK_PLACED ?= $(CHECK_FLOW)/results/ihp-sg13g2/cld_chip/base/3_place.odb
 CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/synth/cld_chip.v
 UTILIZATION_LIMIT ?=
 
-.PHONY: check-power check-utilization check-cases
+.PHONY: check-power check-power-run check-utilization check-cases
 
-# Static drop per rail and current density in every strap and via, at 1.25 times the workload's power
+# Static drop per rail and current density in every strap and via, at 1.25 times each scenario's own power
+power_check = REPORT=$(1) DATABASE=$(2) TECH_LEF=$(firstword $(KIT_LEFS)) CURRENTS="$(3)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit scripts/check_power.tcl
+
 check-power:
-	REPORT=$(CHECK_POWER_REPORT) DATABASE=$(CHECK_POWER_LAYOUT) TECH_LEF=$(firstword $(KIT_LEFS)) \
-	  CURRENTS="$(CHECK_CURRENTS)" $(OPENROAD) scripts/check_power.tcl
+	@failed=""; \
+	for run in $(CHECK_POWER_RUNS); do \
+	  echo "check-power: $$run"; \
+	  $(call power_check,$$run/report.json,$$run/layout/final.odb,$$run/ir/VDD.current.csv $$run/ir/VSS.current.csv) \
+	    || failed="$$failed $$run"; \
+	done; \
+	test -z "$$failed" || { echo "check-power failed:$$failed"; false; }
+
+# One scenario's report, layout and currents, each given on its own
+check-power-run:
+	$(call power_check,$(CHECK_POWER_REPORT),$(CHECK_POWER_LAYOUT),$(CHECK_CURRENTS))
 
 # Utilization of the placed design, and the outline from the synthesized cells and SRAMs
 check-utilization:
 	DATABASE=$(CHECK_PLACED) NETLIST=$(CHECK_SYNTH_NETLIST) LEFS="$(ALL_LEFS)" CONFIG=flow/config.mk \
 	  UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) $(LAYOUT) scripts/check_utilization.tcl
 
-# Tables and drop maps of doc/power_integrity.rst from a whole sign-off run, written to doc/power. POWER_RUN
-# names the run in every figure (signoff-03 for build/signoff_03). The density check runs first for its table;
-# it may fail a bar and still give one, and the report fails where there is none.
+# Tables and drop maps of doc/power_integrity.rst from both scenarios' sign-off runs, written to doc/power. It is
+# asked for by name only. POWER_RUN names the run in every figure (signoff-05 for build/signoff_05, or
+# "signoff-04 layout" for power runs of our own on that run's layout). The density check runs first on each
+# scenario for its table; it may fail a bar and still give one, and the report fails where there is none.
 POWER_RUN ?= $(subst _,-,$(notdir $(CHECK_SIGNOFF)))
 POWER_REPORT_OUT ?= doc/power
 POWER_REPORT_WORK ?= build/power_report
-POWER_FIGURES = $(POWER_REPORT_WORK)/figures.tsv
 
 .PHONY: power-report
 power-report:
 	@mkdir -p $(POWER_REPORT_WORK)
-	@rm -f $(POWER_FIGURES)
-	@REPORT=$(CHECK_POWER_REPORT) DATABASE=$(CHECK_POWER_LAYOUT) TECH_LEF=$(firstword $(KIT_LEFS)) \
-	  CURRENTS="$(CHECK_CURRENTS)" TABLE=$(POWER_FIGURES) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -threads 4 -exit scripts/check_power.tcl > $(POWER_REPORT_WORK)/check_power.log 2>&1 \
-	  || echo "power-report: the density check failed, see $(POWER_REPORT_WORK)/check_power.log"
-	$(PYTHON_EXE) scripts/power_report.py --signoff $(CHECK_SIGNOFF) --figures $(POWER_FIGURES) \
-	  --log $(POWER_REPORT_WORK)/check_power.log --run $(POWER_RUN) --sram-lib $(SRAM_DIR)/lib --out $(POWER_REPORT_OUT)
+	@scenarios=""; \
+	for run in $(CHECK_POWER_RUNS); do \
+	  name=$$(basename $$run); \
+	  rm -f $(POWER_REPORT_WORK)/$$name.tsv; \
+	  TABLE=$(POWER_REPORT_WORK)/$$name.tsv \
+	    $(call power_check,$$run/report.json,$$run/layout/final.odb,$$run/ir/VDD.current.csv $$run/ir/VSS.current.csv) \
+	    > $(POWER_REPORT_WORK)/$$name.log 2>&1 \
+	    || echo "power-report: the density check failed on $$run, see $(POWER_REPORT_WORK)/$$name.log"; \
+	  scenarios="$$scenarios --scenario $$run $(POWER_REPORT_WORK)/$$name.tsv $(POWER_REPORT_WORK)/$$name.log"; \
+	done; \
+	$(PYTHON_EXE) scripts/power_report.py $$scenarios --run "$(POWER_RUN)" --sram-lib $(SRAM_DIR)/lib \
+	  --out $(POWER_REPORT_OUT)
 
 # Each of these checks must fail on its bad inputs, and for the reason given
 expect_failure = out=$$($(MAKE) --no-print-directory $(1) 2>&1); \
@@ -81,23 +101,30 @@ expect_failure = out=$$($(MAKE) --no-print-directory $(1) 2>&1); \
 
 check-cases:
 	@failed=0; \
-	$(call expect_failure,check-power CHECK_CURRENTS=tests/cases/power_strap_over/VDD.current.csv,FAIL  TopMetal2); \
-	$(call expect_failure,check-power CHECK_CURRENTS=tests/cases/power_truncated/VDD.current.csv,line 4: 5 fields); \
-	$(call expect_failure,check-power CHECK_CURRENTS=tests/cases/power_unknown_layer/VDD.current.csv,no DC limit for Metal6); \
-	$(call expect_failure,check-power CHECK_CURRENTS=tests/cases/power_good/VDD.current.csv \
+	$(call expect_failure,check-power-run CHECK_CURRENTS=tests/cases/power_strap_over/VDD.current.csv,FAIL  TopMetal2); \
+	$(call expect_failure,check-power-run CHECK_CURRENTS=tests/cases/power_truncated/VDD.current.csv,line 4: 5 fields); \
+	$(call expect_failure,check-power-run CHECK_CURRENTS=tests/cases/power_unknown_layer/VDD.current.csv,no DC limit for Metal6); \
+	$(call expect_failure,check-power-run CHECK_CURRENTS=tests/cases/power_good/VDD.current.csv \
 	  CHECK_POWER_REPORT=tests/cases/power_drop_over.json,FAIL  VDD drop); \
 	$(call expect_failure,check-power CHECK_SIGNOFF=build/signoff_missing,missing or empty); \
+	$(call expect_failure,check-power CHECK_SIGNOFF_SECOND=build/signoff_missing,missing or empty); \
 	$(call expect_failure,check-utilization CHECK_PLACED=tests/cases/utilization_truncated.def,ODB-0421); \
 	$(call expect_failure,check-utilization UTILIZATION_LIMIT=10,FAIL  utilization); \
 	$(call expect_failure,power-report CHECK_SIGNOFF=build/signoff_missing POWER_RUN=signoff-00 \
 	  POWER_REPORT_OUT=build/power_report/cases,missing sign-off folder); \
-	$(call expect_failure,power-report CHECK_SIGNOFF=tests/cases/power_report_no_window POWER_RUN=signoff-00 \
-	  POWER_REPORT_OUT=build/power_report/cases,no activity window); \
-	$(call expect_failure,power-report CHECK_SIGNOFF=tests/cases/power_report_bad_voltage POWER_RUN=signoff-00 \
-	  POWER_REPORT_OUT=build/power_report/cases,VDD.voltage.csv line 4: 5 fields); \
+	$(call expect_failure,power-report CHECK_POWER_RUNS="tests/cases/power_report_bad_voltage build/signoff_missing" \
+	  POWER_RUN=signoff-00 POWER_REPORT_OUT=build/power_report/cases,missing sign-off folder: build/signoff_missing); \
+	$(call expect_failure,power-report \
+	  CHECK_POWER_RUNS="tests/cases/power_report_no_window tests/cases/power_report_bad_voltage" \
+	  POWER_RUN=signoff-00 POWER_REPORT_OUT=build/power_report/cases,no activity window); \
+	$(call expect_failure,power-report \
+	  CHECK_POWER_RUNS="tests/cases/power_report_bad_voltage tests/cases/power_report_no_window" \
+	  POWER_RUN=signoff-00 POWER_REPORT_OUT=build/power_report/cases,VDD.voltage.csv line 4: 5 fields); \
 	$(call expect_failure,check-pad-inputs PAD_INPUT_TRANSITION_LIMIT=0.05,pad inputs are above); \
 	$(call expect_failure,check-pad-inputs CHECK_PAD_DATABASE=build/missing.odb,no database); \
 	$(call expect_failure,fill-timing-case,Unreadable fill shape); \
+	$(call expect_failure,io-supply IO_SUPPLY_FAST_LIB=tests/cases/io_supply_no_fall_transition.lib \
+	  IO_SUPPLY_OUT=build/io_supply/case,no fall_transition); \
 	test $$failed = 0
 
 # The fill extraction on a shape list with an unreadable line

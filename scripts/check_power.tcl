@@ -52,7 +52,8 @@ catch {
     }
   }
 }
-if {![regexp {corner (\S+)} $power_text -> corner] || [catch {dict get $report figures power_mw} power_mw]} {
+if {![regexp {on the run (\S+), mode (\S+), corner (\S+)$} $power_text -> run mode corner]
+    || [catch {dict get $report figures power_mw} power_mw]} {
   stop "no total power in $::env(REPORT)"
 }
 
@@ -60,8 +61,8 @@ if {![regexp {corner (\S+)} $power_text -> corner] || [catch {dict get $report f
 set pad_mw 0.0
 catch {set pad_mw [dict get $report figures pad_power_mw]}
 set core_mw [expr {$power_mw - $pad_mw}]
-puts [format "workload power %.1f mW without the pads' own (%.1f mW in all) at the corner %s, %.1f mW at x %.2f" \
-  $core_mw $power_mw $corner [expr {$core_mw * $power_scale}] $power_scale]
+puts [format "workload power %.1f mW without the pads' own (%.1f mW in all) on the run %s, mode %s, corner %s, %.1f mW at x %.2f" \
+  $core_mw $power_mw $run $mode $corner [expr {$core_mw * $power_scale}] $power_scale]
 
 # The report gives each drop in percent of the corner's supply and in mV, so the two give the supply
 set drops [dict create]
@@ -582,7 +583,8 @@ puts [format "worst item %.1f%% of its limit, %s" [expr {$overall_ratio * 100}] 
 # outlines for its drop maps. The last line marks a whole table.
 if {[info exists ::env(TABLE)] && $::env(TABLE) ne ""} {
   set channel [open $::env(TABLE) w]
-  puts $channel [join [list power $core_mw $power_mw $pad_mw $corner $power_scale $drop_limit_pct $density_limit] \t]
+  puts $channel [join [list power $core_mw $power_mw $pad_mw $corner $power_scale $drop_limit_pct $density_limit \
+    $run $mode] \t]
   foreach row $drop_rows {
     puts $channel [join [list drop {*}$row] \t]
   }

@@ -138,11 +138,13 @@ to = ["u_core.u_flash_capture.odd_byte", "u_core.u_flash_capture.even_byte"]
 modes = ["func", "bist"]
 reason = "The chip's own command and address bytes seen back through the bidirectional flash_dq pads. The strobe only runs in the data phase, after the chip has released the bus, and the timer traces no path through a pad."
 
-# Peak power: the miss storm of the workload run
+# Peak core power: the March test on all nine SRAMs at once. The miss storm is judged in
+# cld_chip_storm.toml, since its whole-chip power is higher but most of it is the output pads on IOVDD.
 [power]
-workload = "test=workload"
-from_ns = "storm_start_ns"
-to_ns = "storm_end_ns"
+mode = "bist"
+workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"
 
 # Coverage: code that no input reaches at MISS_SLOTS 3
 [[coverage.exclude]]
