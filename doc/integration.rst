@@ -45,9 +45,12 @@ the supplies ramp up has not been studied for this design.
 Power
 -----
 
-Peak power comes from the miss storm of the testbench's workload run, in which resident fetches mix with missing,
-match-heavy lines so that every bank and the copy engine work each cycle. The sign-off command computes it at the
-typical corner from that run's switching activity. No figure exists for the slow or fast corner, so these are estimates.
+Power is known for two workloads of the testbench: the miss storm, the busiest traffic that the host and flash ports
+allow, and the memory BIST, which runs the March test on all nine SRAMs at once. The BIST draws more in the core and the
+storm more in the whole chip, because its read data drives the board from IOVDD. The sign-off command computes both at
+the typical corner from each run's switching activity. No figure exists for the slow or fast corner, so these are
+estimates, and the SRAM figures rest on the kit's typical-only SRAM models. The figures come from the signoff-04
+layout, with the testbench of commit 3282449 (`power_integrity.rst <power_integrity.rst>`_ has the details).
 
 .. list-table::
    :header-rows: 1
@@ -57,22 +60,33 @@ typical corner from that run's switching activity. No figure exists for the slow
      - value
      - run
    * - whole chip, miss storm (typical corner, 1.20 V, 25 C)
-     - 134.1 mW, of which 77.2 mW in the pad cells
-     - signoff-04
+     - 159.8 mW, of which 98.9 mW in the pad cells
+     - signoff-04 layout, miss storm scenario
+   * - whole chip, memory BIST
+     - 98.5 mW, of which 12.5 mW in the pad cells
+     - signoff-04 layout, memory BIST scenario
+   * - core without the pad cells, memory BIST (the peak for the core supply)
+     - 86.0 mW (about 72 mA on ``VDD``), of which 43.0 mW in the SRAMs
+     - signoff-04 layout, memory BIST scenario
    * - core without the pad cells, miss storm
-     - 56.9 mW (about 47 mA on ``VDD``)
-     - signoff-04
+     - 60.9 mW (about 51 mA on ``VDD``), of which 15.9 mW in the SRAMs
+     - signoff-04 layout, miss storm scenario
+   * - ``IOVDD``, board load switching, miss storm
+     - 82.1 mW (about 25 mA at 3.3 V)
+     - signoff-04 layout, miss storm scenario
    * - whole chip, resident loop
      - not measured
      -
-   * - static drop at 1.25 times the miss storm's power (limit 2%)
-     - 0.508% on ``VDD``, 0.389% on ``VSS``
-     - own power check on signoff-04
-   * - current density at 1.25 times that power (limit 70% of the LEF DC limit)
-     - 48.1% in the worst item (a cell's Metal1 pin), 9.5% in a pad cell's TopMetal1 pin, 9.1% in the Metal5 straps
-     - own power check on signoff-04
+   * - static drop at 1.25 times the peak core power (limit 2%)
+     - 0.647% on ``VDD``, 0.529% on ``VSS`` (memory BIST); 0.536% and 0.412% in the miss storm
+     - own power check on both scenarios
+   * - current density at 1.25 times each scenario's power (limit 70% of the LEF DC limit)
+     - 60.5% in the worst item (a cell's Metal1 pin, memory BIST), 17.1% in a pad cell's TopMetal1 pin, 13.9% in the
+       Metal5 straps
+     - own power check on both scenarios
 
-The 47 mA is the core power divided by the supply voltage, shared by the five ``VDD`` pads.
+The core currents are the core power divided by the supply voltage, shared by the five ``VDD`` pads. A board supply
+for the core should be sized for the BIST, and one for IOVDD for the storm.
 
 Board loads and inputs
 ----------------------

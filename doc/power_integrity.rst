@@ -11,34 +11,118 @@ straps above. The pads' own supplies, IOVDD and IOVSS, run in the pad ring and f
 
 The specification allows a static drop of 2% of the supply on each rail at 1.25 times the peak power, and a current
 of at most 70% of the technology LEF's DC limit in every strap and via at that power. The chip is one flat layout, so
-the whole 2% belongs to this level. Sign-off holds the drop to 1.6% at the peak power itself, and our own check scales
-the same solution by 1.25 and holds it to 2%. It also judges the current density, which sign-off leaves to the project.
+the whole 2% belongs to this level. Sign-off holds the drop to 1.6% at the workload's power itself, and our own check
+scales the same solution by 1.25 and holds it to 2%. It also judges the current density, which sign-off leaves to the
+project.
 
-Every figure on this page comes from run signoff-04 (the whole sign-off of the routed layout, in
-``build/signoff/cld_chip``), through ``make power-report``. The tables and maps under ``doc/power/`` are written by that
-target and say so in their first line.
+We judge two workloads, because each drives a different part of the chip to its limit:
 
-Peak workload
--------------
+- the miss storm of the testbench's workload run (mode ``func``), the busiest traffic that the host and flash ports
+  allow;
+- the memory BIST (mode ``bist``), in which the March test runs on all nine SRAMs at once at the core clock.
 
-Sign-off takes the activity for power from one run of the top-level testbench, named in the ``[power]`` table of
-``signoff/cld_chip.toml``. That table names the run ``test=workload`` and bounds the window by two figures that the
-run prints, ``storm_start_ns`` and ``storm_end_ns``. Sign-off runs the bench on the final netlist without cell delays,
-counts each net's toggles and time high only between those two times, and computes the power at the typical corner
-with the typical extracted parasitics.
+The BIST draws the higher core power, 86.0 mW against 60.9 mW, because it enables every SRAM in almost every cycle.
+The storm draws more in the whole chip (159.8 mW against 98.5 mW), but the difference is the output pads driving the
+board from IOVDD, which the core grid does not carry. So the BIST sets the peak for the core grid and the storm is
+judged beside it. Sign-off's ``[power]`` table in ``signoff/cld_chip.toml`` names the BIST run, and
+``signoff/cld_chip_storm.toml`` repeats the layout, corners and modes with a ``[power]`` table for the storm and is run
+with ``--only power,ir``. Our check judges each scenario at 1.25 times its own power, so every strap and via is held
+to the bar at the higher of its two currents.
 
-The workload run first loads 64 resident lines and measures the resident throughput. The window then opens on the miss
-storm, in which the host model sends 48 fetches of match-heavy lines, each followed by three fetches of resident lines.
-The match-heavy lines sit in cache sets of their own, three to a set, so each of the 48 misses reads its line from
-flash, and the decoder builds it mostly from dictionary copies while the hits behind it are served from the data
-banks. These 192 fetches return 1536 host words, and the window closes when the last of them has been returned.
+Every figure on this page comes from sign-off's power and IR checks run on the signoff-04 layout, once for each
+scenario, with the testbench of commit 3282449 ("signoff-04 layout, miss storm scenario" and "signoff-04 layout,
+memory BIST scenario"). The tables and maps under ``doc/power/`` are written by ``make power-report`` and say so in
+their first line.
+
+Workloads
+---------
+
+Sign-off takes the activity for power from one run of the top-level testbench. It runs the bench on the final netlist
+without cell delays, counts each net's toggles and time high only between two times that the run prints, and computes
+the power at the typical corner with the typical extracted parasitics.
+
+The workload run first loads 64 resident lines and measures the resident throughput. It then loads the index records
+of the storm's groups, and the window opens on the miss storm. The storm takes its lines from sets outside the resident
+loop that each hold three short match-heavy lines (at most 10 bytes read, starting with a dictionary copy), so every
+visit misses. Each of 60 misses asks for word 0, which the line's first token makes, and is followed by four resident
+hits. The window (``storm_start_ns`` to ``storm_end_ns``) closes when the last of the 300 responses has been returned.
+
+The BIST run enters the BIST twice. The window (``bist_start_ns`` to ``bist_end_ns``) covers the whole March test of
+the second entry. It opens 12 core cycles after the last owed response has left, before the first March operation,
+and closes when ``host_ready`` is back, before the status fetches. All 5,120 March operations of the 512-word macros
+fall inside it, and no functional access does.
 
 .. include:: power/window.rst
 
-In this window the copy engine and the data banks do not run in every cycle. Each miss waits for its flash read, one
-byte a host cycle, so the data and dictionary banks are enabled in only a few percent of the core cycles, while the
-tag and index arrays are enabled in most of them (the SRAM table below). The window's average is what a static drop
-needs, but the power while a line decodes can be higher than that average, and a static drop does not see it.
+Activity bound
+--------------
+
+The storm cannot run every bank and the copy engine in every cycle, so we drive it to the most activity that the ports
+allow in ``func`` and derive that bound here. Duties are fractions of core cycles (8.511 ns), and one host cycle (10 ns)
+is 1.175 core cycles. Three limits set the traffic:
+
+- The host port sends one word a host cycle, so one 8-word response every 8 host cycles, 0.1064 responses a core cycle.
+- The flash serves one read at a time. A read of ``c`` bytes holds the sequencer for ``c + 29`` host cycles (taking the
+  command, the command, address and dummy edges, the data, the extra ``flash_sck`` cycle and the gap). The shortest
+  good line is read as 6 bytes, so a line takes at least 35 host cycles.
+- The order queue holds 8 tickets, so at most 7 responses, 56 host cycles of the port, stand ahead of a miss. More miss
+  slots only queue commands behind the one flash read.
+
+With ``k`` hits behind each miss the port needs ``8(k + 1)`` host cycles and the flash ``c + 29``. For short lines of 8
+to 10 bytes, ``k = 4`` is the smallest count at which the flash keeps up, so one miss and four hits every 40 host
+cycles (47.0 core cycles) keep the port full and the flash more than 90% busy. The storm above is that mix.
+
+.. list-table:: Duty bounds in ``func``, and the storm's duties on the RTL (``test=workload``, seed 1)
+   :header-rows: 1
+   :widths: 24 12 12 12 40
+
+   * - unit
+     - own bound
+     - bound at the mix
+     - storm
+     - what sets it
+   * - data banks 0 to 3, enable
+     - 10.64%
+     - 10.64%
+     - 10.38%
+     - The host port. Each response touches each bank once: a hit reads the four banks, and a miss's fill writes one
+       doubleword into each.
+   * - data banks, write
+     - 2.43%
+     - 2.13%
+     - 2.08%
+     - The flash, one fill for each line read.
+   * - tag array, enable
+     - 100%
+     - about 100%
+     - 96.30%
+     - The lookup. Requests that wait at C2 replay, so C0 reads the tags in every cycle that writes no array.
+   * - index arrays 0 and 1, enable
+     - 100%
+     - 97.9%
+     - 94.22%
+     - The lookup, less the cycles in which a fill writes the tag array.
+   * - dictionary even and odd, enable
+     - 100%
+     - about 61% (estimate)
+     - 42.80%
+     - Parsed dictionary copies (at most 29.0%), and the cycles in which the decoder holds a copy that completes the
+       critical word until its ticket reaches the head, which both banks are read in.
+   * - copy engine, cycles with a write
+     - 43.2%
+     - 8.51%
+     - 8.30%
+     - The flash, one write for each parsed token. The short lines of the mix have 4 tokens for each read.
+
+The own bounds cannot all be reached at once. A line with many tokens or dictionary copies is long, so it takes more
+flash time for each miss, fills the banks less often and leaves the port idle. With a long dictionary-heavy line in
+every second or fourth miss the copy engine's duty doubled to about 16%, but the data banks fell to 8.2% and the
+dictionary to 19 to 24%, so the storm keeps to short lines. The same storm at ``MISS_SLOTS`` 2 gives the same duties,
+and at 6 the same except the dictionary (40.35%). The previous storm (48 misses, three hits each) reached only 6.42% on
+the data banks and 6.08% on the dictionary.
+
+In the BIST the data banks are enabled in 99.44% of the core cycles of its window and written in 49.72%. The five
+256-word arrays are enabled in 49.72% and written in 24.86%, since their March test ends halfway through the window.
 
 Power per rail
 --------------
@@ -46,19 +130,27 @@ Power per rail
 The core figures are sign-off's total power less the pad cells' own, which is also the power that its drop solution
 spreads over the core's cells and SRAMs. VSS returns the current that VDD supplies. The pad cells' figures are split
 by sign-off into internal and switching power only. Switching power at the output and bidirectional pads is almost all
-in the board load, which these pads drive from IOVDD at 3.3 V. Their internal power is drawn from both VDD and IOVDD, and the
-figures do not separate the two.
+in the board load, which these pads drive from IOVDD at 3.3 V. Their internal power is drawn from both VDD and IOVDD,
+and the figures do not separate the two.
 
 .. include:: power/rails.rst
+
+.. include:: power/groups.rst
+
+The clock network and the registers draw about the same in both scenarios, since the core clock runs in every cycle.
+The difference is in the SRAMs, 43.0 mW in the BIST against 15.9 mW in the storm, and in the pads, whose board load
+switches only while read data leaves.
 
 .. include:: power/pads.rst
 
 The SRAM figures follow from the kit's Liberty models, which give one energy for each clock edge in each state of
-the macro enable (``A_MEN``), read enable (``A_REN``) and write enable (``A_WEN``). Sign-off's SRAM figures match these
-energies weighted as if the three enables were independent signals. Because a read or a write always enables the
-macro, that weighting undercounts the macros that are enabled seldom, such as the data banks. The last column of the
-table takes each state's duty from the enables themselves, wherever the enable's duty is the sum of the read and write
-duties.
+the macro enable (``A_MEN``), read enable (``A_REN``) and write enable (``A_WEN``). The macros have a second port for
+the BIST, with its own clock, enables and energies (``A_BIST_*``), which takes over while ``A_BIST_EN`` is high. So
+the storm's SRAM power is on the functional port and the BIST's on the BIST port, and the table gives the read and
+write duties of both ports together. Sign-off's figures match these energies weighted as if the three enables were
+independent signals. Because a read or a write always enables the macro, that weighting undercounts, most of all for
+the macros that are enabled seldom, such as the storm's data banks. The duty columns take each state's duty from the
+enables themselves, wherever the enable's duty is the sum of the read and write duties.
 
 .. include:: power/srams.rst
 
@@ -76,20 +168,31 @@ times the drop at the power itself, with the same worst node.
 
 .. include:: power/drop.rst
 
-The worst drop on both rails lies in the lookup channel between the two index arrays, south of the middle of the
-core, where the lookup pipeline sits beside the index and tag arrays that draw most of the SRAM power. The percentages are of the typical
-corner's 1.20 V. At the slow corner's 1.08 V the same currents would give percentages 1.11 times larger, which is still
-far below the bar.
+In the BIST the worst drop on both rails lies in the bank channel between the two rows of data banks, north of the
+middle of the core, where the banks' read registers and the clock branch to the banks sit among the four busiest
+macros. In the storm it lies in the lookup channel between the index arrays, south of the middle, beside the index and
+tag arrays that draw most of the storm's SRAM power. The percentages are of the typical corner's 1.20 V. At the slow
+corner's 1.08 V the same currents would give percentages 1.11 times larger, which is still far below the bar.
 
-.. image:: power/VDD.png
+.. image:: power/VDD_bist.png
    :width: 45%
-   :alt: static drop on VDD, run signoff-04
+   :alt: static drop on VDD, signoff-04 layout, memory BIST scenario
 
-.. image:: power/VSS.png
+.. image:: power/VSS_bist.png
    :width: 45%
-   :alt: static drop on VSS, run signoff-04
+   :alt: static drop on VSS, signoff-04 layout, memory BIST scenario
+
+.. image:: power/VDD_storm.png
+   :width: 45%
+   :alt: static drop on VDD, signoff-04 layout, miss storm scenario
+
+.. image:: power/VSS_storm.png
+   :width: 45%
+   :alt: static drop on VSS, signoff-04 layout, miss storm scenario
 
 .. include:: power/maps.rst
+
+The upper pair is the BIST and the lower pair the storm.
 
 Current density
 ---------------
@@ -99,7 +202,8 @@ current by 1.25 and divides it by the width of the narrowest layout shape that h
 via by the cut count of the via array under it, summed over the array's items. The limit is the LEF's average
 ``DCCURRENTDENSITY`` of the layer, in mA per um of width or mA per cut, taken from its table at the shape's own width
 or cut area. A via item under which the check finds no via array of the layout (inside the SRAMs, and at some strap
-ends on the ring) is taken as a single cut, and a segment that no shape holds takes the layer's minimum width. Both rules can only overstate a density.
+ends on the ring) is taken as a single cut, and a segment that no shape holds takes the layer's minimum width. Both
+rules can only overstate a density.
 
 Each segment counts under the kind of the shape that sets its width. Ring shapes form the core ring, and strap shapes
 beyond the ring's outer edge are the links to the pad cells. Follow-pin rails and the cells' own pins make the Metal1
@@ -108,24 +212,31 @@ SRAM grid when it stands on Metal4 or Metal5 inside an SRAM, and under the ring 
 
 .. include:: power/density.rst
 
-The densest items are on Metal1, in cells' own supply pins, which are narrower than the 0.44 um rail. The mesh, the ring and the SRAM straps stay below a tenth of their
-limits, and the densest items above Metal1 sit in the pad cells' own pins and the via landings beside them, where the
-current of a supply pad enters the ring.
+The densest items are on Metal1, in cells' own supply pins, which are narrower than the 0.44 um rail. The same pin, in
+the west column, is the worst in both scenarios: 60.5% of its limit in the BIST and 51.4% in the storm. Above Metal1
+the BIST is the denser scenario almost everywhere. Its SRAM grid carries about twice the storm's current (13.9% in the
+Metal5 straps, 13.6% in the TopVia1 arrays over the macros), and the densest items above Metal1 sit in the pad cells'
+own pins and the via landings beside them, where the current of a supply pad enters the ring. Only the via stacks from
+the cell rails and one TopVia1 item taken as a single cut are denser in the storm, all under 3%.
 
 What was run
 ------------
 
-The figures come from ``make power-report CHECK_SIGNOFF=build/signoff/cld_chip POWER_RUN=signoff-04`` (4 threads), which
-``make signoff`` ran after the sign-off command. It runs our current density check on that run's report, layout and
-solver currents, and then ``scripts/power_report.py`` on the same folder.
-``make check-cases`` shows the report failing on a missing sign-off folder, on a report without an activity window and
-on a voltage file with a short line.
+Each scenario was run with ``signoff run CONFIG --only power,ir -j 4`` on a copy of its configuration whose files name
+the signoff-04 layout: ``signoff/cld_chip.toml`` with its ``[power]`` table for the BIST, and
+``signoff/cld_chip_storm.toml``. Both used the testbench of commit 3282449, in which the storm is the one described
+above (the BIST run's copy differed from it only in the workload test). ``make check-power`` then passed on both
+scenarios, each at 1.25 times its own power, and ``make power-report POWER_RUN="signoff-04 layout"`` wrote the tables
+and maps, running the same check on each scenario for its figures. ``make check-cases`` shows the check failing on a
+missing second scenario's folder, and the report on a missing sign-off folder, a missing second scenario, a report
+without an activity window and a voltage file with a short line.
 
 Not checked here:
 
 - Power and drop at the slow corner. Sign-off computes power only at the typical corner.
-- Dynamic drop while a line decodes, and the decoupling it would need.
+- Dynamic drop while a line decodes or a March element starts, and the decoupling it would need.
 - The pad cells' own current in the core grid, and drop or current density on IOVDD and IOVSS, which sign-off does not
   analyse because they feed no core cell.
 - Glitch power, which an activity run without cell delays leaves out.
 - Current density on signal nets.
+- Scan shift, which toggles every flop at 25 MHz but is not a power scenario here.
