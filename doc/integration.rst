@@ -7,7 +7,7 @@ clock. This page is for the chip and board teams that take the design. It gives 
 tester needs. The protocol at the pins is in `interface.rst <interface.rst>`_ and every pad with its bond pad position
 is in `pinout.rst <pinout.rst>`_.
 
-Figures name the run that made them. signoff-04 (``runs/signoff-04.rst``) signed the layout that ``make signoff``
+Figures name the run that made them. signoff-05 (``runs/release-1.1.rst``) signed the layout that ``make signoff``
 builds from this repository, with a 9.5 pF load on ``flash_dq`` and 10 pF on every other output.
 
 Supplies
@@ -49,8 +49,8 @@ Power is known for two workloads of the testbench: the miss storm, the busiest t
 allow, and the memory BIST, which runs the March test on all nine SRAMs at once. The BIST draws more in the core and the
 storm more in the whole chip, because its read data drives the board from IOVDD. The sign-off command computes both at
 the typical corner from each run's switching activity. No figure exists for the slow or fast corner, so these are
-estimates, and the SRAM figures rest on the kit's typical-only SRAM models. The figures come from the signoff-04
-layout, with the testbench of commit 3282449 (`power_integrity.rst <power_integrity.rst>`_ has the details).
+estimates, and the SRAM figures rest on the kit's typical-only SRAM models. The figures come from run signoff-05, the
+sign-off of release 1.1 (`power_integrity.rst <power_integrity.rst>`_ has the details).
 
 .. list-table::
    :header-rows: 1
@@ -60,30 +60,30 @@ layout, with the testbench of commit 3282449 (`power_integrity.rst <power_integr
      - value
      - run
    * - whole chip, miss storm (typical corner, 1.20 V, 25 C)
-     - 159.8 mW, of which 98.9 mW in the pad cells
-     - signoff-04 layout, miss storm scenario
+     - 160.5 mW, of which 98.9 mW in the pad cells
+     - signoff-05, miss storm scenario
    * - whole chip, memory BIST
-     - 98.5 mW, of which 12.5 mW in the pad cells
-     - signoff-04 layout, memory BIST scenario
+     - 99.1 mW, of which 12.5 mW in the pad cells
+     - signoff-05, memory BIST scenario
    * - core without the pad cells, memory BIST (the peak for the core supply)
-     - 86.0 mW (about 72 mA on ``VDD``), of which 43.0 mW in the SRAMs
-     - signoff-04 layout, memory BIST scenario
+     - 86.6 mW (about 72 mA on ``VDD``), of which 43.0 mW in the SRAMs
+     - signoff-05, memory BIST scenario
    * - core without the pad cells, miss storm
-     - 60.9 mW (about 51 mA on ``VDD``), of which 15.9 mW in the SRAMs
-     - signoff-04 layout, miss storm scenario
+     - 61.6 mW (about 51 mA on ``VDD``), of which 15.9 mW in the SRAMs
+     - signoff-05, miss storm scenario
    * - ``IOVDD``, board load switching, miss storm
      - 82.1 mW (about 25 mA at 3.3 V)
-     - signoff-04 layout, miss storm scenario
+     - signoff-05, miss storm scenario
    * - whole chip, resident loop
      - not measured
      -
    * - static drop at 1.25 times the peak core power (limit 2%)
-     - 0.647% on ``VDD``, 0.529% on ``VSS`` (memory BIST); 0.536% and 0.412% in the miss storm
-     - own power check on both scenarios
+     - 0.632% on ``VDD``, 0.521% on ``VSS`` (memory BIST); 0.505% and 0.393% in the miss storm
+     - own power check on both scenarios of signoff-05
    * - current density at 1.25 times each scenario's power (limit 70% of the LEF DC limit)
-     - 60.5% in the worst item (a cell's Metal1 pin, memory BIST), 17.1% in a pad cell's TopMetal1 pin, 13.9% in the
+     - 57.9% in the worst item (a cell's Metal1 pin, memory BIST), 17.2% in a pad cell's TopMetal1 pin, 14.0% in the
        Metal5 straps
-     - own power check on both scenarios
+     - own power check on both scenarios of signoff-05
 
 The core currents are the core power divided by the supply voltage, shared by the five ``VDD`` pads. A board supply
 for the core should be sized for the BIST, and one for IOVDD for the storm.
@@ -111,7 +111,58 @@ Board loads and inputs
 
 A heavier load or a slower input edge is outside what was timed. The ``shift`` window on ``flash_dq`` in particular
 rests on the 1 ns transition (see `Weaknesses and open items`_). Inside the chip every output and bidirectional pad is
-driven by a buffer beside it, and its input transition is held to 0.25 ns at the slow corner (0.124 ns worst).
+driven by a buffer beside it, and its input transition is held to 0.25 ns at the slow corner (0.107 ns worst, signoff-05).
+
+I/O supplies and simultaneous switching
+---------------------------------------
+
+The 46 output and bidirectional pads are 16 mA drivers (``sg13g2_IOPadOut16mA``, ``sg13g2_IOPadInOut16mA``), and they
+all draw from the pad ring's ``iovdd`` and ``iovss`` rails, which two I/O supply pairs feed, one on the east edge
+(pads 31 and 32) and one on the west edge (pads 70 and 71). The 32 ``host_rdata`` lines change together after each
+``host_clk`` edge, with ``host_rclk``, ``host_rvalid``, ``host_rerr`` and ``host_ready``. The figures below come from ``make
+io-supply`` (``scripts/io_supply.py``) on the final DEF and the kit's pad Liberty and LEF, recorded in
+``runs/io-supply-01.rst``. The pad ring is the same in signoff-04 and release 1.1. They are estimates, and no package or
+transient simulation stands behind them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure, fast corner (3.6 V), board loads as above
+     - 32 ``host_rdata``
+     - all 46 outputs
+   * - peak current, all falling (all rising)
+     - 0.62 A (0.56 A)
+     - 0.89 A (0.81 A)
+   * - peak current through the busier I/O supply pair
+     - 0.36 A
+     - 0.46 A
+   * - rate of rise of the current, all falling
+     - 0.39 to 1.36 A/ns
+     - 0.56 to 1.97 A/ns
+   * - largest drop along the pad ring, pads ideal
+     - 39 mV
+     - 47 mV
+   * - package inductance per I/O supply pair for at most 0.33 V of bounce
+     - 0.32 to 1.30 nH
+     - 0.26 to 1.00 nH
+
+A pad draws about 19 mA at the fast corner while its 10 pF output edge lasts (1.6 to 1.7 ns), and about 7 mA at the
+slow corner. The range of the rate of rise comes from how quickly a driver turns on, which the Liberty does not give.
+The ring is 0.125 mohm/um on ``iovss`` and 0.143 mohm/um on ``iovdd``, so its own drop stays small. The bounce comes
+from the package, about 1 V per nH of each pair's inductance with a fast turn-on and 0.3 V per nH with a slow one.
+The 0.33 V limit is 10% of 3.3 V. The pad library gives no input thresholds to set a noise margin from.
+
+The board and package should therefore keep each IOVDD and IOVSS connection below 0.26 to 1 nH, with wide planes and
+decoupling at the four pads. Where the package cannot, the bounce at the fast corner will exceed 10% of IOVDD when
+most outputs switch the same way, and inputs that are quiet at that moment (``host_clk`` among them) see it. The host
+should not count on the read data lines all switching at once being harmless.
+
+The north edge holds 17 of the drivers and no I/O supply pad, and both pairs stay where they are. Moving the west pair,
+which already stands at the north end of the west edge, onto the north edge between ``host_rdata[27]`` and the
+north-west core supply pair would cut the ring drop from 47 to 28 mV, 19 mV of the 0.33 V budget. It would not change
+the inductance each pair may have, since the same two pairs share the same total current wherever they stand, and it
+would move all 41 north and west pads. So the package, not the pad ring, sets the bounce.
 
 Clocks
 ------
@@ -268,7 +319,7 @@ A ``bist_en`` pulse that ends before step 3 gives no defined result. A passing p
        ``u_index1``, 7 for ``u_dict_even``, 8 for ``u_dict_odd``
 
 A failing dictionary bank, for example, gives 0x8000_0080 or 0x8000_0100. The BIST run passes in simulation on the final
-netlist (gate BIST on ``6_final.v``, signoff-04: 96 status words, each done and pass with no fail flag).
+netlist (gate BIST on ``6_final.v``, signoff-05: 96 status words, each done and pass with no fail flag).
 
 Scan
 ----
@@ -349,7 +400,7 @@ both resets must be applied at their minimum length before functional use.
 
 A falling-edge head takes a bit applied in the first 16 ns at the falling edge of the same cycle, so chains 6 and 7 show
 their bits one shift earlier than their flop count. The project's scan check (``make check-scan``) applies its bits late
-in the low phase, after the falling edge, where every chain shows its flop count, and passed in signoff-04 (SCAN PASS 8
+in the low phase, after the falling edge, where every chain shows its flop count, and passed in signoff-05 (SCAN PASS 8
 chains, 1141 shifts at 40 ns). The tester timing was simulated once on the final netlist of ``build/flow`` with a copy
 of that bench whose bits change 8 ns after the rising edge. It gave the last column, and it is not one of the committed
 checks. The order of flops in each chain is in the flow's chain report, ``scan_chains.rpt``. No test patterns beyond the
@@ -361,7 +412,7 @@ Hand-off views
 ``make views`` writes the views from the final database into ``build/views`` and reads each back in the same step, with
 the tool that takes it. A view that does not read back fails its step and is removed. ``make signoff`` builds them too,
 and ``make check-views-cases`` shows each read-back refusing a bad input. The views below come from the build of
-signoff-04.
+signoff-05.
 
 .. list-table::
    :header-rows: 1
@@ -414,23 +465,24 @@ the flow's ``scan_chains.rpt``.
 Weaknesses and open items
 -------------------------
 
-The verdict of the final sign-off run is in the README and in ``runs/signoff-04.rst``. What that run and our own checks
-leave thin or unmeasured:
+The verdict of the final sign-off run is in the README and in ``runs/release-1.1.rst``. What that run (signoff-05) and
+our own checks leave thin or unmeasured:
 
-- The ``shift`` window on ``flash_dq`` is narrow. Its falling-edge capture keeps 0.103 ns of setup, and the strobe
-  registers stand 1.061 ns from the mean clock arrival against 1.2 ns allowed. A later capture would break that bar, and
+- The ``shift`` window on ``flash_dq`` is narrow. Its falling-edge capture keeps 0.083 ns of setup, and the strobe
+  registers stand 1.028 ns from the mean clock arrival against 1.2 ns allowed. A later capture would break that bar, and
   less delay in the data path would break functional hold at the fast corner.
-- The core clock's skew is 0.583 ns against its 0.6 ns target (own check).
 - The metal fill is drawn into the GDS after extraction, and the extractor reads no fill objects. Timed with the fill as
-  a grounded net, setup moved by -0.07 ns in ``func`` and +0.05 ns in ``shift`` at the slow corner, both still met. These
-  are estimates (``runs/flow-13.rst``).
-- Power is known only at the typical corner, from the miss storm alone; the resident loop's power has not been measured.
-  The miss storm is bounded by the flash, so the data banks are enabled in about 6% of core cycles, not in every cycle.
-  The sign-off command's SRAM power takes the enables as independent signals and gives 12.55 mW where the enables' own
-  duty gives about 16.31 mW; with that and every pad cell's internal power on VDD the drop at 1.25 times would be
-  about 0.67%, still far inside 2%
-  (`power_integrity.rst <power_integrity.rst>`_).
-- The flow's own extraction keeps the platform's 2 ohm cut resistance on Via1 to Via4, where the technology LEF and
-  sign-off take 20 ohm. Sign-off's timing, which passes, uses the LEF's values.
+  a grounded net, setup moved from +0.240 to +0.231 ns in ``func`` and from +0.057 to +0.125 ns in ``shift`` at the slow
+  corner, both still met. These are estimates (``runs/release-1.1.rst``).
+- Power is known only at the typical corner, for the miss storm and the memory BIST; the resident loop's power and scan
+  shift have not been measured. The sign-off command's SRAM power takes the enables as independent signals, and the
+  enables' own duty gives 6.6 to 6.8 mW more in each scenario. With that and every pad cell's internal power on VDD the
+  drop at 1.25 times would be about 0.70%, still far inside 2% (`power_integrity.rst <power_integrity.rst>`_).
+- Two I/O supply pairs serve 46 output pads. Ground bounce stays within 10% of 3.3 V only if each pair's package
+  inductance is 0.26 to 1.0 nH (`I/O supplies and simultaneous switching`_, an estimate).
+- The flow's own extraction gives each port net, between the bond pad and its pad cell, 1.64 pF and 62 ohm, where
+  the fill extraction of the same layout gives 0.02 pF and 2.5 ohm. Sign-off's slack agrees with the latter, so our
+  own final timing of port paths reads up to 0.2 ns worse than sign-off's, and the ECO's hold repair sees slow pad
+  edges (``runs/flow-15.rst``).
 - Three mutants of sign-off's draw survive the top-level bench but are caught by unit benches (16, 97 and 106), and
   three cannot be seen at the pins or at a unit's ports (``runs/signoff-04.rst``).

@@ -301,7 +301,12 @@ The core clock enters at the south-west pad and runs on a trunk of placed buffer
 matched branches to taps in the three channels and the west column, with the tree builder below the taps. Insertion must
 stay within 3.5 ns from the pad and skew within 0.6 ns over every sink, SRAM clock pins included. The branch to the east
 end of the bank channel is the longest, about 3.5 mm from the pad, and at about 0.5 ns/mm for a repeated trunk at the slow
-corner we expected 3.1 to 3.2 ns of insertion. The routed tree has 2.35 ns and 0.40 ns of skew (the layout of run signoff-02).
+corner we expected 3.1 to 3.2 ns of insertion. Delay cells behind the tree bring each branch's mean to the latest one,
+and the SRAM clock pins stand 0.05 to 0.25 ns ahead of the latest register, which starts their reads early and stays
+well inside the skew bar. Estimates behind the tree take every clock wire at one resistance per um, and routed, the long
+wires on the upper layers came out faster than that (run flow-15). So the balance is made again on the global routes:
+a leaf whose registers come late gets a larger driver, and the SRAM pins return to their window. The routed tree has
+2.871 ns of insertion and 0.253 ns of skew (run signoff-05).
 
 The host and strobe clocks pass their test clock muxes, and the tree builder makes a tree behind each. Sign-off holds the
 registers on a port's paths within 0.6 ns of their clock's mean arrival (1.2 ns in ``shift``). The strobe pad passes a
@@ -345,8 +350,8 @@ Sizes and margins
        with its short net, so that hold delay goes ahead of it.
    * - metal fill
      - The fill is drawn into the GDS after extraction, and the extractor reads no fill objects. Timed with the fill as a
-       grounded net, the slow corner's setup moved by -0.07 ns in ``func`` and +0.05 ns in ``shift`` (run flow-14, an
-       estimate on the slow side, since the drawn fill floats).
+       grounded net, the slow corner's setup moved by -0.01 ns in ``func`` and +0.07 ns in ``shift`` (run signoff-05,
+       an estimate on the slow side, since the drawn fill floats).
    * - cell count
      - Each miss slot costs about 3,900 cells, mostly its 64-byte buffer. At the first synthesis (run synth-slots) two to
        six slots gave 27,761, 31,716, 34,616, 38,734 and 41,926 cells without buffers, pads and macros, so

@@ -21,17 +21,16 @@ We judge two workloads, because each drives a different part of the chip to its 
   allow;
 - the memory BIST (mode ``bist``), in which the March test runs on all nine SRAMs at once at the core clock.
 
-The BIST draws the higher core power, 86.0 mW against 60.9 mW, because it enables every SRAM in almost every cycle.
-The storm draws more in the whole chip (159.8 mW against 98.5 mW), but the difference is the output pads driving the
+The BIST draws the higher core power, 86.6 mW against 61.6 mW, because it enables every SRAM in almost every cycle.
+The storm draws more in the whole chip (160.5 mW against 99.1 mW), but the difference is the output pads driving the
 board from IOVDD, which the core grid does not carry. So the BIST sets the peak for the core grid and the storm is
 judged beside it. Sign-off's ``[power]`` table in ``signoff/cld_chip.toml`` names the BIST run, and
 ``signoff/cld_chip_storm.toml`` repeats the layout, corners and modes with a ``[power]`` table for the storm and is run
 with ``--only power,ir``. Our check judges each scenario at 1.25 times its own power, so every strap and via is held
 to the bar at the higher of its two currents.
 
-Every figure on this page comes from sign-off's power and IR checks run on the signoff-04 layout, once for each
-scenario, with the testbench of commit 3282449 ("signoff-04 layout, miss storm scenario" and "signoff-04 layout,
-memory BIST scenario"). The tables and maps under ``doc/power/`` are written by ``make power-report`` and say so in
+Every figure on this page comes from run signoff-05, the ``make signoff`` of release 1.1: its whole sign-off run,
+whose ``[power]`` table judges the BIST, and beside it the storm's run with ``--only power,ir``. The tables and maps under ``doc/power/`` are written by ``make power-report`` and say so in
 their first line.
 
 Workloads
@@ -62,8 +61,8 @@ allow in ``func`` and derive that bound here. Duties are fractions of core cycle
 is 1.175 core cycles. Three limits set the traffic:
 
 - The host port sends one word a host cycle, so one 8-word response every 8 host cycles, 0.1064 responses a core cycle.
-- The flash serves one read at a time. A read of ``c`` bytes holds the sequencer for ``c + 29`` host cycles (taking the
-  command, the command, address and dummy edges, the data, the extra ``flash_sck`` cycle and the gap). The shortest
+- The flash serves one read at a time. A read of ``c`` bytes holds the sequencer for ``c + 29`` host cycles (the
+  command, address and dummy edges, the data, the extra ``flash_sck`` cycle and the gap). The shortest
   good line is read as 6 bytes, so a line takes at least 35 host cycles.
 - The order queue holds 8 tickets, so at most 7 responses, 56 host cycles of the port, stand ahead of a miss. More miss
   slots only queue commands behind the one flash read.
@@ -176,19 +175,19 @@ corner's 1.08 V the same currents would give percentages 1.11 times larger, whic
 
 .. image:: power/VDD_bist.png
    :width: 45%
-   :alt: static drop on VDD, signoff-04 layout, memory BIST scenario
+   :alt: static drop on VDD, signoff-05, memory BIST scenario
 
 .. image:: power/VSS_bist.png
    :width: 45%
-   :alt: static drop on VSS, signoff-04 layout, memory BIST scenario
+   :alt: static drop on VSS, signoff-05, memory BIST scenario
 
 .. image:: power/VDD_storm.png
    :width: 45%
-   :alt: static drop on VDD, signoff-04 layout, miss storm scenario
+   :alt: static drop on VDD, signoff-05, miss storm scenario
 
 .. image:: power/VSS_storm.png
    :width: 45%
-   :alt: static drop on VSS, signoff-04 layout, miss storm scenario
+   :alt: static drop on VSS, signoff-05, miss storm scenario
 
 .. include:: power/maps.rst
 
@@ -213,21 +212,20 @@ SRAM grid when it stands on Metal4 or Metal5 inside an SRAM, and under the ring 
 .. include:: power/density.rst
 
 The densest items are on Metal1, in cells' own supply pins, which are narrower than the 0.44 um rail. The same pin, in
-the west column, is the worst in both scenarios: 60.5% of its limit in the BIST and 51.4% in the storm. Above Metal1
-the BIST is the denser scenario almost everywhere. Its SRAM grid carries about twice the storm's current (13.9% in the
-Metal5 straps, 13.6% in the TopVia1 arrays over the macros), and the densest items above Metal1 sit in the pad cells'
+the west column, is the worst in both scenarios: 57.9% of its limit in the BIST and 49.4% in the storm. Above Metal1
+the BIST is the denser scenario almost everywhere. Its SRAM grid carries about twice the storm's current (14.0% in the
+Metal5 straps, 13.7% in the TopVia1 arrays over the macros), and the densest items above Metal1 sit in the pad cells'
 own pins and the via landings beside them, where the current of a supply pad enters the ring. Only the via stacks from
 the cell rails and one TopVia1 item taken as a single cut are denser in the storm, all under 3%.
 
 What was run
 ------------
 
-Each scenario was run with ``signoff run CONFIG --only power,ir -j 4`` on a copy of its configuration whose files name
-the signoff-04 layout: ``signoff/cld_chip.toml`` with its ``[power]`` table for the BIST, and
-``signoff/cld_chip_storm.toml``. Both used the testbench of commit 3282449, in which the storm is the one described
-above (the BIST run's copy differed from it only in the workload test). ``make check-power`` then passed on both
-scenarios, each at 1.25 times its own power, and ``make power-report POWER_RUN="signoff-04 layout"`` wrote the tables
-and maps, running the same check on each scenario for its figures. ``make check-cases`` shows the check failing on a
+``make signoff`` ran ``signoff run signoff/cld_chip.toml``, whose ``[power]`` table judges the BIST, and
+``signoff run signoff/cld_chip_storm.toml --only power,ir`` on the layout of release 1.1 (run signoff-05, commit
+d2fd44b). ``make check-power`` then passed on both scenarios, each at 1.25 times its own power, and
+``make power-report POWER_RUN=signoff-05`` wrote the tables and maps, running the same check on each scenario for its
+figures. ``make check-cases`` shows the check failing on a
 missing second scenario's folder, and the report on a missing sign-off folder, a missing second scenario, a report
 without an activity window and a voltage file with a short line.
 
