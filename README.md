@@ -24,7 +24,7 @@ storm's second configuration passed its power and drop checks, and every one of 
 `signoff run signoff/cld_chip.toml --release` on that build gave **SIGNOFF PASS** (30 passed, the lock and the recorded
 figures compared). `signoff/pending` is empty. The records are [runs/release-1.1.rst](runs/release-1.1.rst) and
 [runs/flow-15.rst](runs/flow-15.rst), and every figure below comes from that build unless named otherwise. CI
-(`make ci`) on COMMIT_CI passed 16 checks, with no failure and no listed miss.
+(`make ci`) on 515b486 passed 16 checks, with no failure and no listed miss.
 
 | release | build inputs | what changed |
 |---|---|---|
