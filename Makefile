@@ -8,11 +8,27 @@ include tools/tools.mk
 include flow/kit.mk
 
 THREADS := 8
+
+# Speed grades: GRADE empty builds the 117.5 MHz chip (cld_chip), GRADE=133 the 133 MHz one (cld_chip_133).
+# Each has its own build folder and sign-off configuration, so both can run side by side.
+GRADE ?=
+ifeq ($(GRADE),)
+CORE_PERIOD := 8.51
+else ifeq ($(GRADE),133)
+CORE_PERIOD := 7.5
+else
+$(error GRADE is empty or 133, not $(GRADE))
+endif
+export CORE_PERIOD
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+# The grade's description for the bench, whose first clock is the core clock
+DESIGN_FILE := design$(GRADE_SUFFIX).json
 # The slow corner's maximum RC: wire capacitance 12% above the platform's values, for the
 # flow's repairs and checks alike
 RC_CAPACITANCE_SCALE := 1.12
 TOP := cld_chip
-BUILD ?= build/flow
+NAME := $(TOP)$(GRADE_SUFFIX)
+BUILD ?= build/flow$(GRADE_SUFFIX)
 STAMPS := $(BUILD)/stamps
 
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
@@ -34,6 +50,7 @@ LAYOUT := $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
+.PHONY: signoff-ci-grade design-grade check-design-grade
 .PHONY: all synth floorplan place place-timing check-pad-inputs cts grt route final fill-timing equivalence early check-floorplan model cases-check signoff-ci ci signoff clean FORCE
 all: place-timing
 
@@ -54,10 +71,10 @@ PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(SDC_FILES) flow/config.mk flow/scan
   flow/scan_stitch.tcl flow/place_moves.tcl flow/sram_registers.tcl flow/flash_clock.tcl flow/pad_drivers.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
 PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl $(RC_SCRIPTS)
 
-$(eval $(call stage_sum,synth,$(SYNTH_INPUTS),$(RTL_SOURCES) $(FLOW_SDC)))
-$(eval $(call stage_sum,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_SDC)))
-$(eval $(call stage_sum,place,$(PLACE_INPUTS),$(FLOW_SDC)))
-$(eval $(call stage_sum,place_repair,$(PLACE_REPAIR_INPUTS),$(FLOW_SDC)))
+$(eval $(call stage_sum,synth,$(SYNTH_INPUTS),$(RTL_SOURCES) $(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
+$(eval $(call stage_sum,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
+$(eval $(call stage_sum,place,$(PLACE_INPUTS),$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
+$(eval $(call stage_sum,place_repair,$(PLACE_REPAIR_INPUTS),$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 
 # Synthesis
 synth: $(NETLIST)
@@ -90,7 +107,7 @@ $(PLACED).def: $(STAMPS)/place.sum
 # timing at the slow corner on placement estimates, which fails where a mode's WNS is below
 # WNS_LIMIT (5% of the core clock's period)
 MODES := func bist shift
-WNS_LIMIT := -0.43
+WNS_LIMIT := $(shell awk 'BEGIN { printf "%.3f", -0.05 * $(CORE_PERIOD) }')
 PLACE_TIMING := $(BUILD)/timing/place
 
 $(RESULTS)/3_5_place_dp.odb: $(STAMPS)/place_repair.sum
@@ -132,7 +149,7 @@ CLOCK_INSERTION_LIMIT := 3.5
 CLOCK_SKEW_LIMIT := 0.6
 CTS_INPUTS := $(RESULTS)/3_5_place_dp.odb $(SDC_FILES) flow/config.mk flow/clock_trunk.tcl \
   flow/clock_sinks.tcl flow/clock_delay.tcl flow/clock_balance.tcl flow/clock_ports.tcl flow/cts_repair.tcl $(RC_SCRIPTS)
-$(eval $(call stage_sum,cts,$(CTS_INPUTS),$(FLOW_SDC)))
+$(eval $(call stage_sum,cts,$(CTS_INPUTS),$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
@@ -152,7 +169,7 @@ cts: $(RESULTS)/4_cts.odb
 # fails on any overflow
 GRT_INPUTS := $(RESULTS)/4_cts.odb $(SDC_FILES) flow/config.mk flow/global_route_setup.tcl \
   flow/global_route_layers.tcl flow/clock_route_balance.tcl flow/clock_sinks.tcl flow/clock_delay.tcl $(RC_SCRIPTS)
-$(eval $(call stage_sum,grt,$(GRT_INPUTS),$(FLOW_SDC)))
+$(eval $(call stage_sum,grt,$(GRT_INPUTS),$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
@@ -177,7 +194,7 @@ ECO := $(BUILD)/eco
 ECO_SETUP_MARGIN := 0.05
 ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(SDC_FILES) flow/config.mk flow/eco.tcl \
   flow/global_route_layers.tcl $(RC_SCRIPTS)
-$(eval $(call stage_sum,eco,$(ECO_INPUTS),$(FLOW_SDC)))
+$(eval $(call stage_sum,eco,$(ECO_INPUTS),$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 
 # One round: $(call eco_round,input database,output database,name)
 eco_round = mkdir -p $(ECO); \
@@ -259,7 +276,7 @@ equivalence: place
 	@$(call equivalence,$(TOP),$(BUILD)/equivalence,$(abspath $(RTL_SOURCES)),$(PLACED).unscanned.v)
 
 early: place
-	signoff run signoff/$(TOP).toml --early $(PLACED).def --out build/signoff_early
+	signoff run signoff/$(NAME).toml --early $(PLACED).def --out build/signoff_early$(GRADE_SUFFIX)
 
 check-floorplan: place
 	PLACED=$(PLACED) LEFS="$(ALL_LEFS)" $(OPENROAD) scripts/check_floorplan.tcl
@@ -279,6 +296,21 @@ cases-check:
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
 
+# The 133 MHz grade's bench, at its own core period
+signoff-ci-grade:
+	signoff run signoff/$(TOP)_133.toml --only lock,design,bench --out build/signoff_ci_133 -j 8
+
+# The grade's description is design.json with the core clock at 7.5 ns. It is made by this rule
+# (design-grade) and committed, and CI compares it with a fresh copy.
+GRADE_DESIGN := design_133.json
+GRADE_DESIGN_BUILT := build/design/$(GRADE_DESIGN)
+$(GRADE_DESIGN_BUILT): design.json scripts/grade_design.tcl FORCE
+	tclsh scripts/grade_design.tcl design.json core_clk 7.5 $@
+design-grade: $(GRADE_DESIGN_BUILT)
+	cp $< $(GRADE_DESIGN)
+check-design-grade: $(GRADE_DESIGN_BUILT)
+	cmp $< $(GRADE_DESIGN)
+
 ci:
 	scripts/ci.sh
 
@@ -290,26 +322,28 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. The committed pinout and the power page's
 # tables are renewed from a finished run by name (make pinout, make power-report POWER_RUN=...), and are
 # no part of the sign-off.
-SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_OUT := build/signoff/$(NAME)
 SIGNOFF_FLAGS ?=
+CHECKS_OUT := build/checks$(GRADE_SUFFIX)
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory final || failed="$$failed final"; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	signoff run signoff/$(TOP)_storm.toml --only power,ir --out $(SIGNOFF_OUT)_storm -j $(THREADS) \
+	signoff run signoff/$(NAME).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run signoff/$(NAME)_storm.toml --only power,ir --out $(SIGNOFF_OUT)_storm -j $(THREADS) \
 	  || failed="$$failed signoff-storm"; \
-	$(MAKE) --no-print-directory netlist-checks || failed="$$failed netlist-checks"; \
+	$(MAKE) --no-print-directory netlist-checks CHECKS_OUT=$(CHECKS_OUT) || failed="$$failed netlist-checks"; \
 	$(MAKE) --no-print-directory check-power CHECK_SIGNOFF=$(SIGNOFF_OUT) CHECK_SIGNOFF_SECOND=$(SIGNOFF_OUT)_storm \
 	  || failed="$$failed check-power"; \
 	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory check-views-cases || failed="$$failed check-views-cases"; \
 	$(MAKE) --no-print-directory fill-timing || failed="$$failed fill-timing"; \
-	$(MAKE) --no-print-directory pinout PINOUT_OUTPUT=build/pinout/pinout.rst || failed="$$failed pinout"; \
+	$(MAKE) --no-print-directory pinout PINOUT_OUTPUT=build/pinout$(GRADE_SUFFIX)/pinout.rst \
+	  PINOUT_LOG=build/pinout$(GRADE_SUFFIX)/pinout.log || failed="$$failed pinout"; \
 	$(MAKE) --no-print-directory io-supply || failed="$$failed io-supply"; \
 	$(MAKE) --no-print-directory check-cases CHECK_SIGNOFF=$(SIGNOFF_OUT) || failed="$$failed check-cases"; \
-	tests/unit/core/run.sh || failed="$$failed latency-lookup"; \
-	tests/unit/decode/run.sh || failed="$$failed latency-decode"; \
+	OUT_DIR=$(CHECKS_OUT)/unit_core tests/unit/core/run.sh || failed="$$failed latency-lookup"; \
+	OUT_DIR=$(CHECKS_OUT)/unit_decode tests/unit/decode/run.sh || failed="$$failed latency-decode"; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; false; }
 
 clean:
@@ -330,7 +364,7 @@ include views.mk
 # Simultaneous switching at the I/O supplies: pad currents, the ring's drop and the package inductance, an
 # estimate from the pads' views, the board loads and the final DEF's pad ring
 IO_SUPPLY_DEF ?= $(RESULTS)/6_final.def
-IO_SUPPLY_OUT ?= build/io_supply
+IO_SUPPLY_OUT ?= build/io_supply$(GRADE_SUFFIX)
 IO_SUPPLY_FAST_LIB ?= $(KIT_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 .PHONY: io-supply
 io-supply:

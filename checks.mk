@@ -1,6 +1,8 @@
 # Netlist checks that sign-off does not make
 
 CHECK_FLOW = $(or $(BUILD),build/flow)
+# Logs and builds of these checks, one folder for each grade
+CHECKS_OUT ?= build/checks$(GRADE_SUFFIX)
 CHECK_NETLIST ?= $(CHECK_FLOW)/results/ihp-sg13g2/cld_chip/base/6_final.v
 
 # The flow's chain list is written with the placed netlist, and a later placement rewrites it, so it is held
@@ -12,21 +14,21 @@ CHECK_CHAIN_REPORT ?= $(if $(filter $(CHECK_FLOW)/place/%,$(CHECK_NETLIST)),$(wi
 
 # Scan shift through every chain, lengths traced in the netlist
 check-scan:
-	scripts/check_scan.sh $(CHECK_NETLIST) $(CHECK_CHAIN_REPORT)
+	OUT=$(CHECKS_OUT)/scan scripts/check_scan.sh $(CHECK_NETLIST) $(CHECK_CHAIN_REPORT)
 
 # Control outputs known after both resets, on the RTL and the netlist
 check-fourstate:
-	scripts/check_fourstate.sh $(CHECK_NETLIST)
+	OUT=$(CHECKS_OUT)/fourstate scripts/check_fourstate.sh $(CHECK_NETLIST)
 
 # The bench's BIST run on gates, with the kit's SRAM models
 check-gate-bist:
-	scripts/check_gate_bist.sh $(CHECK_NETLIST)
+	OUT=$(CHECKS_OUT)/gatebist DESIGN=$(DESIGN_FILE) scripts/check_gate_bist.sh $(CHECK_NETLIST)
 
 netlist-checks:
 	@failed=""; \
-	scripts/check_scan.sh $(CHECK_NETLIST) $(CHECK_CHAIN_REPORT) || failed="$$failed scan"; \
-	scripts/check_fourstate.sh $(CHECK_NETLIST) || failed="$$failed fourstate"; \
-	scripts/check_gate_bist.sh $(CHECK_NETLIST) || failed="$$failed gate-bist"; \
+	OUT=$(CHECKS_OUT)/scan scripts/check_scan.sh $(CHECK_NETLIST) $(CHECK_CHAIN_REPORT) || failed="$$failed scan"; \
+	OUT=$(CHECKS_OUT)/fourstate scripts/check_fourstate.sh $(CHECK_NETLIST) || failed="$$failed fourstate"; \
+	OUT=$(CHECKS_OUT)/gatebist DESIGN=$(DESIGN_FILE) scripts/check_gate_bist.sh $(CHECK_NETLIST) || failed="$$failed gate-bist"; \
 	test -z "$$failed" || { echo "netlist checks failed:$$failed"; false; }
 
 # Supply and outline checks that sign-off does not make
@@ -76,7 +78,7 @@ check-utilization:
 # scenario for its table; it may fail a bar and still give one, and the report fails where there is none.
 POWER_RUN ?= $(subst _,-,$(notdir $(CHECK_SIGNOFF)))
 POWER_REPORT_OUT ?= doc/power
-POWER_REPORT_WORK ?= build/power_report
+POWER_REPORT_WORK ?= build/power_report$(GRADE_SUFFIX)
 
 .PHONY: power-report
 power-report:
@@ -111,20 +113,20 @@ check-cases:
 	$(call expect_failure,check-utilization CHECK_PLACED=tests/cases/utilization_truncated.def,ODB-0421); \
 	$(call expect_failure,check-utilization UTILIZATION_LIMIT=10,FAIL  utilization); \
 	$(call expect_failure,power-report CHECK_SIGNOFF=build/signoff_missing POWER_RUN=signoff-00 \
-	  POWER_REPORT_OUT=build/power_report/cases,missing sign-off folder); \
+	  POWER_REPORT_OUT=$(CHECKS_OUT)/power_report_cases,missing sign-off folder); \
 	$(call expect_failure,power-report CHECK_POWER_RUNS="tests/cases/power_report_bad_voltage build/signoff_missing" \
-	  POWER_RUN=signoff-00 POWER_REPORT_OUT=build/power_report/cases,missing sign-off folder: build/signoff_missing); \
+	  POWER_RUN=signoff-00 POWER_REPORT_OUT=$(CHECKS_OUT)/power_report_cases,missing sign-off folder: build/signoff_missing); \
 	$(call expect_failure,power-report \
 	  CHECK_POWER_RUNS="tests/cases/power_report_no_window tests/cases/power_report_bad_voltage" \
-	  POWER_RUN=signoff-00 POWER_REPORT_OUT=build/power_report/cases,no activity window); \
+	  POWER_RUN=signoff-00 POWER_REPORT_OUT=$(CHECKS_OUT)/power_report_cases,no activity window); \
 	$(call expect_failure,power-report \
 	  CHECK_POWER_RUNS="tests/cases/power_report_bad_voltage tests/cases/power_report_no_window" \
-	  POWER_RUN=signoff-00 POWER_REPORT_OUT=build/power_report/cases,VDD.voltage.csv line 4: 5 fields); \
+	  POWER_RUN=signoff-00 POWER_REPORT_OUT=$(CHECKS_OUT)/power_report_cases,VDD.voltage.csv line 4: 5 fields); \
 	$(call expect_failure,check-pad-inputs PAD_INPUT_TRANSITION_LIMIT=0.05,pad inputs are above); \
 	$(call expect_failure,check-pad-inputs CHECK_PAD_DATABASE=build/missing.odb,no database); \
 	$(call expect_failure,fill-timing-case,Unreadable fill shape); \
 	$(call expect_failure,io-supply IO_SUPPLY_FAST_LIB=tests/cases/io_supply_no_fall_transition.lib \
-	  IO_SUPPLY_OUT=build/io_supply/case,no fall_transition); \
+	  IO_SUPPLY_OUT=$(CHECKS_OUT)/io_supply_case,no fall_transition); \
 	test $$failed = 0
 
 # The fill extraction on a shape list with an unreadable line

@@ -15,7 +15,7 @@ source constraints/crossings.sdc
 source constraints/scan_in.sdc
 
 # bist_en is asynchronous and meets a synchronizer first, so it takes a bound and no port budget
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports bist_en]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports bist_en]
 # Its synchronizer retimes it, so it has no hold requirement
 set_false_path -hold -from [get_ports bist_en]
 

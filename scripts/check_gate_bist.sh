@@ -1,11 +1,13 @@
 #!/bin/bash
 # The bench's BIST run on a gate-level netlist, with the kit's SRAM models
-# usage: scripts/check_gate_bist.sh [NETLIST]   (OUT=folder for the build and logs, default build/checks/gatebist)
+# usage: scripts/check_gate_bist.sh [NETLIST]   (OUT=folder for the build and logs, default build/checks/gatebist;
+# DESIGN=the design description whose first clock gives the period, default design.json)
 set -u
 
 cd "$(dirname "$0")/.."
 netlist=${1:-build/flow/results/ihp-sg13g2/cld_chip/base/6_final.v}
 out=${OUT:-build/checks/gatebist}
+design_file=${DESIGN:-design.json}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 jobs=4
 
@@ -24,19 +26,20 @@ for model in "$kit/sg13g2_io/verilog/sg13g2_io.v" "${sram_models[@]}"; do
     [[ -f $model ]] || fail "kit model $model not found"
 done
 
-# bench files, include folders and the first clock's period from design.json; the run must be listed there
-bench=$(python3 - << 'EOF'
-import json
-design = json.load(open("design.json"))
+# bench files, include folders and the first clock's period from the design description; the run must be listed there
+bench=$(DESIGN_FILE="$design_file" python3 - << 'EOF'
+import json, os
+name = os.environ["DESIGN_FILE"]
+design = json.load(open(name))
 bench = design["bench"]
 if "+test=bist" not in bench["plusargs"]:
-    raise SystemExit("design.json lists no +test=bist run")
+    raise SystemExit(name + " lists no +test=bist run")
 print(" ".join(bench["files"]))
 print(" ".join("-I" + folder for folder in bench["inc"]))
 print(bench.get("timescale", "1ns/1ps"))
 print(design["clocks"][0]["period_ns"])
 EOF
-) || fail "design.json could not be read"
+) || fail "$design_file could not be read"
 bench_files=$(sed -n 1p <<< "$bench")
 includes=$(sed -n 2p <<< "$bench")
 timescale=$(sed -n 3p <<< "$bench")
@@ -89,4 +92,4 @@ for start_state in random1 random2 random3 ones; do
     failed=1
 done
 ((failed == 0)) || fail "on $netlist ($built s to build, $((SECONDS - start)) s in all)"
-echo "gate BIST: PASS on $netlist ($built s to build, $((SECONDS - start)) s in all)"
+echo "gate BIST: PASS on $netlist at a ${period_ns} ns core period ($built s to build, $((SECONDS - start)) s in all)"
