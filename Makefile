@@ -374,3 +374,24 @@ io-supply:
 	  --def $(IO_SUPPLY_DEF) --sdc constraints/board.sdc --out $(IO_SUPPLY_OUT) > $(IO_SUPPLY_OUT)/io_supply.log 2>&1 \
 	  || { tail -3 $(IO_SUPPLY_OUT)/io_supply.log; false; }
 	@echo "io-supply: $(IO_SUPPLY_OUT)/io_supply.txt"
+
+# The worst core-internal paths of one mode at the slow corner, by unit and cause:
+# make worst-paths WORST_STAGE=place|route [WORST_MODE=func]
+WORST_STAGE ?= route
+WORST_MODE ?= func
+WORST_COUNT ?= 20
+worst_database_place = $(RESULTS)/3_5_place_dp.odb
+worst_database_route = $(RESULTS)/6_final.odb
+worst_tree_place = 0
+worst_tree_route = 1
+worst_spef_route = $(RESULTS)/6_final.max.spef
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(BUILD)/timing/worst
+	@DATABASE=$(worst_database_$(WORST_STAGE)) SDC=$(dir $(FLOW_SDC))$(WORST_MODE).sdc MODE=$(WORST_MODE) \
+	  CLOCK_TREE_BUILT=$(worst_tree_$(WORST_STAGE)) SPEF=$(worst_spef_$(WORST_STAGE)) PATH_CLOCK=core_clk \
+	  PATH_COUNT=$(WORST_COUNT) OUT=$(BUILD)/timing/worst/$(WORST_STAGE)_$(WORST_MODE).tsv \
+	  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) LIBS="$(SLOW_LIBS)" \
+	  $(LAYOUT) -log $(BUILD)/timing/worst/$(WORST_STAGE)_$(WORST_MODE).log flow/worst_paths.tcl > /dev/null \
+	  || { tail -5 $(BUILD)/timing/worst/$(WORST_STAGE)_$(WORST_MODE).log; false; }
+	@grep -h "FLW-013[01]" $(BUILD)/timing/worst/$(WORST_STAGE)_$(WORST_MODE).log

@@ -46,6 +46,8 @@ check unit_decode tests/unit/decode/run.sh
 check unit_core tests/unit/core/run.sh
 check unit_bist tests/unit/bist/run.sh
 check signoff_function make signoff-ci
+check grade_design make check-design-grade
+check signoff_function_133 make signoff-ci-grade
 check bench_slots tests/slots/run.sh
 check flow_place make place
 check placement_timing make place-timing
@@ -54,6 +56,9 @@ check signoff_early make early
 check floorplan_targets make check-floorplan
 check scan_shift make check-scan CHECK_NETLIST=build/flow/place/cld_chip.v
 check four_state make check-fourstate CHECK_NETLIST=build/flow/place/cld_chip.v
+check flow_place_133 make place GRADE=133
+check placement_timing_133 make place-timing GRADE=133
+check signoff_early_133 make early GRADE=133
 
 echo "failed:${failures:- none}"
 echo "listed misses:${misses:- none}"
