@@ -395,3 +395,8 @@ worst-paths:
 	  $(LAYOUT) -log $(BUILD)/timing/worst/$(WORST_STAGE)_$(WORST_MODE).log flow/worst_paths.tcl > /dev/null \
 	  || { tail -5 $(BUILD)/timing/worst/$(WORST_STAGE)_$(WORST_MODE).log; false; }
 	@grep -h "FLW-013[01]" $(BUILD)/timing/worst/$(WORST_STAGE)_$(WORST_MODE).log
+
+# A miss's critical-word latency at both grades, on the RTL and the test image
+.PHONY: latency
+latency:
+	OUT_DIR=build/latency tests/latency/run.sh

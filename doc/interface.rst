@@ -216,7 +216,8 @@ Throughput
 
 Back-to-back fetches of resident lines stream at one word per ``host_clk`` cycle, apart from the gap between responses; the
 specification's goal is at least 950 words per 1000 ``host_clk`` cycles. The first word of a miss follows the flash read,
-about 0.5 to 1.2 us after the request.
+about 0.45 to 1.6 us after the request on an idle chip: the least for an early critical word of a line whose index entry is
+held, the most for the last word of a 63-byte line behind an index miss (``make latency``, on the RTL).
 
 Flash port
 ----------
