@@ -67,12 +67,15 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Balance behind the tree: delay cells bring each branch's registers to the latest branch, and
-# delay cells or buffers hold the SRAMs' clock pins 0.05 to 0.25 ns ahead of the latest register
+# delay cells or buffers hold the SRAMs' clock pins 0.30 to 0.45 ns ahead of the latest register.
+# That lead is useful skew for the SRAM reads, which bind at 7.5 ns (flow-17): a data bank's read
+# into its register takes 7.48 of the 7.5 ns before any clock, and its inputs have over 0.6 ns to
+# spare. 0.45 ns keeps the skew over all sinks within the 0.6 ns target.
 export CLOCK_BALANCE_PORT = core_clk
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_SRAM_DELAY_CELL = sg13g2_buf_2
-export CLOCK_SRAM_LEAD = 0.25
-export CLOCK_SRAM_LEAD_MIN = 0.05
+export CLOCK_SRAM_LEAD = 0.45
+export CLOCK_SRAM_LEAD_MIN = 0.30
 
 # Port registers' clocks: the strobe's rising-edge capture registers level with its falling-edge
 # ones. In shift each test clock mux's rising-edge registers are delayed toward the core's, to 0.3 ns

@@ -23,3 +23,5 @@ release-1.0,ebd0e20,release,0.103,0.000,0.123,0,0,715986,signoff run --release o
 flow-15,8f3dc83,GDS,0.083,0.000,0.128,0,,,LEF cut resistances in every stage; core clock balanced again on global routes (101 leaf drivers resized; SRAM window 0.05 to 0.25 ns); strobe shift capture 1.55 ns late: skew 0.583 to 0.253 insertion 2.871; sign-off slack clocks electrical only (func +0.239 shift +0.083); first layout flow_r missed shift by 0.121
 signoff-05,d2fd44b,sign-off,0.083,0.000,0.128,0,0,721917,make signoff from an empty build: SIGNOFF PASS 29 passed (lock compared); storm configuration power and ir pass; own checks pass (IR x1.25 BIST 0.632% storm 0.505%; current density 57.9%; insertion 2.871 skew 0.253; pad inputs 0.107)
 release-1.1,d2fd44b,release,0.083,0.000,0.128,0,0,721917,signoff run --release on signoff-05's build: SIGNOFF PASS 30 passed (lock and record compared)
+flow-16,d38c98c,GDS,-0.096,-8.248,0.145,0,,,133 MHz grade baseline (release 1.1 flow at 7.5 ns): only the data banks' reads miss (168 endpoints; SRAM access and clock); own func -0.095 TNS -8.298; insertion 3.075 skew 0.209; sign-off slack clocks electrical only
+flow-17,d38c98c,GDS,0.081,0.000,0.145,0,,,133 MHz grade with the SRAM clock pins 0.30 to 0.45 ns ahead of the latest register: sign-off func +0.120 (token aligner) shift +0.081; insertion 3.093 skew 0.381; sign-off slack clocks electrical only
