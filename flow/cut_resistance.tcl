@@ -16,7 +16,8 @@ foreach line [split [read $channel] \n] {
     set cut 1
   } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
     [$tech findLayer $layer] setResistance $ohms
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    # set_layer_rc takes the timer's resistance unit: kilohm once Liberty is read, ohm before
+    set_layer_rc -via $layer -resistance [expr {$ohms / [sta::unit_scale resistance]}]
     lappend cuts "$layer $ohms"
   } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name == $layer} {
     set layer {}
