@@ -69,7 +69,8 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) flow/config.mk flow/kit.mk flow/pads
   flow/pad_ring.tcl flow/port_pins.tcl flow/macro_place.tcl flow/power_grid.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(SDC_FILES) flow/config.mk flow/scan.tcl $(RC_SCRIPTS) \
   flow/scan_stitch.tcl flow/place_moves.tcl flow/sram_registers.tcl flow/flash_clock.tcl flow/pad_drivers.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
-PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl $(RC_SCRIPTS)
+PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl flow/reset_tree.tcl \
+  flow/reset_sinks.tcl $(RC_SCRIPTS)
 
 $(eval $(call stage_sum,synth,$(SYNTH_INPUTS),$(RTL_SOURCES) $(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call stage_sum,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
@@ -108,6 +109,8 @@ $(PLACED).def: $(STAMPS)/place.sum
 # WNS_LIMIT (5% of the core clock's period)
 MODES := func bist shift
 WNS_LIMIT := $(shell awk 'BEGIN { printf "%.3f", -0.05 * $(CORE_PERIOD) }')
+# The core reset's recovery and removal must meet in every mode and at every stage
+RESET_SLACK_LIMIT := 0.0
 PLACE_TIMING := $(BUILD)/timing/place
 
 $(RESULTS)/3_5_place_dp.odb: $(STAMPS)/place_repair.sum
@@ -116,10 +119,10 @@ $(RESULTS)/3_5_place_dp.odb: $(STAMPS)/place_repair.sum
 # Each mode's timing at the slow corner: $(call time_modes,database,report folder,tree built,spef)
 time_modes = mkdir -p $(2); failed=""; for mode in $(MODES); do \
 	  DATABASE=$(1) SDC=$(dir $(FLOW_SDC))$$mode.sdc MODE=$$mode OUT=$(2)/$$mode CLOCK_TREE_BUILT=$(3) SPEF=$(4) \
-	  WNS_LIMIT=$(WNS_LIMIT) RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) \
-	  LIBS="$(SLOW_LIBS)" $(LAYOUT) -log $(2)/$$mode.log flow/report_timing.tcl > /dev/null \
+	  WNS_LIMIT=$(WNS_LIMIT) RESET_SLACK_LIMIT=$(RESET_SLACK_LIMIT) RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) \
+	  PLATFORM_DIR=$(KIT_DIR) LIBS="$(SLOW_LIBS)" $(LAYOUT) -log $(2)/$$mode.log flow/report_timing.tcl > /dev/null \
 	  || failed="$$failed $$mode"; \
-	  grep -h "FLW-006[01]\]" $(2)/$$mode.log || tail -3 $(2)/$$mode.log; \
+	  grep -h "FLW-006[0134]\]" $(2)/$$mode.log || tail -3 $(2)/$$mode.log; \
 	done; \
 	test -z "$$failed" || { echo "timing fails in:$$failed (reports in $(2))"; false; }
 

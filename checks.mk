@@ -122,6 +122,7 @@ check-cases:
 	$(call expect_failure,power-report \
 	  CHECK_POWER_RUNS="tests/cases/power_report_bad_voltage tests/cases/power_report_no_window" \
 	  POWER_RUN=signoff-00 POWER_REPORT_OUT=$(CHECKS_OUT)/power_report_cases,VDD.voltage.csv line 4: 5 fields); \
+	$(call expect_failure,place-timing RESET_SLACK_LIMIT=20,the core reset misses); \
 	$(call expect_failure,check-pad-inputs PAD_INPUT_TRANSITION_LIMIT=0.05,pad inputs are above); \
 	$(call expect_failure,check-pad-inputs CHECK_PAD_DATABASE=build/missing.odb,no database); \
 	$(call expect_failure,fill-timing-case,Unreadable fill shape); \

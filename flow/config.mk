@@ -52,6 +52,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_moves.tcl
 export FLASH_CLOCK_BUFFER = sg13g2_buf_8
 export PAD_DRIVER = sg13g2_buf_8
 
+# Core reset tree: a trunk from the synchronizer to a tap in each channel, band and the west column, and
+# below each tap a tree within the kit's fanout limit. It is built on the global placement before the
+# first repair, and its cells are kept from the repairs from then on.
+export PRE_RESIZE_TCL = $(FLOW_DIR)reset_tree.tcl
+export RESET_TREE_FANOUT = 8
+export RESET_TRUNK_BUFFER = sg13g2_buf_16
+export RESET_TRUNK_SPACING = 400
+export RESET_TREE_BUFFER = sg13g2_buf_8
+export RESET_LEAF_BUFFER = sg13g2_buf_4
+export RESET_TREE_INVERTER = sg13g2_inv_4
+
 # Placement repair: after detailed placement, setup repair in every mode at once. Without it
 # placement missed the core clock by 3.6 ns on weak drivers alone (run flow-02).
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl

@@ -144,8 +144,43 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 
+# Core reset: recovery and removal at the registers that it clears, and its latency from the synchronizer
+source [file join [file dirname [info script]] reset_sinks.tcl]
+lassign [reset_loads] reset_sinks reset_cells
+set reset_pins {}
+foreach sink $reset_sinks {
+  set iterm [lindex $sink 0]
+  if {[[$iterm getMTerm] getName] == "RESET_B"} {
+    lappend reset_pins [[$iterm getInst] getName]/RESET_B
+  }
+}
+if {$reset_pins == {}} {
+  utl::error FLW 65 "No register takes the core reset from $::reset_source_cell."
+}
+set reset_pins [get_pins $reset_pins]
+set recovery [lindex [find_timing_paths -path_delay max -to $reset_pins -group_path_count 1 -sort_by_slack] 0]
+set removal [lindex [find_timing_paths -path_delay min -to $reset_pins -group_path_count 1 -sort_by_slack] 0]
+if {$recovery == {} || $removal == {}} {
+  utl::error FLW 65 "Mode $mode times no recovery or no removal at the core reset's registers."
+}
+set recovery_slack [get_property $recovery slack]
+set removal_slack [get_property $removal slack]
+set reset_start [get_property [get_pins $::reset_source_cell/X] arrival_max_rise]
+set reset_latest $reset_start
+foreach pin $reset_pins {
+  set reset_latest [expr {max($reset_latest, [get_property $pin arrival_max_rise])}]
+}
+set reset_latency [expr {$reset_latest - $reset_start}]
+# The tree's own cells are the ones kept from repair
+set reset_kept 0
+foreach inst $reset_cells {
+  incr reset_kept [$inst isDoNotTouch]
+}
+
 set figures [open $out.figures w]
 puts $figures [format "mode %s\nwns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f\ncell_area_um2 %.0f" $mode $wns $tns $hold $cell_area]
+puts $figures [format "reset_recovery_ns %.3f\nreset_removal_ns %.3f\nreset_latency_ns %.3f\nreset_buffers %d\nreset_tree_buffers %d" \
+  $recovery_slack $removal_slack $reset_latency [llength $reset_cells] $reset_kept]
 close $figures
 
 proc clock_name {clock} {
@@ -254,6 +289,13 @@ dict for {key ends} $hold_groups {
   puts $report [format "  %-26s %6d %8.3f  %s -> %s" $key [llength $ends] [get_property $path_end slack] \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
+
+puts $report [format "\nCore reset: %d registers, %d buffers and inverters (%d of the tree), latency %.3f ns from %s/X" \
+  [llength $reset_pins] [llength $reset_cells] $reset_kept $reset_latency $::reset_source_cell]
+foreach {check path_end} [list recovery $recovery removal $removal] {
+  puts $report [format "  %-9s %8.3f  %s -> %s" $check [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
 close $report
 
 # Full report of each group's worst path
@@ -271,7 +313,21 @@ close $paths
 set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
 report_checks -path_delay min -from [get_property $path_end startpoint] -to [get_property $path_end endpoint] \
   -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $out.paths.rpt
+foreach {check path_end delay} [list recovery $recovery max removal $removal min] {
+  set paths [open $out.paths.rpt a]
+  puts $paths "==== core reset $check"
+  close $paths
+  report_checks -path_delay $delay -from [get_property $path_end startpoint] -to [get_property $path_end endpoint] \
+    -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $out.paths.rpt
+}
 
+utl::info FLW 63 [format "Mode %s: core reset recovery %.3f ns, removal %.3f ns, latency %.3f ns, %d buffers (%d of the tree)." \
+  $mode $recovery_slack $removal_slack $reset_latency [llength $reset_cells] $reset_kept]
+set reset_limit $::env(RESET_SLACK_LIMIT)
+if {$recovery_slack < $reset_limit || $removal_slack < $reset_limit} {
+  utl::error FLW 64 [format "Mode %s: the core reset misses, recovery %.3f ns, removal %.3f ns, limit %.3f ns." \
+    $mode $recovery_slack $removal_slack $reset_limit]
+}
 if {$wns < $limit} {
   utl::error FLW 60 [format "Mode %s misses the limit: WNS %.3f ns, below %.3f ns." $mode $wns $limit]
 }
