@@ -87,17 +87,22 @@ set floor [expr {$latest_register - $::env(CLOCK_SRAM_LEAD)}]
 set ceiling [expr {$latest_register - $::env(CLOCK_SRAM_LEAD_MIN)}]
 utl::info FLW 96 [format "Useful skew: SRAM clock pins %.2f to %.2f ns ahead of the latest register, for the SRAM reads, which bind; their inputs have slack to spare." \
   $::env(CLOCK_SRAM_LEAD_MIN) $::env(CLOCK_SRAM_LEAD)]
-lead_sram_pins $srams $floor $ceiling [list $delay_cell [[ord::get_db] findMaster $::env(CLOCK_SRAM_DELAY_CELL)]] \
-  {estimate_parasitics -placement}
+set pin_ceilings [dict create]
+foreach name $srams {
+  set pin_ceiling [sram_pin_ceiling $name $ceiling $::env(CLOCK_SRAM_READ_LEAD)]
+  dict set pin_ceilings $name $pin_ceiling
+  lead_sram_pins [list $name] [expr {min($floor, $pin_ceiling)}] $pin_ceiling \
+    [list $delay_cell [[ord::get_db] findMaster $::env(CLOCK_SRAM_DELAY_CELL)]] {estimate_parasitics -placement}
+}
 set ::clock_delay_master $delay_cell
 set late {}
 foreach name $srams {
-  if {[sink_arrival $name] > $ceiling} {
+  if {[sink_arrival $name] > [dict get $pin_ceilings $name]} {
     lappend late [format "%s %.3f" $name [sink_arrival $name]]
   }
 }
 if {$late != {}} {
-  utl::warn FLW 93 "SRAM clock pins later than [format %.3f $ceiling] ns: [join $late {, }]."
+  utl::warn FLW 93 "SRAM clock pins later than their ceilings (at most [format %.3f $ceiling] ns): [join $late {, }]."
 }
 utl::info FLW 92 [format "Core clock balance: %d delay cells, latest register %.3f ns, SRAM clock pins from %.3f to %.3f ns." \
   $::clock_balance_cells $latest_register $floor $ceiling]

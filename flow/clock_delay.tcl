@@ -66,3 +66,33 @@ proc lead_sram_pins {srams floor ceiling masters refresh} {
   }
   set ::clock_delay_master $master_before
 }
+
+# Ceiling of one SRAM clock pin: the common ceiling, or earlier where the SRAM's own read registers
+# arrive early. The read into those registers binds at 7.5 ns, and a window taken from the latest
+# register alone had put a data bank's pin at the time of its own registers (run flow-18). The
+# registers are those that the SRAM's outputs drive, directly or through one buffer.
+proc sram_pin_ceiling {name ceiling lead} {
+  set block [ord::get_db_block]
+  set macro [$block findInst [lindex [split $name /] 0]]
+  set earliest Inf
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isOutputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+        lappend nets [[[$load getInst] findITerm X] getNet]
+      }
+    }
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        set register [$load getInst]
+        if {![$load isOutputSignal] && [regexp {^sg13g2_s?df} [[$register getMaster] getName]]} {
+          set earliest [expr {min($earliest, [sink_arrival [$register getName]/CLK])}]
+        }
+      }
+    }
+  }
+  return [expr {min($ceiling, $earliest - $lead)}]
+}

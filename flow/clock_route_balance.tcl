@@ -100,14 +100,19 @@ set floor [expr {$latest_register - $::env(CLOCK_SRAM_LEAD)}]
 set ceiling [expr {$latest_register - $::env(CLOCK_SRAM_LEAD_MIN)}]
 utl::info FLW 96 [format "Useful skew: SRAM clock pins %.2f to %.2f ns ahead of the latest register, for the SRAM reads, which bind; their inputs have slack to spare." \
   $::env(CLOCK_SRAM_LEAD_MIN) $::env(CLOCK_SRAM_LEAD)]
-lead_sram_pins $srams $floor $ceiling \
-  [list $::clock_delay_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_DELAY_CELL)]] {estimate_parasitics -global_routing}
+set pin_ceilings [dict create]
+foreach name $srams {
+  set pin_ceiling [sram_pin_ceiling $name $ceiling $::env(CLOCK_SRAM_READ_LEAD)]
+  dict set pin_ceilings $name $pin_ceiling
+  lead_sram_pins [list $name] [expr {min($floor, $pin_ceiling)}] $pin_ceiling \
+    [list $::clock_delay_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_DELAY_CELL)]] {estimate_parasitics -global_routing}
+}
 
-# Pins that the tree's delay cells now hold past the ceiling lose those cells again
+# Pins that the tree's delay cells now hold past their ceiling lose those cells again
 foreach name $srams {
   lassign [split $name /] inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  while {[sink_arrival $name] > $ceiling} {
+  while {[sink_arrival $name] > [dict get $pin_ceilings $name]} {
     set padded [$iterm getNet]
     set cell {}
     foreach pin [$padded getITerms] {

@@ -87,6 +87,8 @@ export CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_SRAM_DELAY_CELL = sg13g2_buf_2
 export CLOCK_SRAM_LEAD = 0.45
 export CLOCK_SRAM_LEAD_MIN = 0.30
+# and each SRAM pin 0.15 ns ahead of its own read registers where those arrive early
+export CLOCK_SRAM_READ_LEAD = 0.15
 
 # Port registers' clocks: the strobe's rising-edge capture registers level with its falling-edge
 # ones. In shift each test clock mux's rising-edge registers are delayed toward the core's, to 0.3 ns
