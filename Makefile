@@ -151,7 +151,8 @@ place-timing: $(RESULTS)/3_5_place_dp.odb
 CLOCK_INSERTION_LIMIT := 3.5
 CLOCK_SKEW_LIMIT := 0.6
 CTS_INPUTS := $(RESULTS)/3_5_place_dp.odb $(SDC_FILES) flow/config.mk flow/clock_trunk.tcl \
-  flow/clock_sinks.tcl flow/clock_delay.tcl flow/clock_balance.tcl flow/clock_ports.tcl flow/cts_repair.tcl $(RC_SCRIPTS)
+  flow/clock_sinks.tcl flow/clock_delay.tcl flow/clock_balance.tcl flow/clock_ports.tcl flow/cts_repair.tcl \
+  flow/clock_fanout.tcl $(RC_SCRIPTS)
 $(eval $(call stage_sum,cts,$(CTS_INPUTS),$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum

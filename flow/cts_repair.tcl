@@ -2,7 +2,9 @@
 # The constraints are read again with the tree built, so the clocks are propagated and the port
 # budgets count from the mean clock arrival at the registers.
 
-# Port registers' clocks first, in the functional constraints that the flow loaded
+# Clock nets within the fanout limit, then the port registers' clocks, in the functional constraints
+# that the flow loaded
+source [file join [file dirname [info script]] clock_fanout.tcl]
 source [file join [file dirname [info script]] slow_corner_rc.tcl]
 source [file join [file dirname [info script]] clock_ports.tcl]
 
