@@ -209,7 +209,7 @@ eco_round = mkdir -p $(ECO); \
 	  $(shell sed -n 's/^export \(HOLD_SLACK_MARGIN\|MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\|FILL_CELLS\) = \(.*\)/\1="\2"/p' flow/config.mk) \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(LAYOUT) -log $(ECO)/$(3).log flow/eco.tcl > /dev/null || { tail -20 $(ECO)/$(3).log; false; } && \
-	grep -h "FLW-011[0-2]\]" $(ECO)/$(3).log
+	grep -h "FLW-011[0-3]\]" $(ECO)/$(3).log
 
 # Hold buffers of the first round take setup slack that only the next extraction shows, so a second
 # round follows on the first one's wires

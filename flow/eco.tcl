@@ -75,6 +75,70 @@ unset_dont_touch $board_nets
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# Hold chains on the flash data inputs
+# The tree's repair builds these chains on placement estimates, and routed they came out longer than hold
+# needs (0.26 ns to spare at the fast corner in run flow-18), while shift's setup at the falling-edge capture
+# stood at zero. Each flash_dq pad feeds one chain to each of its two capture registers. Where a chain's
+# register misses the setup margin, the chain's cells take the next smaller delay cell, the slowest first, as
+# long as hold at that register keeps its margin in every mode and corner.
+proc pin_slack {pin delay} {
+  set worst Inf
+  foreach path_end [find_timing_paths -to [get_pins $pin] -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set trimmed 0
+foreach port [get_ports {flash_dq[*]}] {
+  set pad [$block findInst u_pad_[string map {[ _ ] {}} [get_full_name $port]]]
+  foreach first [[[$pad findITerm p2c] getNet] getITerms] {
+    if {[$first isOutputSignal]} {
+      continue
+    }
+    set chain {}
+    set load $first
+    while {[regexp {^sg13g2_(dlygate|buf)} [[[$load getInst] getMaster] getName]]} {
+      set inst [$load getInst]
+      lappend chain $inst
+      set loads {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set load [lindex $loads 0]
+    }
+    if {$chain == {} || [$load isOutputSignal] || [[$load getMTerm] getName] != "D"} {
+      continue
+    }
+    set end [[$load getInst] getName]/D
+    while {[pin_slack $end max] < $::env(SETUP_SLACK_MARGIN)} {
+      set step {}
+      foreach inst $chain {
+        set index [lsearch -exact $smaller [[$inst getMaster] getName]]
+        if {$index >= 0 && $index < [llength $smaller] - 1 && ($step == {} || $index < [lindex $step 1])} {
+          set step [list $inst $index]
+        }
+      }
+      if {$step == {}} {
+        break
+      }
+      lassign $step inst index
+      replace_cell [get_cells [$inst getName]] [lindex $smaller [expr {$index + 1}]]
+      if {[pin_slack $end min] < $::env(HOLD_SLACK_MARGIN)} {
+        replace_cell [get_cells [$inst getName]] [lindex $smaller $index]
+        break
+      }
+      incr trimmed
+    }
+  }
+}
+utl::info FLW 113 "Flash data hold chains: $trimmed cells trimmed for setup."
+
 # Only new and resized cells move into legal places; every other cell is locked meanwhile
 set unchanged {}
 foreach inst [$block getInsts] {
