@@ -92,13 +92,15 @@ export CLOCK_SRAM_READ_LEAD = 0.15
 
 # Port registers' clocks: the strobe's rising-edge capture registers level with its falling-edge
 # ones. In shift each test clock mux's rising-edge registers are delayed toward the core's, to 0.3 ns
-# before them at most, and the strobe registers stand up to 1.55 ns after them. That figure is taken
-# before the core balance, and sign-off saw the strobe group 0.2 to 0.4 ns nearer in flow-10, and
-# 0.46 ns nearer once the flow took the LEF's cut resistances (flow-15).
+# before them at most, and the strobe registers stand up to 1.30 ns after them. That figure is taken
+# before the core balance. With the port nets extracted as sign-off sees them, the 7.5 ns tree came out
+# 0.3 ns shorter and 1.55 ns put the strobe group 1.233 ns from the mean in shift, over the 1.2 ns port
+# skew bar (flow-18); the ECO's trim of the flash_dq hold chains gives back the setup that 0.25 ns less
+# costs.
 export CLOCK_PORT_BUFFER = sg13g2_buf_4
 export CLOCK_STROBE_LEAD = 0.0
 export CLOCK_TEST_LAG = 0.3
-export CLOCK_STROBE_SHIFT_LATE = 1.55
+export CLOCK_STROBE_SHIFT_LATE = 1.30
 
 # Repair behind the tree: the stock repair is skipped for our own, which reads the constraints
 # again with the tree built. Hold into the SRAMs needs margin at the slow corner.
