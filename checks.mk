@@ -72,12 +72,13 @@ check-utilization:
 	DATABASE=$(CHECK_PLACED) NETLIST=$(CHECK_SYNTH_NETLIST) LEFS="$(ALL_LEFS)" CONFIG=flow/config.mk \
 	  UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) $(LAYOUT) scripts/check_utilization.tcl
 
-# Tables and drop maps of doc/power_integrity.rst from both scenarios' sign-off runs, written to doc/power. It is
+# Tables and drop maps of doc/power_integrity.rst from both scenarios' sign-off runs, written to doc/power (doc/power/133
+# for the 133 MHz grade). It is
 # asked for by name only. POWER_RUN names the run in every figure (signoff-05 for build/signoff_05, or
 # "signoff-04 layout" for power runs of our own on that run's layout). The density check runs first on each
 # scenario for its table; it may fail a bar and still give one, and the report fails where there is none.
 POWER_RUN ?= $(subst _,-,$(notdir $(CHECK_SIGNOFF)))
-POWER_REPORT_OUT ?= doc/power
+POWER_REPORT_OUT ?= doc/power$(if $(GRADE),/$(GRADE))
 POWER_REPORT_WORK ?= build/power_report$(GRADE_SUFFIX)
 
 .PHONY: power-report

@@ -222,7 +222,22 @@ The three clocks are mutually asynchronous. ``host_rclk`` is ``host_clk`` forwar
 ``host_clk`` divided by 2, each a generated clock on its output port. The core clock is timed at 8.51 ns, the
 specification's longest period, which is slightly faster than 117.5 MHz (8.5106 ns). Setup uncertainty is 3% of each period
 (0.256, 0.30, 0.60 and 1.20 ns) and hold uncertainty 0.05 ns. Every crossing is a Gray-pointer FIFO or a two-flop synchronizer with a
-bounded maximum delay.
+bounded maximum delay, half a nanosecond inside the core period (8.0 ns).
+
+Speed grades
+~~~~~~~~~~~~
+
+The same RTL, constraints and layout scripts also build a faster grade, ``cld_chip_133``, with the core clock at 7.5 ns
+(133 MHz) in ``func`` and ``bist``. Every other clock, port budget, mode, pad and the outline stay as they are, and so do
+the latencies in core cycles. The constraints take the core period from ``CORE_PERIOD`` (``make GRADE=133`` sets 7.5),
+the crossings' bound follows it to 7.0 ns, and the core clock keeps the 0.256 ns of setup uncertainty of the slower grade
+(3.4% of 7.5 ns). Each grade builds in its own folder and has its own sign-off configuration.
+
+At 7.5 ns the data banks' reads bind. A 512x64 read takes 6.79 ns at the slow corner with the late derate, and with the
+read register's setup and the uncertainty it leaves nothing for the clock (run flow-16). So the SRAM clock pins lead the
+latest register by 0.30 to 0.45 ns in both grades, and the SRAM inputs, which had more than 0.8 ns to spare, pay for it
+(run flow-17). The faster grade saves about 23 ns of a miss's latency on an idle chip, about 2.3 host cycles of the 90 or
+so that a miss takes, since most of a miss is the flash read on the 50 MHz strobe (``make latency``).
 
 Each reset clears its own domain, and the other domain sees it through a synchronizer as a flush. The domain in reset raises
 its flush first and clears its crossing pointers only after the other domain acknowledges that it ignores the crossing, since
@@ -302,8 +317,8 @@ matched branches to taps in the three channels and the west column, with the tre
 stay within 3.5 ns from the pad and skew within 0.6 ns over every sink, SRAM clock pins included. The branch to the east
 end of the bank channel is the longest, about 3.5 mm from the pad, and at about 0.5 ns/mm for a repeated trunk at the slow
 corner we expected 3.1 to 3.2 ns of insertion. Delay cells behind the tree bring each branch's mean to the latest one,
-and the SRAM clock pins stand 0.05 to 0.25 ns ahead of the latest register, which starts their reads early and stays
-well inside the skew bar. Estimates behind the tree take every clock wire at one resistance per um, and routed, the long
+and the SRAM clock pins stand 0.30 to 0.45 ns ahead of the latest register, which starts their reads early and stays
+inside the skew bar. Estimates behind the tree take every clock wire at one resistance per um, and routed, the long
 wires on the upper layers came out faster than that (run flow-15). So the balance is made again on the global routes:
 a leaf whose registers come late gets a larger driver, and the SRAM pins return to their window. The routed tree has
 2.871 ns of insertion and 0.253 ns of skew (run signoff-05).

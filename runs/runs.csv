@@ -25,3 +25,4 @@ signoff-05,d2fd44b,sign-off,0.083,0.000,0.128,0,0,721917,make signoff from an em
 release-1.1,d2fd44b,release,0.083,0.000,0.128,0,0,721917,signoff run --release on signoff-05's build: SIGNOFF PASS 30 passed (lock and record compared)
 flow-16,d38c98c,GDS,-0.096,-8.248,0.145,0,,,133 MHz grade baseline (release 1.1 flow at 7.5 ns): only the data banks' reads miss (168 endpoints; SRAM access and clock); own func -0.095 TNS -8.298; insertion 3.075 skew 0.209; sign-off slack clocks electrical only
 flow-17,d38c98c,GDS,0.081,0.000,0.145,0,,,133 MHz grade with the SRAM clock pins 0.30 to 0.45 ns ahead of the latest register: sign-off func +0.120 (token aligner) shift +0.081; insertion 3.093 skew 0.381; sign-off slack clocks electrical only
+flow-18,ce268e1,GDS,0.004,0.000,0.147,0,,,port nets extracted as sign-off sees them; core reset tree (recovery func 1.17 to 2.12 routed at 8.51); SRAM pins also 0.15 ns before their own read registers; clock fanout twin; ECO trims flash_dq hold chains; strobe shift capture 1.30 ns late; figures of layout g133d at 7.5 ns (own func +0.120; sign-off shift port skew 1.233 before the last change)

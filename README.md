@@ -85,31 +85,41 @@ The test command, which CI runs (`.ci/run` installs what it needs first):
     make ci
 
 It runs the reference model's self-check, the image check, the unit benches, sign-off's source checks
-(`signoff run signoff/cld_chip.toml --only lock,design,bench,coverage,mutants`), the bench at `MISS_SLOTS` 2 and 6, the
-flow through placement with its checks, placed timing in every mode, equivalence of the placed netlist, sign-off's early
-run on the placed layout, the floorplan check and the scan-shift and four-state checks on the placed netlist, and ends
+(`signoff run signoff/cld_chip.toml --only lock,design,bench,coverage,mutants`), the 133 MHz grade's description and
+bench (`signoff run signoff/cld_chip_133.toml --only lock,design,bench`, every run at a 7.5 ns core period), the bench
+at `MISS_SLOTS` 2 and 6, the flow through placement with its checks, placed timing in every mode, equivalence of the
+placed netlist, sign-off's early run on the placed layout, the floorplan check and the scan-shift and four-state checks
+on the placed netlist, then the 133 MHz grade's flow through placement, its placed timing and its early run, and ends
 with a count of passed and failed checks. An own check that is known to fail is a listed miss when `signoff/pending`
 names it under a key without a colon.
 
-The sign-off, outside CI, rebuilds every stage from the committed files to the filled GDS, runs
-`signoff run signoff/cld_chip.toml` on it (whose `[power]` judges the memory BIST) and
-`signoff run signoff/cld_chip_storm.toml --only power,ir` (the miss storm), and then our own checks (scan shift,
-four-state reset and BIST on the final netlist, IR at 1.25 times each scenario's power with current density,
-utilization, the unit benches with the two latency assertions and each check's bad inputs), the hand-off views with
-their read-backs, the timing with metal fill, the pinout and the I/O supply estimate, all written under `build/`.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. The committed pinout and the power page's tables are renewed from a
-finished run by name:
+Each speed grade signs off on its own. `make signoff` builds the 117.5 MHz chip under `build/flow` and
+`make signoff GRADE=133` the 133 MHz one under `build/flow_133`; both can run side by side. The sign-off, outside CI,
+rebuilds every stage from the committed files to the filled GDS, runs `signoff run signoff/cld_chip.toml` (or
+`cld_chip_133.toml`) on it, whose `[power]` judges the memory BIST, and the same configuration's miss storm
+(`signoff/cld_chip_storm.toml` or `cld_chip_133_storm.toml`, `--only power,ir`), and then our own checks (scan shift,
+four-state reset and BIST on the final netlist at the grade's period, IR at 1.25 times each scenario's power with
+current density, utilization, the unit benches with the two latency assertions and each check's bad inputs), the
+hand-off views with their read-backs, the timing with metal fill, the pinout and the I/O supply estimate, all written
+under `build/`. `SIGNOFF_FLAGS=--record` renews the grade's rows of `runs/signoff.csv`. The committed pinout and the
+power page's tables are renewed from a finished run by name:
 
     make signoff SIGNOFF_FLAGS=--record
+    make signoff GRADE=133 SIGNOFF_FLAGS=--record
     signoff run signoff/cld_chip.toml --release --out build/signoff_release
-    make power-report CHECK_SIGNOFF=build/signoff/cld_chip POWER_RUN=signoff-05
+    signoff run signoff/cld_chip_133.toml --release --out build/signoff_release_133
+    make power-report CHECK_SIGNOFF=build/signoff/cld_chip POWER_RUN=signoff-06
+    make power-report GRADE=133 CHECK_SIGNOFF=build/signoff/cld_chip_133 POWER_RUN=signoff-07
     make pinout
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make place-timing`, `make equivalence`, `make early`,
-`make check-floorplan`, `make cts`, `make grt`, `make route`, `make final` (GDS), `make views` (GDS, netlists, LEF,
-Liberty, SPEF and SDC in `build/views`), `make pinout`, `make power-report`, `make fill-timing`, `make picture`,
-`make io-supply`, `make netlist-checks`, `make check-power`, `make check-utilization`, `make check-pad-inputs`, `make check-cases` (each
-own check on its bad inputs) and `make model` (the protocol models, outside CI).
+Other targets (each takes `GRADE=133`): `make synth`, `make floorplan`, `make place`, `make place-timing`,
+`make equivalence`, `make early`, `make check-floorplan`, `make cts`, `make grt`, `make route`, `make final` (GDS),
+`make views` (GDS, netlists, LEF, Liberty, SPEF and SDC at the grade's period in `build/views` or `build/views_133`),
+`make worst-paths` (the worst core-internal paths of a mode by unit and cause), `make pinout`, `make power-report`,
+`make fill-timing`, `make picture`, `make io-supply`, `make netlist-checks`, `make check-power`,
+`make check-utilization`, `make check-pad-inputs`, `make check-cases` (each own check on its bad inputs),
+`make latency` (a miss's critical-word latency at both core periods, on the RTL), `make design-grade` (writes
+`design_133.json` from `design.json`) and `make model` (the protocol models, outside CI).
 
 `build/` holds every result; it may be a link to a cache folder.
 
@@ -127,11 +137,11 @@ the flow binds, with their versions and the steps each runs, are described in [t
 |---|---|
 | `rtl/` | the Verilog, one module per file; `cld_chip` is the top |
 | `tb/` | the top-level testbench: host and flash models, scoreboard, twelve runs |
-| `tests/` | unit benches (`tests/unit/`), test images made by the reference model (`tests/cases/`) |
+| `tests/` | unit benches (`tests/unit/`), the latency bench (`tests/latency/`), test images made by the reference model and bad inputs of our own checks (`tests/cases/`) |
 | `model/` | reference model in Tcl (compressor, decompressor, image builder) and the protocol models |
 | `constraints/` | SDC by clock and interface, one entry file per mode |
 | `flow/` | the layout flow's settings and hooks |
-| `signoff/` | sign-off configuration, the specification's limits, open items |
+| `signoff/` | sign-off configurations of both grades and their shared part, the specification's limits, open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, review, protocol models, integration notes, pinout, power integrity |
 | `tools/` | tool bindings |
