@@ -61,6 +61,11 @@ for {set round 0} {$round < 40} {incr round} {
     }
   }
   delay_before [[lindex $last 1] findITerm A]
+  # A twin on the same input (clock_fanout.tcl) takes a delay cell of its own, so both keep one load
+  set twin [$block findInst [[lindex $last 1] getName]_twin]
+  if {$twin != "NULL"} {
+    delay_before [$twin findITerm A]
+  }
   if {$step == {}} {
     set before [dict get $means $earliest_branch]
     set step [expr {[dict get [branch_means $port] $earliest_branch] - $before}]

@@ -2,7 +2,7 @@
 # The tree builder can give a tap more first-level buffers than CTS_CLUSTER_SIZE (nine under the lookup
 # tap in run flow-18), which breaks the kit's fanout limit of 8. Such a net's driver gets a twin of the
 # same cell on the same input, and the loads east of their median move to it, so every load keeps its
-# number of stages.
+# number of stages. The balance that follows pads a branch's last stage and its twin alike.
 
 set block [ord::get_db_block]
 set limit $::env(CTS_CLUSTER_SIZE)
