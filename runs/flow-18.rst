@@ -120,4 +120,9 @@ sign-off ``shift`` port skew (at most 1.2)   1.039        1.045        not run  
   1.55 ns after the core registers in ``shift``, stood too far from the mean. They now stand 1.30 ns after, and the
   chain trim gives back the setup that costs.
 
-The release runs of both grades (signoff-06 and signoff-07) are the first layouts with all of these.
+The first layout of the release at 8.51 ns then split the lookup tap's net again, and its core clock came out with
+3.525 ns of insertion and 1.525 ns of skew. The twin sat on its driver's input net ahead of the delay cells that the
+balance puts in front of a branch's last stage, so half of the lookup branch missed its padding and came about 1 ns
+early, while the rest was padded for the whole branch. The balance now gives the last stage and its twin a delay cell
+each, so both keep one load. Behind the tree the same placement then gave 2.819 ns of insertion and 0.423 ns of skew.
+The release runs of both grades (signoff-06 and signoff-07) are the first whole layouts with all of these.
