@@ -3,7 +3,9 @@ Chafer-CLD integration notes
 
 ``cld_chip`` is a flat IHP SG13G2 die of 2740 by 2740 um with 89 pads. It returns 32-byte lines of a 4 MB code image to
 a host over a 100 MHz port, from a line cache or from an octal xSPI flash through a decompressor on a 117.5 MHz core
-clock. This page is for the chip and board teams that take the design. It gives what the board must supply and what a
+clock. A second speed grade, ``cld_chip_133``, is the same design laid out and signed off with the core clock at 133 MHz
+(7.5 ns), with every other clock, port budget, pad and the outline unchanged. This page is for the chip and board teams
+that take the design. It gives what the board must supply and what a
 tester needs. The protocol at the pins is in `interface.rst <interface.rst>`_ and every pad with its bond pad position
 is in `pinout.rst <pinout.rst>`_.
 
@@ -178,7 +180,7 @@ Clocks
      - source and relation
    * - ``core_clk``
      - 89
-     - 117.5 MHz (timed at 8.51 ns), 25 MHz in scan
+     - 117.5 MHz (timed at 8.51 ns), or 133 MHz (7.5 ns) in the 133 MHz grade; 25 MHz in scan
      - 50%
      - board oscillator beside the south-west corner, asynchronous to both other clocks
    * - ``host_clk``
@@ -202,8 +204,8 @@ Clocks
      - 50%
      - the flash's read strobe, taken as asynchronous to every other clock
 
-The timing reserves 3% of each period for setup uncertainty (0.256 ns on ``core_clk``, 0.30 ns on the host clocks, 0.60
-ns on the flash clocks, 1.20 ns in scan) and 0.05 ns for hold. Clock jitter at the pins must stay within that. The flash
+The timing reserves 3% of each period for setup uncertainty (0.256 ns on ``core_clk``, also in the 133 MHz grade, where
+it is 3.4%; 0.30 ns on the host clocks, 0.60 ns on the flash clocks, 1.20 ns in scan) and 0.05 ns for hold. Clock jitter at the pins must stay within that. The flash
 pins change half a ``flash_sck`` phase after each of its edges, so a ``host_clk`` duty cycle away from 50% eats into the
 flash's setup or hold. The flash must be in octal DDR mode (8D-8D-8D) from power-up, because the chip sends no mode
 command.
@@ -409,8 +411,9 @@ shift check have been generated.
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database into ``build/views`` and reads each back in the same step, with
-the tool that takes it. A view that does not read back fails its step and is removed. ``make signoff`` builds them too,
+``make views`` writes the views from the final database into ``build/views`` (``make views GRADE=133`` into
+``build/views_133``, with the timing models and constraints at 7.5 ns) and reads each back in the same step, with the
+tool that takes it. A view that does not read back fails its step and is removed. ``make signoff`` builds them too,
 and ``make check-views-cases`` shows each read-back refusing a bad input. The views below come from the build of
 signoff-05.
 

@@ -36,8 +36,42 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "no annotation count for $::env(SPEF)"
 }
+
+# A port net lacks only its bond pad's pin: the extraction takes the bond pads off their nets, as sign-off's
+# does, since the extractor would read their plates as wire (runs/flow-18.rst). Each partly annotated driver
+# is listed with its missing pins below it, and one that lacks any other pin counts.
+set block [ord::get_db_block]
+set missing [dict create]
+set driver {}
+set listing 0
+foreach line [split $annotation \n] {
+  if {[regexp {partially unannotated drivers} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^  (\S+)$} $line -> pin]} {
+    dict lappend missing $driver $pin
+  } elseif {$listing && [regexp {^ (\S+)$} $line -> driver]} {
+    dict set missing $driver {}
+  }
+}
+if {[dict size $missing] != $partial} {
+  fail "the annotation report lists [dict size $missing] partly annotated drivers of $partial"
+}
+set bond_pad_only 0
+dict for {driver pins} $missing {
+  set other {}
+  foreach pin $pins {
+    set inst [$block findInst [lindex [split $pin /] 0]]
+    if {$inst == "NULL" || ![string match COVER* [[$inst getMaster] getType]]} {
+      lappend other $pin
+    }
+  }
+  if {$pins != {} && $other == {}} {
+    incr bond_pad_only
+  }
+}
+set partial [expr {$partial - $bond_pad_only}]
 if {$unannotated > 0 || $partial > 0} {
   puts $annotation
   fail "$::env(SPEF) leaves $unannotated drivers unannotated and $partial in part"
 }
-puts "SPEF $::env(SPEF): *C_UNIT $scale PF, every driver annotated"
+puts "SPEF $::env(SPEF): *C_UNIT $scale PF, every driver annotated, $bond_pad_only of them on port nets without their bond pads"
