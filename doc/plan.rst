@@ -321,7 +321,9 @@ and the SRAM clock pins stand 0.30 to 0.45 ns ahead of the latest register, whic
 inside the skew bar. Estimates behind the tree take every clock wire at one resistance per um, and routed, the long
 wires on the upper layers came out faster than that (run flow-15). So the balance is made again on the global routes:
 a leaf whose registers come late gets a larger driver, and the SRAM pins return to their window. The routed tree has
-2.871 ns of insertion and 0.253 ns of skew (run signoff-05).
+2.701 ns of insertion and 0.462 ns of skew at 8.51 ns (run signoff-06), and 2.486 ns and 0.470 ns at 7.5 ns
+(signoff-07). The core reset has a tree of its own from its synchronizer, a trunk to a tap in each channel, band and the
+west column and a tree of eight loads a net below each, built before the first repair (run flow-18).
 
 The host and strobe clocks pass their test clock muxes, and the tree builder makes a tree behind each. Sign-off holds the
 registers on a port's paths within 0.6 ns of their clock's mean arrival (1.2 ns in ``shift``). The strobe pad passes a
@@ -365,8 +367,9 @@ Sizes and margins
        with its short net, so that hold delay goes ahead of it.
    * - metal fill
      - The fill is drawn into the GDS after extraction, and the extractor reads no fill objects. Timed with the fill as a
-       grounded net, the slow corner's setup moved by -0.01 ns in ``func`` and +0.07 ns in ``shift`` (run signoff-05,
-       an estimate on the slow side, since the drawn fill floats).
+       grounded net, the slow corner's setup moved by -0.06 ns in ``func`` and -0.05 ns in ``shift`` at 8.51 ns (run
+       signoff-06), and in ``func`` by -0.39 ns at 7.5 ns, to -0.267 ns on the token aligner's window (signoff-07), an
+       estimate on the slow side, since the drawn fill floats.
    * - cell count
      - Each miss slot costs about 3,900 cells, mostly its 64-byte buffer. At the first synthesis (run synth-slots) two to
        six slots gave 27,761, 31,716, 34,616, 38,734 and 41,926 cells without buffers, pads and macros, so

@@ -21,16 +21,17 @@ We judge two workloads, because each drives a different part of the chip to its 
   allow;
 - the memory BIST (mode ``bist``), in which the March test runs on all nine SRAMs at once at the core clock.
 
-The BIST draws the higher core power, 86.6 mW against 61.6 mW, because it enables every SRAM in almost every cycle.
-The storm draws more in the whole chip (160.5 mW against 99.1 mW), but the difference is the output pads driving the
+The BIST draws the higher core power, 86.7 mW against 61.7 mW, because it enables every SRAM in almost every cycle.
+The storm draws more in the whole chip (160.6 mW against 99.2 mW), but the difference is the output pads driving the
 board from IOVDD, which the core grid does not carry. So the BIST sets the peak for the core grid and the storm is
 judged beside it. Sign-off's ``[power]`` table in ``signoff/cld_chip.toml`` names the BIST run, and
 ``signoff/cld_chip_storm.toml`` repeats the layout, corners and modes with a ``[power]`` table for the storm and is run
 with ``--only power,ir``. Our check judges each scenario at 1.25 times its own power, so every strap and via is held
 to the bar at the higher of its two currents.
 
-Every figure on this page comes from run signoff-05, the ``make signoff`` of release 1.1: its whole sign-off run,
-whose ``[power]`` table judges the BIST, and beside it the storm's run with ``--only power,ir``. The tables and maps under ``doc/power/`` are written by ``make power-report`` and say so in
+Every figure on this page comes from run signoff-06, the ``make signoff`` of release 1.2 at 117.5 MHz: its whole
+sign-off run, whose ``[power]`` table judges the BIST, and beside it the storm's run with ``--only power,ir``. The
+133 MHz grade has a section of its own at the end, from run signoff-07. The tables and maps under ``doc/power/`` are written by ``make power-report`` and say so in
 their first line.
 
 Workloads
@@ -175,19 +176,19 @@ corner's 1.08 V the same currents would give percentages 1.11 times larger, whic
 
 .. image:: power/VDD_bist.png
    :width: 45%
-   :alt: static drop on VDD, signoff-05, memory BIST scenario
+   :alt: static drop on VDD, signoff-06, memory BIST scenario
 
 .. image:: power/VSS_bist.png
    :width: 45%
-   :alt: static drop on VSS, signoff-05, memory BIST scenario
+   :alt: static drop on VSS, signoff-06, memory BIST scenario
 
 .. image:: power/VDD_storm.png
    :width: 45%
-   :alt: static drop on VDD, signoff-05, miss storm scenario
+   :alt: static drop on VDD, signoff-06, miss storm scenario
 
 .. image:: power/VSS_storm.png
    :width: 45%
-   :alt: static drop on VSS, signoff-05, miss storm scenario
+   :alt: static drop on VSS, signoff-06, miss storm scenario
 
 .. include:: power/maps.rst
 
@@ -212,8 +213,8 @@ SRAM grid when it stands on Metal4 or Metal5 inside an SRAM, and under the ring 
 .. include:: power/density.rst
 
 The densest items are on Metal1, in cells' own supply pins, which are narrower than the 0.44 um rail. The same pin, in
-the west column, is the worst in both scenarios: 57.9% of its limit in the BIST and 49.4% in the storm. Above Metal1
-the BIST is the denser scenario almost everywhere. Its SRAM grid carries about twice the storm's current (14.0% in the
+the west column, is the worst in both scenarios: 56.3% of its limit in the BIST and 48.1% in the storm. Above Metal1
+the BIST is the denser scenario almost everywhere. Its SRAM grid carries about twice the storm's current (13.9% in the
 Metal5 straps, 13.7% in the TopVia1 arrays over the macros), and the densest items above Metal1 sit in the pad cells'
 own pins and the via landings beside them, where the current of a supply pad enters the ring. Only the via stacks from
 the cell rails and one TopVia1 item taken as a single cut are denser in the storm, all under 3%.
@@ -222,10 +223,11 @@ What was run
 ------------
 
 ``make signoff`` ran ``signoff run signoff/cld_chip.toml``, whose ``[power]`` table judges the BIST, and
-``signoff run signoff/cld_chip_storm.toml --only power,ir`` on the layout of release 1.1 (run signoff-05, commit
-d2fd44b). ``make check-power`` then passed on both scenarios, each at 1.25 times its own power, and
-``make power-report POWER_RUN=signoff-05`` wrote the tables and maps, running the same check on each scenario for its
-figures. ``make check-cases`` shows the check failing on a
+``signoff run signoff/cld_chip_storm.toml --only power,ir`` on the 117.5 MHz layout of release 1.2 (run signoff-06), and
+``make signoff GRADE=133`` the same two on the 133 MHz layout (signoff-07). ``make check-power`` then passed on both
+scenarios of each grade, each at 1.25 times its own power, and ``make power-report POWER_RUN=signoff-06`` and
+``make power-report GRADE=133 POWER_RUN=signoff-07`` wrote the tables and maps, running the same check on each scenario
+for its figures. ``make check-cases`` shows the check failing on a
 missing second scenario's folder, and the report on a missing sign-off folder, a missing second scenario, a report
 without an activity window and a voltage file with a short line.
 
@@ -238,3 +240,31 @@ Not checked here:
 - Glitch power, which an activity run without cell delays leaves out.
 - Current density on signal nets.
 - Scan shift, which toggles every flop at 25 MHz but is not a power scenario here.
+
+The 133 MHz grade
+-----------------
+
+The 133 MHz grade runs the same two workloads with the core clock at 7.5 ns, so every core-clock toggle comes 13% more
+often, while the host port, the flash and the pads keep their rates. Core power rises from 86.7 to 98.5 mW in the BIST
+and from 61.7 to 70.0 mW in the storm, about in proportion, and the pads' power stays where it was. The BIST is still the
+core's peak, and the drop at 1.25 times its power is 0.725% on VDD and 0.589% on VSS, within 2%. The densest item is
+the same Metal1 cell pin in the west column at 60.0% of its limit, within 70%. These figures come from run signoff-07,
+at the typical corner (estimates), and the BIST window runs from 121802 to 160402 ns.
+
+.. include:: power/133/rails.rst
+
+.. include:: power/133/groups.rst
+
+.. include:: power/133/srams.rst
+
+.. include:: power/133/drop.rst
+
+.. image:: power/133/VDD_bist.png
+   :width: 45%
+   :alt: static drop on VDD, signoff-07, memory BIST scenario
+
+.. image:: power/133/VSS_bist.png
+   :width: 45%
+   :alt: static drop on VSS, signoff-07, memory BIST scenario
+
+.. include:: power/133/density.rst

@@ -26,3 +26,5 @@ release-1.1,d2fd44b,release,0.083,0.000,0.128,0,0,721917,signoff run --release o
 flow-16,d38c98c,GDS,-0.096,-8.248,0.145,0,,,133 MHz grade baseline (release 1.1 flow at 7.5 ns): only the data banks' reads miss (168 endpoints; SRAM access and clock); own func -0.095 TNS -8.298; insertion 3.075 skew 0.209; sign-off slack clocks electrical only
 flow-17,d38c98c,GDS,0.081,0.000,0.145,0,,,133 MHz grade with the SRAM clock pins 0.30 to 0.45 ns ahead of the latest register: sign-off func +0.120 (token aligner) shift +0.081; insertion 3.093 skew 0.381; sign-off slack clocks electrical only
 flow-18,ce268e1,GDS,0.004,0.000,0.147,0,,,port nets extracted as sign-off sees them; core reset tree (recovery func 1.17 to 2.12 routed at 8.51); SRAM pins also 0.15 ns before their own read registers; clock fanout twin; ECO trims flash_dq hold chains; strobe shift capture 1.30 ns late; figures of layout g133d at 7.5 ns (own func +0.120; sign-off shift port skew 1.233 before the last change)
+signoff-06,09fda28,sign-off,0.058,0.000,0.132,0,0,723338,117.5 MHz: make signoff on the build of c1dc11c (every stage current) after the first attempt was killed for memory: SIGNOFF PASS 29 passed; storm power and ir pass; own checks pass (IR x1.25 BIST 0.634% storm 0.513%; current density 56.3%; insertion 2.701 skew 0.462; pad inputs 0.104)
+signoff-07,c1dc11c,sign-off,0.065,0.000,0.143,0,0,726547,133 MHz: make signoff GRADE=133 from an empty build: SIGNOFF PASS 29 passed; storm power and ir pass; own checks pass but the SPEF view's read-back, passed at 53acc3a (IR x1.25 BIST 0.725% storm 0.573%; current density 60.0%; insertion 2.486 skew 0.470; pad inputs 0.095)
