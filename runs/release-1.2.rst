@@ -48,7 +48,8 @@ On one fresh clone with an empty ``HOME`` and the lock folder beside it:
        and ``ir`` passed; every own check passed, exit 0
    * - release
      - ``signoff run signoff/cld_chip.toml --release --out build/signoff_release -j 8`` on that build
-     - RELEASE_BASE
+     - ``SIGNOFF PASS cld_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults``; ``lock`` 3 of 3 and
+       ``record`` 21 of 21 passed, DRC in 1696 s
    * - not run
      - ``signoff run signoff/cld_chip_133.toml --release``
      - no time was left for another whole run alone

@@ -30,7 +30,8 @@ the flow from c1dc11c, only the SPEF view's read-back and records.
 - 117.5 MHz: the first `make signoff` on that build was stopped by the machine's memory, with both grades' sign-offs
   running at once. `make signoff SIGNOFF_FLAGS=--record` then ran again at 09fda28 on the same build, whose stages were
   all current, and gave **SIGNOFF PASS** `cld_chip` (run signoff-06, 29 passed), with every own check passing.
-  `signoff run signoff/cld_chip.toml --release` on that build gave RELEASE_BASE.
+  `signoff run signoff/cld_chip.toml --release` on that build gave **SIGNOFF PASS** (30 passed, the lock and the
+  recorded figures compared).
 
 The records are [runs/release-1.2.rst](runs/release-1.2.rst), [runs/flow-16.rst](runs/flow-16.rst) (the 133 MHz
 baseline), [runs/flow-17.rst](runs/flow-17.rst) and [runs/flow-18.rst](runs/flow-18.rst), and every figure below comes
