@@ -485,7 +485,6 @@ and signoff-07) and our own checks leave thin or unmeasured:
   enables' own duty gives 6 to 7 mW more in each scenario (`power_integrity.rst <power_integrity.rst>`_).
 - Two I/O supply pairs serve 46 output pads. Ground bounce stays within 10% of 3.3 V only if each pair's package
   inductance is 0.26 to 1.0 nH (`I/O supplies and simultaneous switching`_, an estimate).
-- The 133 MHz grade's release run (``--release``) has not been made; its sign-off run passed.
 - The 133 MHz layout keeps one strobe-tree leaf buffer that drives nothing.
 - Three mutants of sign-off's draw survive the top-level bench but are caught by unit benches (16, 97 and 106), and
   three cannot be seen at the pins or at a unit's ports (``runs/signoff-04.rst``).

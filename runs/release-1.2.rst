@@ -50,9 +50,10 @@ On one fresh clone with an empty ``HOME`` and the lock folder beside it:
      - ``signoff run signoff/cld_chip.toml --release --out build/signoff_release -j 8`` on that build
      - ``SIGNOFF PASS cld_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults``; ``lock`` 3 of 3 and
        ``record`` 21 of 21 passed, DRC in 1696 s
-   * - not run
-     - ``signoff run signoff/cld_chip_133.toml --release``
-     - no time was left for another whole run alone
+   * - release
+     - ``signoff run signoff/cld_chip_133.toml --release --out build/signoff_release_133 -j 8`` on signoff-07's build,
+       at 53acc3a, alone
+     - ``SIGNOFF PASS cld_chip_133: 30 passed; not applicable: frozen, rebuilt, levels, faults``
 
 The SPEF view's read-back failed twice in these runs, both times for a fault of the read-back, not of the view. With the
 bond pads off their nets during extraction, the 83 drivers of the port nets lack their bond pad's pin (09fda28 takes
@@ -148,7 +149,6 @@ What failed or went unchecked
 
 - The first 117.5 MHz sign-off, killed for memory with both grades' DRC and LVS at once. One whole sign-off must run at a
   time on this machine.
-- ``--release`` on the 133 MHz grade, not run.
 - With the fill as a grounded net, the 133 MHz grade misses ``func`` setup by 0.267 ns on ten token-aligner window
   endpoints, an estimate; at 117.5 MHz the same estimate gives +0.135 ns in ``func`` and +0.009 ns in ``shift``.
 - Power at the slow corner, dynamic drop, the resident loop and scan shift, as in release 1.1.

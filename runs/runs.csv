@@ -29,3 +29,4 @@ flow-18,ce268e1,GDS,0.004,0.000,0.147,0,,,port nets extracted as sign-off sees t
 signoff-06,09fda28,sign-off,0.058,0.000,0.132,0,0,723338,117.5 MHz: make signoff on the build of c1dc11c (every stage current) after the first attempt was killed for memory: SIGNOFF PASS 29 passed; storm power and ir pass; own checks pass (IR x1.25 BIST 0.634% storm 0.513%; current density 56.3%; insertion 2.701 skew 0.462; pad inputs 0.104)
 signoff-07,c1dc11c,sign-off,0.065,0.000,0.143,0,0,726547,133 MHz: make signoff GRADE=133 from an empty build: SIGNOFF PASS 29 passed; storm power and ir pass; own checks pass but the SPEF view's read-back, passed at 53acc3a (IR x1.25 BIST 0.725% storm 0.573%; current density 60.0%; insertion 2.486 skew 0.470; pad inputs 0.095)
 release-1.2,53acc3a,release,0.058,0.000,0.132,0,0,723338,signoff run --release on signoff-06's build (117.5 MHz): SIGNOFF PASS 30 passed (lock and record compared)
+release-1.2-133,53acc3a,release,0.065,0.000,0.143,0,0,726547,signoff run --release on signoff-07's build (133 MHz): SIGNOFF PASS 30 passed (lock and record compared)

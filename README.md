@@ -19,14 +19,15 @@ figures from [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pi
 
 ## Release 1.2
 
-Release 1.2 is **signed off at both speed grades** by the sign-off command, with every one of our own checks passing,
-and is open on one item: `--release` was run on the 117.5 MHz grade only (see below). Both layouts were built from an
+Release 1.2 is **signed off at both speed grades**: the sign-off command gave SIGNOFF PASS for each, also with
+`--release`, and every one of our own checks passed. Both layouts were built from an
 empty `build/` on one fresh checkout of c1dc11c with an empty `HOME`. Release 1.2 is 53acc3a, which changes no input of
 the flow from c1dc11c, only the SPEF view's read-back and records.
 
 - 133 MHz: `make signoff GRADE=133 SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** `cld_chip_133` (run signoff-07, 29
   passed), and the storm configuration passed its power and drop checks. Every own check passed except the SPEF view's
   read-back, which then passed at 53acc3a with the rest of `make views GRADE=133` and `make check-views-cases`.
+  `signoff run signoff/cld_chip_133.toml --release` on that build gave **SIGNOFF PASS** (30 passed).
 - 117.5 MHz: the first `make signoff` on that build was stopped by the machine's memory, with both grades' sign-offs
   running at once. `make signoff SIGNOFF_FLAGS=--record` then ran again at 09fda28 on the same build, whose stages were
   all current, and gave **SIGNOFF PASS** `cld_chip` (run signoff-06, 29 passed), with every own check passing.
@@ -105,8 +106,7 @@ constraints of all three modes at both periods, both layouts through routing, fi
 every corner, port skew, the board loads, routing, antennas, the grid, IR and current density for both power scenarios
 of both grades, DRC and LVS, the hand-off views of both grades, the pinout, the power page and the I/O supply estimate.
 
-Open: `signoff run signoff/cld_chip_133.toml --release` was not run. Two whole sign-offs at once ran out of the
-machine's 47 GB, and the remaining time allowed one more whole run, given to the 117.5 MHz grade.
+Nothing is open.
 
 Known weaknesses:
 - The `shift` window on `flash_dq` is narrow at both grades: +0.058 and +0.065 ns of setup at the falling-edge capture,
