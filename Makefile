@@ -10,7 +10,7 @@ include flow/kit.mk
 THREADS := 8
 
 # Speed grades: GRADE empty builds the 117.5 MHz chip (cld_chip), GRADE=133 the 133 MHz one (cld_chip_133).
-# Each has its own build folder and sign-off configuration, so both can run side by side.
+# Each has its own build folder and sign-off configuration, so both can be built at once (see signoff below).
 GRADE ?=
 ifeq ($(GRADE),)
 CORE_PERIOD := 8.51
@@ -329,11 +329,16 @@ ci:
 SIGNOFF_OUT := build/signoff/$(NAME)
 SIGNOFF_FLAGS ?=
 CHECKS_OUT := build/checks$(GRADE_SUFFIX)
+# A sign-off command run takes about 19 GB (12 GB in python, 7 GB in its DRC), and two at once ran the machine
+# out of memory. Each command run holds this lock, so two make signoff runs of either grade or checkout may
+# overlap in their flows and checks but take turns in the command.
+SIGNOFF_LOCK ?= /tmp/chafer-cld-signoff.lock
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory final || failed="$$failed final"; \
-	signoff run signoff/$(NAME).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	signoff run signoff/$(NAME)_storm.toml --only power,ir --out $(SIGNOFF_OUT)_storm -j $(THREADS) \
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(NAME).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  || failed="$$failed signoff"; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(NAME)_storm.toml --only power,ir --out $(SIGNOFF_OUT)_storm -j $(THREADS) \
 	  || failed="$$failed signoff-storm"; \
 	$(MAKE) --no-print-directory netlist-checks CHECKS_OUT=$(CHECKS_OUT) || failed="$$failed netlist-checks"; \
 	$(MAKE) --no-print-directory check-power CHECK_SIGNOFF=$(SIGNOFF_OUT) CHECK_SIGNOFF_SECOND=$(SIGNOFF_OUT)_storm \

@@ -31,6 +31,11 @@ netlist-checks:
 	OUT=$(CHECKS_OUT)/gatebist DESIGN=$(DESIGN_FILE) scripts/check_gate_bist.sh $(CHECK_NETLIST) || failed="$$failed gate-bist"; \
 	test -z "$$failed" || { echo "netlist checks failed:$$failed"; false; }
 
+# Each FLW message ID in one file and for one message
+.PHONY: check-message-ids
+check-message-ids:
+	tclsh scripts/check_message_ids.tcl flow scripts tools
+
 # Supply and outline checks that sign-off does not make
 
 # A whole sign-off run's folder: its report, its copy of the layout and the solver's currents. The second

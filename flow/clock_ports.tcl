@@ -132,7 +132,7 @@ foreach register [clock_registers $strobe_root] {
   }
 }
 if {[llength $rising] == 0 || [llength $falling] == 0} {
-  utl::error FLW 110 "Strobe capture registers not found: [llength $rising] rising, [llength $falling] falling."
+  utl::error FLW 170 "Strobe capture registers not found: [llength $rising] rising, [llength $falling] falling."
 }
 set sum_x 0
 set sum_y 0
@@ -145,10 +145,31 @@ set x [expr {$sum_x / [llength $rising]}]
 set y [expr {$sum_y / [llength $rising]}]
 set source [[pin_iterm [lindex $rising 0 0]] getNet]
 set driver [port_cell $::port_driver_master strobe_rising $x $y $source]
+set left {}
 foreach register $rising {
   set iterm [pin_iterm [lindex $register 0]]
+  lappend left [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect [[$driver findITerm X] getNet]
+}
+
+# A tree leaf can hold rising-edge capture registers alone, and the move leaves its buffer without a
+# load. Such buffers go with their nets, up to the first stage that still drives something.
+set removed 0
+foreach name [lsort -unique $left] {
+  set net [$block findNet $name]
+  while {$net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set output [lindex [$net getITerms] 0]
+    set inst [$output getInst]
+    if {![$output isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
 }
 set target [expr {[mean_arrival $falling [expr {$strobe_period / 2.0}]] + $::env(CLOCK_STROBE_LEAD)}]
 for {set count 0} {$count < 12} {incr count} {
@@ -159,8 +180,8 @@ for {set count 0} {$count < 12} {incr count} {
   delay_pin [$driver findITerm A] strobe_delay
 }
 estimate_parasitics -placement
-utl::info FLW 111 [format "Strobe capture: %d delay cells, rising-edge registers at %.3f ns, falling-edge at %.3f ns." \
-  $count [mean_arrival $rising 0] [mean_arrival $falling [expr {$strobe_period / 2.0}]]]
+utl::info FLW 171 [format "Strobe capture: %d delay cells, %d emptied tree buffers removed, rising-edge registers at %.3f ns, falling-edge at %.3f ns." \
+  $count $removed [mean_arrival $rising 0] [mean_arrival $falling [expr {$strobe_period / 2.0}]]]
 
 # Shift: the registers behind each test clock mux against the core registers, with core_clk through the muxes
 set core_period [get_property [get_clocks core_clk] period]
@@ -197,7 +218,7 @@ foreach mux {u_core.u_clk_rst.u_host_clock_mux.u_cell u_core.u_clk_rst.u_strobe_
     incr delays
   }
   set late_text [expr {$falling == {} ? "" : [format ", falling-edge %.3f ns" [mean_arrival $falling [expr {$core_period / 2.0}]]]}]
-  utl::info FLW 112 [format "Shift clock behind %s: %d delay cells, rising-edge registers %.3f ns%s, core registers %.3f ns." \
+  utl::info FLW 172 [format "Shift clock behind %s: %d delay cells, rising-edge registers %.3f ns%s, core registers %.3f ns." \
     $mux $delays [mean_arrival $rising 0] $late_text $core_mean]
 }
 
@@ -232,7 +253,7 @@ foreach master [list $::port_delay_master [[ord::get_db] findMaster $::env(CLOCK
   }
 }
 set ::port_delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
-utl::info FLW 113 [format "Shift clock of the strobe registers: %d more delay cells, latest group %.3f ns, core registers %.3f ns." \
+utl::info FLW 173 [format "Shift clock of the strobe registers: %d more delay cells, latest group %.3f ns, core registers %.3f ns." \
   $delays [strobe_latest $rising $falling [expr {$core_period / 2.0}]] $core_mean]
 
 set_case_analysis 0 [get_ports test_mode]

@@ -98,7 +98,7 @@ foreach sink [clock_sinks $port] {
 }
 set floor [expr {$latest_register - $::env(CLOCK_SRAM_LEAD)}]
 set ceiling [expr {$latest_register - $::env(CLOCK_SRAM_LEAD_MIN)}]
-utl::info FLW 96 [format "Useful skew: SRAM clock pins %.2f to %.2f ns ahead of the latest register, for the SRAM reads, which bind; their inputs have slack to spare." \
+utl::info FLW 104 [format "Useful skew: SRAM clock pins %.2f to %.2f ns ahead of the latest register, for the SRAM reads, which bind; their inputs have slack to spare." \
   $::env(CLOCK_SRAM_LEAD_MIN) $::env(CLOCK_SRAM_LEAD)]
 set pin_ceilings [dict create]
 foreach name $srams {

@@ -23,7 +23,7 @@ foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
   }
 }
 if {$register == {} || ![regexp {^sg13g2_s?df} [[$register getMaster] getName]]} {
-  utl::error FLW 130 "The flash clock buffer is not driven by its divider's register."
+  utl::error FLW 190 "The flash clock buffer is not driven by its divider's register."
 }
 $buffer swapMaster [[ord::get_db] findMaster $::env(FLASH_CLOCK_BUFFER)]
 $buffer setLocation $x $y
@@ -39,4 +39,4 @@ $wire setSigType CLOCK
 [$buffer findITerm A] connect $wire
 global_connect
 $repeater setDoNotTouch 1
-utl::info FLW 131 "Flash clock: a buffer beside [$register getName] and one beside the flash_sck pad ($::env(FLASH_CLOCK_BUFFER))."
+utl::info FLW 191 "Flash clock: a buffer beside [$register getName] and one beside the flash_sck pad ($::env(FLASH_CLOCK_BUFFER))."

@@ -161,7 +161,7 @@ set reset_pins [get_pins $reset_pins]
 set recovery [lindex [find_timing_paths -path_delay max -to $reset_pins -group_path_count 1 -sort_by_slack] 0]
 set removal [lindex [find_timing_paths -path_delay min -to $reset_pins -group_path_count 1 -sort_by_slack] 0]
 if {$recovery == {} || $removal == {}} {
-  utl::error FLW 65 "Mode $mode times no recovery or no removal at the core reset's registers."
+  utl::error FLW 66 "Mode $mode times no recovery or no removal at the core reset's registers."
 }
 set recovery_slack [get_property $recovery slack]
 set removal_slack [get_property $removal slack]

@@ -33,4 +33,4 @@ foreach macro [$block getInsts] {
     }
   }
 }
-utl::info FLW 120 "SRAM read registers: $moved moved beside their output pins."
+utl::info FLW 180 "SRAM read registers: $moved moved beside their output pins."

@@ -13,7 +13,8 @@ The window of the SRAM clock pins moves to 0.30 to 0.45 ns ahead of the latest r
 ``CLOCK_SRAM_LEAD_MIN`` in flow/config.mk), for both grades. This is useful skew for the reads. The SRAMs' input paths
 pay for it, and at 7.5 ns their worst had 0.855 ns to spare (an index array's address, flow-16), so it could give up
 0.2 ns. The upper end stays inside the 0.6 ns skew target, since the SRAM pins become the earliest sinks. The balance
-scripts say so in their logs (FLW-0096). Nothing else changed: ``make final GRADE=133 THREADS=8`` from the same netlist.
+scripts say so in their logs (FLW-0096 at the tree, FLW-0104 on global routes). Nothing else changed:
+``make final GRADE=133 THREADS=8`` from the same netlist.
 
 .. code-block:: text
 

@@ -40,6 +40,7 @@ check() {
 
 check model_selftest tclsh model/selftest.tcl
 check cases_current make cases-check
+check message_ids make check-message-ids
 check pinout_cases make check-pinout-cases
 check unit_io tests/unit/io/run.sh
 check unit_decode tests/unit/decode/run.sh

@@ -70,40 +70,8 @@ dict for {driver pins} $missing {
   }
 }
 set partial [expr {$partial - $bond_pad_only}]
-
-# A driver whose net has no load has no wire to annotate, and counts as annotated
-set loadless 0
-set listing 0
-foreach line [split $annotation \n] {
-  if {[regexp {Found \d+ unannotated drivers} $line]} {
-    set listing 1
-  } elseif {[regexp {partially unannotated} $line]} {
-    set listing 0
-  } elseif {$listing && [regexp {^ (\S+)$} $line -> pin]} {
-    lassign [split $pin /] inst_name term_name
-    set inst [$block findInst $inst_name]
-    if {$inst == "NULL" || $term_name == {}} {
-      continue
-    }
-    set net [[$inst findITerm $term_name] getNet]
-    set loads 0
-    if {$net != "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          incr loads
-        }
-      }
-      incr loads [llength [$net getBTerms]]
-    }
-    if {$loads == 0} {
-      incr loadless
-      puts "note: $pin drives no load"
-    }
-  }
-}
-set unannotated [expr {$unannotated - $loadless}]
 if {$unannotated > 0 || $partial > 0} {
   puts $annotation
   fail "$::env(SPEF) leaves $unannotated drivers unannotated and $partial in part"
 }
-puts "SPEF $::env(SPEF): *C_UNIT $scale PF, every driver annotated, $bond_pad_only of them on port nets without their bond pads, $loadless without a load"
+puts "SPEF $::env(SPEF): *C_UNIT $scale PF, every driver annotated, $bond_pad_only of them on port nets without their bond pads"

@@ -143,7 +143,8 @@ with a count of passed and failed checks. An own check that is known to fail is 
 names it under a key without a colon.
 
 Each speed grade signs off on its own. `make signoff` builds the 117.5 MHz chip under `build/flow` and
-`make signoff GRADE=133` the 133 MHz one under `build/flow_133`; both can run side by side. The sign-off, outside CI,
+`make signoff GRADE=133` the 133 MHz one under `build/flow_133`. Both may be started together, and their sign-off
+command runs then take turns, since two at once need more memory than the machine has. The sign-off, outside CI,
 rebuilds every stage from the committed files to the filled GDS, runs `signoff run signoff/cld_chip.toml` (or
 `cld_chip_133.toml`) on it, whose `[power]` judges the memory BIST, and the same configuration's miss storm
 (`signoff/cld_chip_storm.toml` or `cld_chip_133_storm.toml`, `--only power,ir`), and then our own checks (scan shift,
