@@ -276,6 +276,30 @@ fill-timing: final
 	@$(call time_modes,$(RESULTS)/6_final.odb,$(FILL_TIMING)/unfilled,1,$(FILL_TIMING)/unfilled.max.spef); \
 	  $(call time_modes,$(RESULTS)/6_final.odb,$(FILL_TIMING)/filled,1,$(FILL_TIMING)/filled.max.spef)
 
+# The worst setup paths of one mode with and without fill, stage by stage, and the fill beside their nets,
+# from the extractions of make fill-timing: make fill-paths [FILL_PATHS_MODE=func] [FILL_PATHS_ENDPOINTS=pins]
+FILL_PATHS_MODE ?= func
+FILL_PATHS_COUNT ?= 16
+FILL_PATHS_SLACK ?= 0.4
+FILL_PATHS_ENDPOINTS ?=
+FILL_PATHS := $(FILL_TIMING)/paths/$(FILL_PATHS_MODE)
+fill_paths = DATABASE=$(RESULTS)/6_final.odb SDC=$(dir $(FLOW_SDC))$(FILL_PATHS_MODE).sdc MODE=$(FILL_PATHS_MODE) \
+	  SPEF=$(FILL_TIMING)/$(1).max.spef PATH_COUNT=$(FILL_PATHS_COUNT) SLACK_MAX=$(FILL_PATHS_SLACK) \
+	  ENDPOINTS='$(FILL_PATHS_ENDPOINTS)' THROUGH=$(2) OUT=$(FILL_PATHS)/$(1) RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) \
+	  PLATFORM_DIR=$(KIT_DIR) LIBS="$(SLOW_LIBS)" $(LAYOUT) -log $(FILL_PATHS)/$(1).log flow/fill_paths.tcl > /dev/null \
+	  || { tail -3 $(FILL_PATHS)/$(1).log; false; }
+.PHONY: fill-paths
+fill-paths:
+	@mkdir -p $(FILL_PATHS)
+	@test -s $(FILL_TIMING)/filled.max.spef && test -s $(FILL_TIMING)/unfilled.max.spef
+	@$(call fill_paths,filled,)
+	@$(call fill_paths,unfilled,$(FILL_PATHS)/filled.through)
+	$(PYTHON_EXE) flow/fill_stages.py $(FILL_PATHS)/unfilled.rpt $(FILL_PATHS)/filled.rpt $(FILL_PATHS)/stages.tsv
+	awk -F'\t' 'NR > 1 && $$4 == "data" {print $$7}' $(FILL_PATHS)/stages.tsv | sort -u > $(FILL_PATHS)/nets.txt
+	$(PYTHON_EXE) flow/net_fill.py $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(FILL_PATHS)/nets.txt 2.0 \
+	  $(FILL_PATHS)/fill.tsv > $(FILL_PATHS)/net_fill.log
+	@tail -1 $(FILL_PATHS)/net_fill.log
+
 equivalence: place
 	@$(call equivalence,$(TOP),$(BUILD)/equivalence,$(abspath $(RTL_SOURCES)),$(PLACED).unscanned.v)
 

@@ -132,9 +132,17 @@ check-cases:
 	$(call expect_failure,check-pad-inputs PAD_INPUT_TRANSITION_LIMIT=0.05,pad inputs are above); \
 	$(call expect_failure,check-pad-inputs CHECK_PAD_DATABASE=build/missing.odb,no database); \
 	$(call expect_failure,fill-timing-case,Unreadable fill shape); \
+	$(call expect_failure,fill-touch-case,touch or overlap drawn metal); \
 	$(call expect_failure,io-supply IO_SUPPLY_FAST_LIB=tests/cases/io_supply_no_fall_transition.lib \
 	  IO_SUPPLY_OUT=$(CHECKS_OUT)/io_supply_case,no fall_transition); \
 	test $$failed = 0
+
+# The fill list of a small layout whose fill crosses a wire
+.PHONY: fill-touch-case
+fill-touch-case:
+	@mkdir -p $(CHECKS_OUT)/fill_case
+	@$(PYTHON_EXE) tests/cases/fill_over_wire.py $(CHECKS_OUT)/fill_case/fill_over_wire.gds
+	$(PYTHON_EXE) flow/fill_shapes.py $(CHECKS_OUT)/fill_case/fill_over_wire.gds $(CHECKS_OUT)/fill_case/fill.txt 0 0 20 20
 
 # The fill extraction on a shape list with an unreadable line
 .PHONY: fill-timing-case
