@@ -116,13 +116,15 @@ PLACE_TIMING := $(BUILD)/timing/place
 $(RESULTS)/3_5_place_dp.odb: $(STAMPS)/place_repair.sum
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Each mode's timing at the slow corner: $(call time_modes,database,report folder,tree built,spef)
+# Each mode's timing at the slow corner: $(call time_modes,database,report folder,tree built,spef).
+# At another corner, or against other limits: [,libraries,setup limit,hold limit,corner name]
 time_modes = mkdir -p $(2); failed=""; for mode in $(MODES); do \
 	  DATABASE=$(1) SDC=$(dir $(FLOW_SDC))$$mode.sdc MODE=$$mode OUT=$(2)/$$mode CLOCK_TREE_BUILT=$(3) SPEF=$(4) \
-	  WNS_LIMIT=$(WNS_LIMIT) RESET_SLACK_LIMIT=$(RESET_SLACK_LIMIT) RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) \
-	  PLATFORM_DIR=$(KIT_DIR) LIBS="$(SLOW_LIBS)" $(LAYOUT) -log $(2)/$$mode.log flow/report_timing.tcl > /dev/null \
+	  WNS_LIMIT=$(or $(6),$(WNS_LIMIT)) HOLD_LIMIT=$(7) CORNER=$(or $(8),slow) \
+	  RESET_SLACK_LIMIT=$(RESET_SLACK_LIMIT) RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) \
+	  PLATFORM_DIR=$(KIT_DIR) LIBS="$(or $(5),$(SLOW_LIBS))" $(LAYOUT) -log $(2)/$$mode.log flow/report_timing.tcl > /dev/null \
 	  || failed="$$failed $$mode"; \
-	  grep -h "FLW-006[0134]\]" $(2)/$$mode.log || tail -3 $(2)/$$mode.log; \
+	  grep -h "FLW-006[01348]\]" $(2)/$$mode.log || tail -3 $(2)/$$mode.log; \
 	done; \
 	test -z "$$failed" || { echo "timing fails in:$$failed (reports in $(2))"; false; }
 
@@ -240,12 +242,39 @@ $(SEAL_RING): flow/config.mk
 	cd $(@D) && $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
 	  -rd output=$(abspath $@) > sealring.log 2>&1
 
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(SEAL_RING)
+# Fill keeps back from the nets of every setup path with less than FILL_KEEPOUT_SLACK at the slow corner
+# in any mode (flow/fill.py gives the distances). Grounded fill took up to 0.43 ns from such paths
+# (run flow-19), so they are found on the unfilled extraction with that much and more to spare.
+FILL_KEEPOUT_SLACK := 0.6
+FILL_KEEPOUT_PATHS := 4
+# Clock nets are left to the fill: kept back from them too, the fill could not bring every 800 um window
+# of Metal2 to 25% at 8.51 ns (24.6%), and with them filled hold at the fast corner moved by 0.011 ns
+FILL_KEEPOUT_CLOCKS := 0
+FILL_KEEPOUT := $(RESULTS)/6_fill_keepout
+critical_nets = for mode in $(MODES); do \
+	  DATABASE=$(RESULTS)/6_final.odb SDC=$(dir $(FLOW_SDC))$$mode.sdc MODE=$$mode SPEF=$(RESULTS)/6_final.max.spef \
+	  CRITICAL_SLACK=$(FILL_KEEPOUT_SLACK) PATHS_PER_ENDPOINT=$(FILL_KEEPOUT_PATHS) CLOCK_NETS=$(FILL_KEEPOUT_CLOCKS) OUT=$(FILL_KEEPOUT).$$mode.txt \
+	  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) LIBS="$(SLOW_LIBS)" \
+	  $(LAYOUT) -log $(FILL_KEEPOUT).$$mode.log flow/critical_nets.tcl > /dev/null \
+	  || { tail -3 $(FILL_KEEPOUT).$$mode.log; exit 1; }; \
+	  grep -h "FLW-0175" $(FILL_KEEPOUT).$$mode.log; \
+	done; \
+	sort -u $(foreach mode,$(MODES),$(FILL_KEEPOUT).$(mode).txt) > $(FILL_KEEPOUT).nets
+
+FINAL_FILL_INPUTS := $(SDC_FILES) flow/fill.py flow/critical_nets.tcl flow/critical_wires.py flow/slow_corner_rc.tcl
+$(eval $(call stage_sum,final_fill,$(FINAL_FILL_INPUTS),$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD) \
+  FILL_KEEPOUT_SLACK=$(FILL_KEEPOUT_SLACK) FILL_KEEPOUT_PATHS=$(FILL_KEEPOUT_PATHS) FILL_KEEPOUT_CLOCKS=$(FILL_KEEPOUT_CLOCKS)))
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(SEAL_RING) $(STAMPS)/final_fill.sum
 	$(ORFS) SEAL_GDS=$(abspath $(SEAL_RING)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cd $(@D) && $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=6_final.gds -rd no_activ 6_final.gds \
 	  > $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/base/6_metal_fill.log 2>&1
-	$(PYTHON_EXE) flow/fill.py $(RESULTS)/6_final.gds $(RESULTS)/6_final.gds \
-	  > $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/base/6_fill.log 2>&1
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_CAPACITANCE_SCALE) PF/' $(RESULTS)/6_final.spef > $(RESULTS)/6_final.max.spef
+	@$(critical_nets)
+	$(PYTHON_EXE) flow/critical_wires.py $(RESULTS)/6_final.def $(FILL_KEEPOUT).nets $(FILL_KEEPOUT).wires
+	FILL_KEEPOUT=$(FILL_KEEPOUT).wires THREADS=$(THREADS) $(PYTHON_EXE) flow/fill.py $(RESULTS)/6_final.gds \
+	  $(RESULTS)/6_final.gds > $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/base/6_fill.log 2>&1 \
+	  || { tail -4 $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/base/6_fill.log; false; }
 
 # The final report extracts at nominal RC; the checks take the slow corner's maximum, as sign-off does
 final: route $(RESULTS)/6_final.def
@@ -255,26 +284,41 @@ final: route $(RESULTS)/6_final.def
 	@$(call pad_inputs,$(RESULTS)/6_final.odb,$(BUILD)/timing/route/pad_inputs.rpt,$(RESULTS)/6_final.max.spef)
 
 # Timing with the metal fill: the extractor reads no fill objects, so the fill shapes of the final GDS
-# join a copy of the database as one grounded net, and every mode is timed at the slow corner with and
-# without them by the same extraction. Grounded fill overstates the coupling of floating fill, so the
-# figures are estimates.
+# join a copy of the database as one grounded net, and every mode is timed with and without them by the
+# same extraction. Grounded fill overstates the coupling of floating fill, so the figures are estimates
+# on the slow side. They are a bound of the sign-off all the same: with fill, setup must meet at the slow
+# corner and hold at the slow and the fast corner, in every mode.
 FILL_TIMING := $(BUILD)/timing/fill
 FILL_WINDOW := 200 200 2540 2540
-fill_extract = DATABASE=$(RESULTS)/6_final.odb FILL_SHAPES=$(1) OUTPUT=$(FILL_TIMING)/$(2) PLATFORM_DIR=$(KIT_DIR) \
+FILL_SETUP_LIMIT := 0.000
+FILL_HOLD_LIMIT := 0.000
+FILL_LIST := $(FILL_TIMING)/fill.txt
+# $(call fill_extract,fill list or nothing,output path without suffix)
+fill_extract = mkdir -p $(dir $(2)); DATABASE=$(RESULTS)/6_final.odb FILL_SHAPES=$(1) OUTPUT=$(2) PLATFORM_DIR=$(KIT_DIR) \
 	  EXTRACTION_HOOK=$(patsubst PRE_FINAL_REPORT_TCL=%,%,$(LAYOUT_HOOKS)) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
-	  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) $(LAYOUT) -log $(FILL_TIMING)/$(2).log flow/fill_parasitics.tcl > /dev/null \
-	  || { tail -5 $(FILL_TIMING)/$(2).log; false; }
+	  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) RC_MIN_CAPACITANCE_SCALE=$(MIN_RC_SCALE) \
+	  $(LAYOUT) -log $(2).log flow/fill_parasitics.tcl > /dev/null \
+	  || { tail -5 $(2).log; false; }
+# The bound on one filled extraction: $(call fill_bound,name)
+fill_bound = $(call time_modes,$(RESULTS)/6_final.odb,$(FILL_TIMING)/$(1),1,$(FILL_TIMING)/$(1).max.spef,,$(FILL_SETUP_LIMIT),$(FILL_HOLD_LIMIT)) \
+	  && slow=0 || slow=1; \
+	  $(call time_modes,$(RESULTS)/6_final.odb,$(FILL_TIMING)/$(1)_fast,1,$(FILL_TIMING)/$(1).min.spef,$(FAST_LIBS),-1000,$(FILL_HOLD_LIMIT),fast) \
+	  && test $$slow = 0
 
-fill-timing: final
-	@mkdir -p $(FILL_TIMING)
-	$(PYTHON_EXE) flow/fill_shapes.py $(RESULTS)/6_final.gds $(FILL_TIMING)/fill.txt $(FILL_WINDOW) > $(FILL_TIMING)/fill_shapes.log
+# The fill shapes of the final GDS, checked clear of every wire
+$(FILL_LIST): $(RESULTS)/6_final.def flow/fill_shapes.py
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) $(PYTHON_EXE) flow/fill_shapes.py $(RESULTS)/6_final.gds $@ $(FILL_WINDOW) > $(FILL_TIMING)/fill_shapes.log \
+	  || { tail -3 $(FILL_TIMING)/fill_shapes.log; false; }
 	@tail -1 $(FILL_TIMING)/fill_shapes.log
-	@$(call fill_extract,$(FILL_TIMING)/fill.txt,filled)
-	@$(call fill_extract,,unfilled)
+
+fill-timing: final $(FILL_LIST)
+	@$(call fill_extract,$(FILL_LIST),$(FILL_TIMING)/filled)
+	@$(call fill_extract,,$(FILL_TIMING)/unfilled)
 	@awk '/^\*D_NET/ {total[FILENAME] += $$3} END {for (file in total) printf "%s: %.1f pF of net capacitance\n", file, total[file]}' \
 	  $(FILL_TIMING)/filled.spef $(FILL_TIMING)/unfilled.spef
 	@$(call time_modes,$(RESULTS)/6_final.odb,$(FILL_TIMING)/unfilled,1,$(FILL_TIMING)/unfilled.max.spef); \
-	  $(call time_modes,$(RESULTS)/6_final.odb,$(FILL_TIMING)/filled,1,$(FILL_TIMING)/filled.max.spef)
+	  $(call fill_bound,filled)
 
 # The worst setup paths of one mode with and without fill, stage by stage, and the fill beside their nets,
 # from the extractions of make fill-timing: make fill-paths [FILL_PATHS_MODE=func] [FILL_PATHS_ENDPOINTS=pins]

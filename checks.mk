@@ -132,6 +132,7 @@ check-cases:
 	$(call expect_failure,check-pad-inputs PAD_INPUT_TRANSITION_LIMIT=0.05,pad inputs are above); \
 	$(call expect_failure,check-pad-inputs CHECK_PAD_DATABASE=build/missing.odb,no database); \
 	$(call expect_failure,fill-timing-case,Unreadable fill shape); \
+	$(call expect_failure,fill-bound-case,misses the limit); \
 	$(call expect_failure,fill-touch-case,touch or overlap drawn metal); \
 	$(call expect_failure,io-supply IO_SUPPLY_FAST_LIB=tests/cases/io_supply_no_fall_transition.lib \
 	  IO_SUPPLY_OUT=$(CHECKS_OUT)/io_supply_case,no fall_transition); \
@@ -144,8 +145,17 @@ fill-touch-case:
 	@$(PYTHON_EXE) tests/cases/fill_over_wire.py $(CHECKS_OUT)/fill_case/fill_over_wire.gds
 	$(PYTHON_EXE) flow/fill_shapes.py $(CHECKS_OUT)/fill_case/fill_over_wire.gds $(CHECKS_OUT)/fill_case/fill.txt 0 0 20 20
 
+# The bound with fill on the filled extraction at four times its capacitance
+.PHONY: fill-bound-case
+fill-bound-case:
+	@test -s $(FILL_TIMING)/filled.spef
+	@for corner in max min; do \
+	  sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 4 PF/' $(FILL_TIMING)/filled.spef > $(FILL_TIMING)/heavy.$$corner.spef; \
+	done
+	@$(call fill_bound,heavy)
+
 # The fill extraction on a shape list with an unreadable line
 .PHONY: fill-timing-case
 fill-timing-case:
 	@mkdir -p $(FILL_TIMING)
-	@$(call fill_extract,tests/cases/fill_shapes_bad.txt,case)
+	@$(call fill_extract,tests/cases/fill_shapes_bad.txt,$(FILL_TIMING)/case)

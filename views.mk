@@ -117,16 +117,20 @@ $(VIEW_LEF): $(FINAL_DATABASE) $(VIEW_NETLIST) flow/views/abstract.tcl flow/view
 	$(call read_lef,$@,$(VIEW_LOGS)/read_abstract.log) || { rm -f $@; exit 1; }; \
 	$(call view_time,LEF)
 
-# Parasitics: one extraction at nominal RC with the kit's rules, then sign-off's maximum and minimum
-# by the capacitance unit, as the flow's final step does
-$(VIEW_SPEF) &: $(FINAL_DATABASE) flow/views/extract.tcl flow/views/read_spef.tcl $(VIEW_EXTRACTION_HOOK)
+# Parasitics: one extraction at nominal RC with the kit's rules, and sign-off's minimum by the
+# capacitance unit, as the flow's final step does. The slow corner's maximum is extracted with the metal
+# fill as a grounded net, the bound that make signoff times, so the slow views describe the filled layout.
+$(VIEW_SPEF) &: $(FINAL_DATABASE) $(FILL_LIST) flow/views/extract.tcl flow/views/read_spef.tcl flow/fill_parasitics.tcl \
+  $(VIEW_EXTRACTION_HOOK)
 	@mkdir -p $(VIEW_LOGS); start=$$(date +%s); \
 	nominal=$(VIEWS)/$(TOP).nominal.spef; \
 	DATABASE=$(FINAL_DATABASE) EXTRACTION_HOOK=$(VIEW_EXTRACTION_HOOK) TECH_LEF=$(firstword $(KIT_LEFS)) \
 	  RCX_RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$$nominal \
 	  $(LAYOUT) -log $(VIEW_LOGS)/extract.log flow/views/extract.tcl > /dev/null \
 	  || { tail -5 $(VIEW_LOGS)/extract.log; rm -f $(VIEW_SPEF); exit 1; }; \
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_CAPACITANCE_SCALE) PF/' $$nominal > $(VIEWS)/$(TOP).max.spef; \
+	$(call fill_extract,$(FILL_LIST),$(VIEW_LOGS)/filled) || { rm -f $(VIEW_SPEF); exit 1; }; \
+	mv $(VIEW_LOGS)/filled.max.spef $(VIEWS)/$(TOP).max.spef; \
+	rm -f $(VIEW_LOGS)/filled.spef $(VIEW_LOGS)/filled.min.spef; \
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(MIN_RC_SCALE) PF/' $$nominal > $(VIEWS)/$(TOP).min.spef; \
 	{ $(call read_spef,$$nominal,$(VIEW_LOGS)/read_nominal_spef.log,1) && \
 	  $(call read_spef,$(VIEWS)/$(TOP).max.spef,$(VIEW_LOGS)/read_max_spef.log,$(RC_CAPACITANCE_SCALE)) && \

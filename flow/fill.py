@@ -1,11 +1,12 @@
 # Activ, GatPoly and extra metal fill on the merged GDS, after the kit's metal fill
 
+import os
 import sys
 import time
 
 import klayout.db as db
 
-THREADS = 8
+THREADS = int(os.environ.get("THREADS", 8))
 UM = 1000
 
 ACTIV = (1, 0)
@@ -15,6 +16,14 @@ POLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+TOP_METALS = {"TopMetal1": 126, "TopMetal2": 134}
+STACK = {**METALS, **TOP_METALS}
+FILL_DATATYPE = 22
+
+# Fill keep-out around critical wires (um): fill on a wire's own layer must stay this far from it,
+# and fill on the layers above and below must stay outside the wire grown by the second distance
+KEEPOUT_SAME = 2.0
+KEEPOUT_ADJACENT = 1.0
 
 # Density rules
 ACTIV_MIN = 0.35
@@ -90,6 +99,102 @@ def tiling(layout, top, frame, layers, tile):
     return processor, union
 
 
+def read_keepout(path):
+    wires = {name: db.Region() for name in STACK}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                if len(words) != 5 or words[0] not in wires:
+                    raise ValueError
+                wires[words[0]].insert(db.Box(*(int(word) for word in words[1:])))
+            except ValueError:
+                sys.exit(f"{path} line {number}: expected a metal layer and four integers, read: {line.strip()}")
+    if all(region.is_empty() for region in wires.values()):
+        sys.exit(f"{path}: no keep-out rectangles")
+    return wires
+
+
+def keepout_zones(wires):
+    order = list(STACK)
+    zones = {}
+    for place, name in enumerate(order):
+        zone = wires[name].sized(int(KEEPOUT_SAME * UM))
+        for other in (place - 1, place + 1):
+            if 0 <= other < len(order):
+                zone += wires[order[other]].sized(int(KEEPOUT_ADJACENT * UM))
+        zones[name] = zone.merged()
+    return zones
+
+
+def fill_cells(layout, top):
+    """Cells that hold nothing but metal fill on one layer: the kit's, and ours from an earlier run."""
+    numbers = {number: name for name, number in STACK.items()}
+    cells = {}
+    for cell in layout.each_cell():
+        if cell.cell_index() == top.cell_index() or cell.child_cells():
+            continue
+        used = [layout.get_info(index) for index in layout.layer_indexes() if not cell.bbox_per_layer(index).empty()]
+        if len(used) == 1 and used[0].datatype == FILL_DATATYPE and used[0].layer in numbers:
+            cells[cell.cell_index()] = numbers[used[0].layer]
+    return cells
+
+
+def box_key(box):
+    return box.left, box.bottom, box.right, box.top
+
+
+def remove_fill(layout, top, zone, cells, number):
+    """Takes out every fill shape that overlaps the zone and returns their boxes. Arrays that lose a
+    member are replaced by single placements of the rest."""
+    removed = []
+    if zone.is_empty():
+        return removed
+    candidates = [instance for instance in top.each_overlapping_inst(zone.bbox()) if instance.cell_index in cells]
+    members = [list(instance.cell_inst.each_trans()) for instance in candidates]
+    placed = db.Region()
+    placed.merged_semantics = False
+    for instance, transforms in zip(candidates, members):
+        placed.insert([instance.cell.bbox().transformed(trans) for trans in transforms])
+    hits = {box_key(polygon.bbox()) for polygon in placed.overlapping(zone).each()}
+    replaced = []
+    for instance, transforms in zip(candidates, members):
+        extent = instance.cell.bbox()
+        keep = [trans for trans in transforms if box_key(extent.transformed(trans)) not in hits]
+        if len(keep) < len(transforms):
+            removed += [extent.transformed(trans) for trans in transforms if box_key(extent.transformed(trans)) in hits]
+            replaced.append((instance, keep))
+    for instance, keep in replaced:
+        cell_index = instance.cell_index
+        instance.delete()
+        for trans in keep:
+            top.insert(db.CellInstArray(cell_index, trans))
+
+    # Fill drawn in the top cell itself
+    index = layout.find_layer(number, FILL_DATATYPE)
+    if index is not None:
+        shapes = top.shapes(index)
+        flat = [shape for shape in shapes.each_overlapping(zone.bbox())
+                if not db.Region(shape.polygon).overlapping(zone).is_empty()]
+        for shape in flat:
+            removed.append(shape.bbox())
+            shapes.erase(shape)
+    return removed
+
+
+def tile_areas(boxes):
+    areas = {}
+    for piece in boxes:
+        for x in range(piece.left // TILE * TILE, piece.right, TILE):
+            for y in range(piece.bottom // TILE * TILE, piece.top, TILE):
+                part = piece & db.Box(x, y, x + TILE, y + TILE)
+                if not part.empty():
+                    areas[(x, y)] = areas.get((x, y), 0) + part.area()
+    return areas
+
+
 def layer_area(layout, top, frame, specs):
     processor, union = tiling(layout, top, frame, [layer(layout, spec) for spec in specs], 200 * UM)
     areas = TileValues()
@@ -101,6 +206,8 @@ def layer_area(layout, top, frame, specs):
 
 start = time.time()
 source, target = sys.argv[1], sys.argv[2]
+keepout_file = sys.argv[3] if len(sys.argv) > 3 else os.environ.get("FILL_KEEPOUT", "")
+keepout_wires = read_keepout(keepout_file) if keepout_file else None
 layout = db.Layout()
 layout.read(source)
 top = layout.top_cell()
@@ -116,7 +223,7 @@ outlines = db.Region()
 macros = db.Region()
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.endswith("_FILL_CELL") or name.startswith("VIA_"):
+    if name.endswith("_FILL_CELL") or name.startswith(("VIA_", "fill_")):
         continue
     if not instance.cell.bbox_per_layer(seal_layer).empty():
         continue
@@ -152,14 +259,27 @@ for name, before, after, limit in (("Activ", activ_before, activ_after, ACTIV_MI
     print(f"{name:8} {100 * before / die_area:.2f}% -> {100 * after / die_area:.2f}% (at least {100 * limit:.0f}%)")
 failed = activ_after < ACTIV_MIN * die_area or poly_after < POLY_MIN * die_area
 
-# Metal in every 800 um window still under target. The kit's fill keeps 1.5 to 2 um from other
-# metal, so the routed standard-cell area between the macros stays under 25%. Squares of 2 um and
-# then 1 um, 0.45 um apart and placed from each free polygon's corner, fit between its routes.
+# Fill keep-out: every fill shape beside the listed wires is removed, the kit's and any earlier,
+# and our own squares below keep the same distances
+zones = {name: db.Region() for name in STACK}
+removed = {name: [] for name in STACK}
+if keepout_file:
+    zones = keepout_zones(keepout_wires)
+    cells = fill_cells(layout, top)
+    for name, number in STACK.items():
+        layer_cells = {index for index, layer_name in cells.items() if layer_name == name}
+        removed[name] = remove_fill(layout, top, zones[name], layer_cells, number)
+
+# Metal in every 800 um window still under target. The kit's fill squares sit on a fixed grid of
+# 2.5 to 6 um pitch, so few fit between routes and the routed standard-cell area between the macros
+# stays under 25%. Squares of 2 um and then 1 um, 0.45 um apart and placed from each free polygon's
+# corner, fit between its routes.
 metal_region = inside_seal.sized(-SEAL_SPACE) - macros.sized(MACRO_SPACE)
 windows = range(0, die.right - METAL_WINDOW + 1, TILE)
 steps = METAL_WINDOW // TILE
 margin = db.Vector(int(round(METAL_MARGIN * UM)), int(round(METAL_MARGIN * UM)))
-for name, number in METALS.items():
+reported = STACK if keepout_file else METALS
+for name, number in reported.items():
     drawn = [index for index in layout.layer_indexes()
              if layout.get_info(index).layer == number and layout.get_info(index).datatype in (0, 22)]
     blocked = [index for index in layout.layer_indexes()
@@ -168,13 +288,14 @@ for name, number in METALS.items():
     for number_drawn, index in enumerate(drawn):
         processor.input(f"d{number_drawn}", layout, top.cell_index(), index)
     processor.var("open", metal_region)
+    processor.var("keepout", zones[name])
     areas = TileValues()
     free = TileRegions()
     processor.output("areas", areas)
     processor.output("free", free)
     drawn_union = "(" + " + ".join(f"d{number_drawn}" for number_drawn in range(len(drawn))) + ")"
     processor.queue(f"_output(areas, ({drawn_union} & _tile).area); "
-                    f"_output(free, (open & _tile) - {union}.sized({METAL_SPACE}))")
+                    f"_output(free, (open & _tile) - {union}.sized({METAL_SPACE}) - keepout)")
     processor.execute(name)
 
     def window_density(x, y, added):
@@ -184,6 +305,16 @@ for name, number in METALS.items():
                 key = (x + column * TILE, y + row * TILE)
                 total += areas.values.get(key, 0) + added.get(key, 0)
         return total / METAL_WINDOW**2
+
+    def window_range(added):
+        values = [window_density(x, y, added) for x in windows for y in windows]
+        return f"{100 * min(values):.1f}% to {100 * max(values):.1f}%"
+
+    # Our own fill stays off the top metals, so these are only reported for the keep-out
+    if name in TOP_METALS:
+        print(f"{name:9} keep-out: {sum(piece.area() for piece in removed[name]) / UM**2:.0f} um2 of fill removed, "
+              f"windows {window_range(tile_areas(removed[name]))} before, {window_range({})} after")
+        continue
 
     before = {(x, y): window_density(x, y, {}) for x in windows for y in windows}
     low_tiles = set()
@@ -210,6 +341,10 @@ for name, number in METALS.items():
         offgrid += position.x % 5 != 0 or position.y % 5 != 0
     after = [window_density(x, y, added) for x in windows for y in windows]
     die_density = (sum(areas.values.values()) + sum(added.values())) / die_area
+    if keepout_file:
+        print(f"{name:9} keep-out: {sum(piece.area() for piece in removed[name]) / UM**2:.0f} um2 of fill removed, "
+              f"windows {window_range(tile_areas(removed[name]))} before, {window_range({})} after removal, "
+              f"{window_range(added)} after our fill")
     print(f"{name:8} windows {100 * min(before.values()):.1f}% -> {100 * min(after):.1f}% (at least "
           f"{100 * METAL_WINDOW_MIN:.0f}%), highest {100 * max(after):.1f}%, die {100 * die_density:.1f}%, "
           f"{sum(added.values()) / UM**2:.0f} um2 added")

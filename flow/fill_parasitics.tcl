@@ -38,13 +38,16 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUTPUT).spef
 
-# Slow corner's maximum RC, as the flow's other checks take it
+# Slow corner's maximum RC and fast corner's minimum, as the flow's other checks take them
 set in [open $::env(OUTPUT).spef]
 set text [read $in]
 close $in
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::env(RC_CAPACITANCE_SCALE) PF" text]} {
-  utl::error FLW 153 "No capacitance unit in $::env(OUTPUT).spef."
+foreach {suffix scale} [list max $::env(RC_CAPACITANCE_SCALE) min $::env(RC_MIN_CAPACITANCE_SCALE)] {
+  set scaled $text
+  if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
+    utl::error FLW 153 "No capacitance unit in $::env(OUTPUT).spef."
+  }
+  set out [open $::env(OUTPUT).$suffix.spef w]
+  puts -nonewline $out $scaled
+  close $out
 }
-set out [open $::env(OUTPUT).max.spef w]
-puts -nonewline $out $text
-close $out

@@ -1,4 +1,5 @@
-# Timing of one mode at the slow corner, on placement estimates or on extracted parasitics
+# Timing of one mode at the slow corner, on placement estimates or on extracted parasitics. With
+# CORNER=fast and the fast libraries, the same report at the fast corner, for hold.
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -230,7 +231,8 @@ foreach path_end $path_ends {
 }
 
 set report [open $out.rpt w]
-puts $report "Mode $mode, slow corner, [expr {[info exists ::env(SPEF)] && $::env(SPEF) != {} ? {extracted parasitics} : {placement estimates}}]"
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+puts $report "Mode $mode, $corner corner, [expr {[info exists ::env(SPEF)] && $::env(SPEF) != {} ? {extracted parasitics} : {placement estimates}}]"
 puts $report [format "WNS %.3f ns, TNS %.3f ns, worst hold %.3f ns, limit %.3f ns" $wns $tns $hold $limit]
 puts $report ""
 puts $report [format "%-28s %9s %9s %10s" "launch -> capture" endpoints failing "worst ns"]
@@ -330,5 +332,9 @@ if {$recovery_slack < $reset_limit || $removal_slack < $reset_limit} {
 }
 if {$wns < $limit} {
   utl::error FLW 60 [format "Mode %s misses the limit: WNS %.3f ns, below %.3f ns." $mode $wns $limit]
+}
+if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) != {} && $hold < $::env(HOLD_LIMIT)} {
+  utl::error FLW 68 [format "Mode %s misses hold at the %s corner: worst hold %.3f ns, below %.3f ns." $mode $corner \
+    $hold $::env(HOLD_LIMIT)]
 }
 utl::info FLW 61 [format "Mode %s: WNS %.3f ns, TNS %.3f ns, worst hold %.3f ns." $mode $wns $tns $hold]
