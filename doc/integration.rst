@@ -447,7 +447,7 @@ signoff-06 and signoff-07. The port nets in the SPEF leave out the bond pads, as
      - ``views-liberty``
      - static timer, every signal port with an arc except ``test_mode`` and ``scan_en``, which ``func`` holds constant
    * - parasitics
-     - ``cld_chip.max.spef``, ``cld_chip.min.spef``
+     - ``cld_chip.max.spef`` (with fill), ``cld_chip.min.spef``
      - ``views-spef``
      - the router's timer on the final DEF, capacitance scale 1.12 and 0.88, every driver annotated
    * - constraints
@@ -459,8 +459,14 @@ The timing models cover ``func``, one corner a session, the slow corner at maxim
 fast at minimum. They carry the 5% derates of the SDC, no three-state arcs on ``flash_dq``, and setup and hold arcs on
 ``host_addr[7:0]`` against the core and strobe clocks, because the model writer drops the bounded crossings into the
 scan heads. ``flash_sck`` is modelled from the falling edge of ``host_clk`` (about 10.4 ns at the slow corner), since
-the model writer does not follow a clock divided by a register. The parasitics come from one extraction with the kit's
-rules and the technology LEF's cut resistances.
+the model writer does not follow a clock divided by a register. The parasitics come from the kit's extraction rules and
+the technology LEF's cut resistances. The slow corner's SPEF, and so its timing model, describe the filled layout: the
+metal fill of the GDS is extracted as one grounded net, as our timing with fill takes it, which is on the slow side
+because the drawn fill floats. Fill adds 58 to 61 pF (9 to 10%) to the 621 pF of net capacitance, and the fill is kept
+back from the nets of the thinnest paths, so ``func`` setup with fill differs from that without by +0.104 ns at
+117.5 MHz and +0.017 ns at 133 MHz (the later capture clock gains more than the data loses). The typical and fast
+views leave the fill out; with it, hold at the fast corner differs by at most 0.011 ns (runs signoff-08 and
+signoff-09). Sign-off's own extraction reads no fill.
 
 The pinout (``doc/pinout.rst``, ``make pinout``) is generated from the final DEF, and the IR drop and current density
 at peak power are in `power_integrity.rst <power_integrity.rst>`_ (``make power-report``). The scan chain order is in

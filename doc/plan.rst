@@ -321,8 +321,8 @@ and the SRAM clock pins stand 0.30 to 0.45 ns ahead of the latest register, whic
 inside the skew bar. Estimates behind the tree take every clock wire at one resistance per um, and routed, the long
 wires on the upper layers came out faster than that (run flow-15). So the balance is made again on the global routes:
 a leaf whose registers come late gets a larger driver, and the SRAM pins return to their window. The routed tree has
-2.701 ns of insertion and 0.462 ns of skew at 8.51 ns (run signoff-06), and 2.486 ns and 0.470 ns at 7.5 ns
-(signoff-07). The core reset has a tree of its own from its synchronizer, a trunk to a tap in each channel, band and the
+2.701 ns of insertion and 0.462 ns of skew at 8.51 ns (run signoff-08), and 2.483 ns and 0.483 ns at 7.5 ns
+(signoff-09). The core reset has a tree of its own from its synchronizer, a trunk to a tap in each channel, band and the
 west column and a tree of eight loads a net below each, built before the first repair (run flow-18).
 
 The host and strobe clocks pass their test clock muxes, and the tree builder makes a tree behind each. Sign-off holds the
@@ -366,10 +366,12 @@ Sizes and margins
        with a sharp input. A ``buf_8`` on the row next to each pad's pin drives it, fixed in place and kept from repair
        with its short net, so that hold delay goes ahead of it.
    * - metal fill
-     - The fill is drawn into the GDS after extraction, and the extractor reads no fill objects. Timed with the fill as a
-       grounded net, the slow corner's setup moved by -0.06 ns in ``func`` and -0.05 ns in ``shift`` at 8.51 ns (run
-       signoff-06), and in ``func`` by -0.39 ns at 7.5 ns, to -0.267 ns on the token aligner's window (signoff-07), an
-       estimate on the slow side, since the drawn fill floats.
+     - The fill is drawn into the GDS after extraction, and sign-off's extractor reads no fill objects. Our own bound
+       takes the drawn fill as a grounded net, which overstates floating fill. Grounded fill took up to 0.43 ns from the
+       token aligner's paths at 7.5 ns, mostly through our 0.45 um squares beside single-strength gates' long Metal4 and
+       Metal5 nets (run flow-19). So the fill stays 2 um beside and 1 um above and below every net of a setup path with
+       less than 0.6 ns at the slow corner, and setup and hold with fill must meet in every mode. With that, setup with
+       fill is +0.183 ns (``shift``) at 8.51 ns and +0.147 ns (``func``) at 7.5 ns (runs signoff-08 and signoff-09).
    * - cell count
      - Each miss slot costs about 3,900 cells, mostly its 64-byte buffer. At the first synthesis (run synth-slots) two to
        six slots gave 27,761, 31,716, 34,616, 38,734 and 41,926 cells without buffers, pads and macros, so

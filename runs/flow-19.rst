@@ -84,3 +84,55 @@ alike, because the drawn fill floats.
 At 8.51 ns the thinnest bound was ``shift`` at +0.009 ns: ``core_rst_n`` (input delay 16 ns) to the recovery check
 of the flash sequencer's falling-edge ``sck`` register, through a chain of slew buffers and four hold delay cells,
 which fill moved by 0.059 ns. The ``flash_dq`` inputs in ``shift`` are next, at +0.103 ns with fill.
+
+Fix: fill kept back from the critical nets
+------------------------------------------
+
+The diagnosis points at fill beside and over a few hundred long nets, so the fix is there. After the router's
+extraction, ``flow/critical_nets.tcl`` finds by query every net of the setup paths (up to four an endpoint) whose slack
+at the slow corner is below 0.6 ns in any mode, which is more than fill took from any path. ``flow/critical_wires.py``
+takes their wires from the DEF, and ``flow/fill.py`` removes every fill square, the kit's or ours, within 2 um of them
+on their own layer or within 1 um of them on the layers above and below, and draws its own squares outside the same
+zones. Each grade's list was about 170 nets at 8.51 ns and 1,500 at 7.5 ns.
+
+Tried on the routed layouts of release 1.2 (the fill redrawn from the kit's, every mode timed with fill):
+
+=======================================  ====================  ====================  ====================
+with fill, slow corner (ns)              no keep-out           critical nets and     critical nets only
+                                         (release 1.2)         clock nets kept out   (the flow now)
+=======================================  ====================  ====================  ====================
+7.5 ns, ``func`` setup                   -0.267                +0.128                +0.121
+7.5 ns, ``shift`` setup                  +0.166                +0.116                +0.228
+7.5 ns, hold at the fast corner          +0.142                +0.144                +0.142
+8.51 ns, ``func`` setup                  +0.135                not filled (density)  +0.299
+8.51 ns, ``shift`` setup                 +0.009                not filled (density)  +0.183
+8.51 ns, hold at the fast corner         +0.132                                      +0.121
+=======================================  ====================  ====================  ====================
+
+Without fill the same layouts give +0.127 and +0.069 ns at 7.5 ns and +0.195 and +0.061 ns at 8.51 ns in ``func``
+and ``shift``, so the bound now stays within 6 ps of the unfilled figure where it binds. On the 16 token-aligner paths
+the cost of fill fell from 0.314 to 0.044 ns on average; ``_06662_`` went from +9.9 fF to +0.5 fF. Keeping the fill
+off the clock nets as well (1,300 more nets) left the Metal2 windows at 8.51 ns at 24.6%, below the 25% rule, so the
+clock nets keep their fill. Hold at the fast corner then loses 0.011 ns at 8.51 ns.
+
+Density of the 800 um windows, lowest to highest after all fill (from ``flow/fill.py``):
+
+==========  ====================  ====================  ====================  ====================
+layer       8.51 ns, release 1.2  8.51 ns, kept out     7.5 ns, release 1.2   7.5 ns, kept out
+==========  ====================  ====================  ====================  ====================
+Metal1      42.2 to 58.4%         42.2 to 58.4%         42.2 to 58.1%         41.8 to 58.1%
+Metal2      28.3 to 47.8%         28.3 to 47.8%         28.8 to 48.1%         28.5 to 48.1%
+Metal3      28.9 to 59.4%         28.9 to 59.5%         30.0 to 59.1%         29.5 to 59.1%
+Metal4      33.1 to 59.0%         32.9 to 59.0%         32.7 to 59.3%         32.6 to 59.3%
+Metal5      29.0 to 59.7%         29.0 to 59.7%         28.4 to 59.9%         27.5 to 59.8%
+TopMetal1   31.7 to 55.6%         30.7 to 55.6%         31.7 to 55.6%         28.9 to 55.6%
+==========  ====================  ====================  ====================  ====================
+
+The other fixes that the diagnosis allowed were not needed: with the fill kept back, the critical nets see almost
+none of it, so a repair that reads fill parasitics would size the same gates, and the long Metal4 and Metal5 nets
+cost little once nothing lies beside them. Both remain the next step if a later layout brings the bound below 0.
+
+The bound is now a gate of ``make signoff``: ``make fill-timing`` fails where any mode's setup with fill is below 0
+at the slow corner, or its hold below 0 at the slow or the fast corner, and ``make check-cases`` sees it fail on the
+filled extraction at four times its capacitance. The keep-out, the bound and both grades' sign-off from empty builds
+are in runs/release-1.3.rst.
