@@ -42,7 +42,7 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - serious
      - Next-edge capture, and every read runs one ``flash_sck`` cycle longer than its data.
      - bench ``test=lengths`` at 0 and 4.5 ns of data skew; flash unit bench ``skew0`` and ``skew45``; sign-off timing
-       on ``flash_dq`` in signoff-06 and signoff-07 (worst setup +0.058 and +0.065 ns, the falling-edge capture in
+       on ``flash_dq`` in signoff-08 and signoff-09 (worst setup +0.058 and +0.060 ns, the falling-edge capture in
        ``shift``)
    * - 5
      - A host reset alone leaves the core waiting for data that never comes, or stops the dictionary load for good.
@@ -79,19 +79,19 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
        is listed as a macro pin with that reason. The bidirectional pads' tables end at 10 pF with their own 0.27 pF pin,
        and the 10 pF board load put every ``flash_dq`` pad at 10.29 pF (signoff-01 to signoff-03), so the flash data
        lines take 9.5 pF from the board.
-     - sign-off sdc and electrical at every corner in signoff-06 and signoff-07
+     - sign-off sdc and electrical at every corner in signoff-08 and signoff-09
    * - 10
      - Clock trunk taps from 0.2 to 3.5 mm from the pad spread arrivals by about 1.6 ns.
      - minor
      - Trunk to the sink centroid, matched branches with delay padding, the tree builder below the taps, and the
        balance made again on the global routes (run flow-15).
-     - own insertion and skew check (``flow/clock_report.tcl``): 2.701 ns and 0.462 ns on the layout of signoff-06, 2.486 ns and
-       0.470 ns on that of signoff-07
+     - own insertion and skew check (``flow/clock_report.tcl``): 2.701 ns and 0.462 ns on the layout of signoff-08, 2.483 ns and
+       0.483 ns on that of signoff-09
    * - 11
      - SRAM input hold was understated (up to 1.38 ns at the slow corner).
      - minor
      - Per-pin values in the plan, early macro clocks within the skew target, room for hold buffers in the channels.
-     - sign-off hold at every corner in signoff-06 and signoff-07: +0.132 and +0.143 ns worst
+     - sign-off hold at every corner in signoff-08 and signoff-09: +0.132 and +0.147 ns worst
    * - 12
      - Resident throughput falls to 940 words per 1000 cycles if bank reads wait for the head.
      - minor

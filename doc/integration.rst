@@ -9,7 +9,7 @@ that take the design. It gives what the board must supply and what a
 tester needs. The protocol at the pins is in `interface.rst <interface.rst>`_ and every pad with its bond pad position
 is in `pinout.rst <pinout.rst>`_.
 
-Figures name the run that made them. signoff-06 and signoff-07 (``runs/release-1.2.rst``) signed the layouts that
+Figures name the run that made them. signoff-08 and signoff-09 (``runs/release-1.3.rst``) signed the layouts that
 ``make signoff`` and ``make signoff GRADE=133`` build from this repository, with a 9.5 pF load on ``flash_dq`` and 10 pF on every other output.
 
 Supplies
@@ -51,8 +51,8 @@ Power is known for two workloads of the testbench: the miss storm, the busiest t
 allow, and the memory BIST, which runs the March test on all nine SRAMs at once. The BIST draws more in the core and the
 storm more in the whole chip, because its read data drives the board from IOVDD. The sign-off command computes both at
 the typical corner from each run's switching activity. No figure exists for the slow or fast corner, so these are
-estimates, and the SRAM figures rest on the kit's typical-only SRAM models. The figures come from runs signoff-06
-(117.5 MHz) and signoff-07 (133 MHz), the sign-offs of release 1.2 (`power_integrity.rst <power_integrity.rst>`_ has the details).
+estimates, and the SRAM figures rest on the kit's typical-only SRAM models. The figures come from runs signoff-08
+(117.5 MHz) and signoff-09 (133 MHz), the sign-offs of release 1.3 (`power_integrity.rst <power_integrity.rst>`_ has the details).
 
 .. list-table::
    :header-rows: 1
@@ -62,30 +62,30 @@ estimates, and the SRAM figures rest on the kit's typical-only SRAM models. The 
      - value
      - run
    * - whole chip, miss storm (typical corner, 1.20 V, 25 C)
-     - 160.6 mW at 117.5 MHz, 169.0 mW at 133 MHz, of which 98.9 and 99.0 mW in the pad cells
-     - signoff-06, signoff-07, miss storm scenario
+     - 160.6 mW at 117.5 MHz, 168.7 mW at 133 MHz, of which 98.9 and 99.0 mW in the pad cells
+     - signoff-08, signoff-09, miss storm scenario
    * - whole chip, memory BIST
-     - 99.2 mW and 110.9 mW, of which 12.5 mW in the pad cells
-     - signoff-06, signoff-07, memory BIST scenario
+     - 99.2 mW and 110.7 mW, of which 12.5 mW in the pad cells
+     - signoff-08, signoff-09, memory BIST scenario
    * - core without the pad cells, memory BIST (the peak for the core supply)
-     - 86.7 mW (about 72 mA on ``VDD``) and 98.5 mW (about 82 mA), of which 43.0 and 48.8 mW in the SRAMs
-     - signoff-06, signoff-07, memory BIST scenario
+     - 86.7 mW (about 72 mA on ``VDD``) and 98.2 mW (about 82 mA), of which 43.0 and 48.8 mW in the SRAMs
+     - signoff-08, signoff-09, memory BIST scenario
    * - core without the pad cells, miss storm
-     - 61.7 mW (about 51 mA) and 70.0 mW (about 58 mA), of which 15.9 and 18.3 mW in the SRAMs
-     - signoff-06, signoff-07, miss storm scenario
+     - 61.7 mW (about 51 mA) and 69.7 mW (about 58 mA), of which 15.9 and 18.3 mW in the SRAMs
+     - signoff-08, signoff-09, miss storm scenario
    * - ``IOVDD``, board load switching, miss storm
      - about 82 mW (about 25 mA at 3.3 V) in both grades
-     - signoff-06, signoff-07, miss storm scenario
+     - signoff-08, signoff-09, miss storm scenario
    * - whole chip, resident loop
      - not measured
      -
    * - static drop at 1.25 times the peak core power (limit 2%)
-     - 0.634% on ``VDD`` and 0.520% on ``VSS`` at 117.5 MHz, 0.725% and 0.589% at 133 MHz (memory BIST); the storm less
-     - own power check on both scenarios of signoff-06 and signoff-07
+     - 0.634% on ``VDD`` and 0.520% on ``VSS`` at 117.5 MHz, 0.719% and 0.587% at 133 MHz (memory BIST); the storm less
+     - own power check on both scenarios of signoff-08 and signoff-09
    * - current density at 1.25 times each scenario's power (limit 70% of the LEF DC limit)
-     - 56.3% at 117.5 MHz and 60.0% at 133 MHz in the worst item (a cell's Metal1 pin, memory BIST); 13.9% and 15.9% in
+     - 56.3% at 117.5 MHz and 63.0% at 133 MHz in the worst item (a cell's Metal1 pin, memory BIST); 13.9% and 15.8% in
        the Metal5 straps
-     - own power check on both scenarios of signoff-06 and signoff-07
+     - own power check on both scenarios of signoff-08 and signoff-09
 
 The core currents are the core power divided by the supply voltage, shared by the five ``VDD`` pads. A board supply
 for the core should be sized for the BIST, and one for IOVDD for the storm.
@@ -113,7 +113,7 @@ Board loads and inputs
 
 A heavier load or a slower input edge is outside what was timed. The ``shift`` window on ``flash_dq`` in particular
 rests on the 1 ns transition (see `Weaknesses and open items`_). Inside the chip every output and bidirectional pad is
-driven by a buffer beside it, and its input transition is held to 0.25 ns at the slow corner (0.104 ns worst in signoff-06, 0.095 ns in signoff-07).
+driven by a buffer beside it, and its input transition is held to 0.25 ns at the slow corner (0.104 ns worst in signoff-08, 0.095 ns in signoff-09).
 
 I/O supplies and simultaneous switching
 ---------------------------------------
@@ -321,7 +321,7 @@ A ``bist_en`` pulse that ends before step 3 gives no defined result. A passing p
        ``u_index1``, 7 for ``u_dict_even``, 8 for ``u_dict_odd``
 
 A failing dictionary bank, for example, gives 0x8000_0080 or 0x8000_0100. The BIST run passes in simulation on the final
-netlist (gate BIST on ``6_final.v``, signoff-06 at 8.51 ns and signoff-07 at 7.5 ns: 96 status words, each done and pass with no
+netlist (gate BIST on ``6_final.v``, signoff-08 at 8.51 ns and signoff-09 at 7.5 ns: 96 status words, each done and pass with no
 fail flag).
 
 Scan
@@ -403,7 +403,7 @@ both resets must be applied at their minimum length before functional use.
 
 A falling-edge head takes a bit applied in the first 16 ns at the falling edge of the same cycle, so chains 6 and 7 show
 their bits one shift earlier than their flop count. The project's scan check (``make check-scan``) applies its bits late
-in the low phase, after the falling edge, where every chain shows its flop count, and passed in signoff-06 and signoff-07 (SCAN PASS 8
+in the low phase, after the falling edge, where every chain shows its flop count, and passed in signoff-08 and signoff-09 (SCAN PASS 8
 chains, 1141 shifts at 40 ns). The tester timing was simulated once on the final netlist of ``build/flow`` with a copy
 of that bench whose bits change 8 ns after the rising edge. It gave the last column, and it is not one of the committed
 checks. The order of flops in each chain is in the flow's chain report, ``scan_chains.rpt``. No test patterns beyond the
@@ -416,7 +416,7 @@ Hand-off views
 ``build/views_133``, with the timing models and constraints at 7.5 ns) and reads each back in the same step, with the
 tool that takes it. A view that does not read back fails its step and is removed. ``make signoff`` builds them too,
 and ``make check-views-cases`` shows each read-back refusing a bad input. The views below come from the builds of
-signoff-06 and signoff-07. The port nets in the SPEF leave out the bond pads, as sign-off's extraction does.
+signoff-08 and signoff-09. The port nets in the SPEF leave out the bond pads, as sign-off's extraction does.
 
 .. list-table::
    :header-rows: 1
@@ -465,8 +465,8 @@ metal fill of the GDS is extracted as one grounded net, as our timing with fill 
 because the drawn fill floats. Fill adds 58 to 61 pF (9 to 10%) to the 621 pF of net capacitance, and the fill is kept
 back from the nets of the thinnest paths, so ``func`` setup with fill differs from that without by +0.104 ns at
 117.5 MHz and +0.017 ns at 133 MHz (the later capture clock gains more than the data loses). The typical and fast
-views leave the fill out; with it, hold at the fast corner differs by at most 0.011 ns (runs signoff-08 and
-signoff-09). Sign-off's own extraction reads no fill.
+views leave the fill out; with it, hold at the fast corner is +0.121 and +0.151 ns, within 0.011 ns of sign-off's
+unfilled +0.132 and +0.147 ns (runs signoff-08 and signoff-09). Sign-off's own extraction reads no fill.
 
 The pinout (``doc/pinout.rst``, ``make pinout``) is generated from the final DEF, and the IR drop and current density
 at peak power are in `power_integrity.rst <power_integrity.rst>`_ (``make power-report``). The scan chain order is in
@@ -475,22 +475,25 @@ the flow's ``scan_chains.rpt``.
 Weaknesses and open items
 -------------------------
 
-The verdicts of the final sign-off runs are in the README and in ``runs/release-1.2.rst``. What those runs (signoff-06
-and signoff-07) and our own checks leave thin or unmeasured:
+The verdicts of the final sign-off runs are in the README and in ``runs/release-1.3.rst``. What those runs (signoff-08
+and signoff-09) and our own checks leave thin or unmeasured:
 
 - The ``shift`` window on ``flash_dq`` is narrow. Its falling-edge capture keeps 0.058 ns of setup at 117.5 MHz and
-  0.065 ns at 133 MHz, and the strobe registers stand 0.826 and 1.046 ns from the mean clock arrival against 1.2 ns
+  0.060 ns at 133 MHz, and the strobe registers stand 0.826 and 1.039 ns from the mean clock arrival against 1.2 ns
   allowed. A later capture would break that bar, and less delay in the data path would break functional hold at the
   fast corner. The ECO trims the hold chains only as far as hold keeps its margin.
-- The metal fill is drawn into the GDS after extraction, and the extractor reads no fill objects. Timed with the fill as
-  a grounded net, ``func`` setup moved from +0.195 to +0.135 ns at 117.5 MHz, but at 133 MHz from +0.127 to -0.267 ns
-  on ten endpoints of the token aligner's window. These are estimates, and grounded fill overstates floating fill's
-  coupling, but the token aligner is the faster grade's thinnest logic path.
+- The metal fill is drawn into the GDS after extraction, and sign-off's extractor reads no fill objects. Our own
+  bound takes the drawn fill as one grounded net, which overstates floating fill's coupling: setup with fill is
+  +0.299 ns (``func``) and +0.183 ns (``shift``) at 117.5 MHz, +0.147 and +0.197 ns at 133 MHz, and hold at the fast
+  corner +0.121 and +0.151 ns. These are estimates. The fill is kept back only from the nets of paths with less than
+  0.6 ns of setup slack in the unfilled layout.
+- In ``shift``, the raw ``core_rst_n`` reaches the flash sequencer's falling-edge ``sck`` register with +0.087 ns of
+  recovery at 117.5 MHz and +0.188 ns at 133 MHz (sign-off, slow corner). In ``func`` the core reset tree has +2.167
+  and +1.300 ns (own timing).
 - Power is known only at the typical corner, for the miss storm and the memory BIST; the resident loop's power and scan
   shift have not been measured. The sign-off command's SRAM power takes the enables as independent signals, and the
   enables' own duty gives 6 to 7 mW more in each scenario (`power_integrity.rst <power_integrity.rst>`_).
 - Two I/O supply pairs serve 46 output pads. Ground bounce stays within 10% of 3.3 V only if each pair's package
   inductance is 0.26 to 1.0 nH (`I/O supplies and simultaneous switching`_, an estimate).
-- The 133 MHz layout keeps one strobe-tree leaf buffer that drives nothing.
 - Three mutants of sign-off's draw survive the top-level bench but are caught by unit benches (16, 97 and 106), and
   three cannot be seen at the pins or at a unit's ports (``runs/signoff-04.rst``).

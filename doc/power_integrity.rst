@@ -29,10 +29,10 @@ judged beside it. Sign-off's ``[power]`` table in ``signoff/cld_chip.toml`` name
 with ``--only power,ir``. Our check judges each scenario at 1.25 times its own power, so every strap and via is held
 to the bar at the higher of its two currents.
 
-Every figure on this page comes from run signoff-06, the ``make signoff`` of release 1.2 at 117.5 MHz: its whole
+Every figure on this page comes from run signoff-08, the ``make signoff`` of release 1.3 at 117.5 MHz: its whole
 sign-off run, whose ``[power]`` table judges the BIST, and beside it the storm's run with ``--only power,ir``. The
-133 MHz grade has a section of its own at the end, from run signoff-07. The tables and maps under ``doc/power/`` are written by ``make power-report`` and say so in
-their first line.
+133 MHz grade has a section of its own at the end, from run signoff-09. The tables and maps under ``doc/power/`` are
+written by ``make power-report`` and say so in their first line.
 
 Workloads
 ---------
@@ -176,19 +176,19 @@ corner's 1.08 V the same currents would give percentages 1.11 times larger, whic
 
 .. image:: power/VDD_bist.png
    :width: 45%
-   :alt: static drop on VDD, signoff-06, memory BIST scenario
+   :alt: static drop on VDD, signoff-08, memory BIST scenario
 
 .. image:: power/VSS_bist.png
    :width: 45%
-   :alt: static drop on VSS, signoff-06, memory BIST scenario
+   :alt: static drop on VSS, signoff-08, memory BIST scenario
 
 .. image:: power/VDD_storm.png
    :width: 45%
-   :alt: static drop on VDD, signoff-06, miss storm scenario
+   :alt: static drop on VDD, signoff-08, miss storm scenario
 
 .. image:: power/VSS_storm.png
    :width: 45%
-   :alt: static drop on VSS, signoff-06, miss storm scenario
+   :alt: static drop on VSS, signoff-08, miss storm scenario
 
 .. include:: power/maps.rst
 
@@ -223,10 +223,10 @@ What was run
 ------------
 
 ``make signoff`` ran ``signoff run signoff/cld_chip.toml``, whose ``[power]`` table judges the BIST, and
-``signoff run signoff/cld_chip_storm.toml --only power,ir`` on the 117.5 MHz layout of release 1.2 (run signoff-06), and
-``make signoff GRADE=133`` the same two on the 133 MHz layout (signoff-07). ``make check-power`` then passed on both
-scenarios of each grade, each at 1.25 times its own power, and ``make power-report POWER_RUN=signoff-06`` and
-``make power-report GRADE=133 POWER_RUN=signoff-07`` wrote the tables and maps, running the same check on each scenario
+``signoff run signoff/cld_chip_storm.toml --only power,ir`` on the 117.5 MHz layout of release 1.3 (run signoff-08), and
+``make signoff GRADE=133`` the same two on the 133 MHz layout (signoff-09). ``make check-power`` then passed on both
+scenarios of each grade, each at 1.25 times its own power, and ``make power-report POWER_RUN=signoff-08`` and
+``make power-report GRADE=133 POWER_RUN=signoff-09`` wrote the tables and maps, running the same check on each scenario
 for its figures. ``make check-cases`` shows the check failing on a
 missing second scenario's folder, and the report on a missing sign-off folder, a missing second scenario, a report
 without an activity window and a voltage file with a short line.
@@ -245,10 +245,10 @@ The 133 MHz grade
 -----------------
 
 The 133 MHz grade runs the same two workloads with the core clock at 7.5 ns, so every core-clock toggle comes 13% more
-often, while the host port, the flash and the pads keep their rates. Core power rises from 86.7 to 98.5 mW in the BIST
-and from 61.7 to 70.0 mW in the storm, about in proportion, and the pads' power stays where it was. The BIST is still the
-core's peak, and the drop at 1.25 times its power is 0.725% on VDD and 0.589% on VSS, within 2%. The densest item is
-the same Metal1 cell pin in the west column at 60.0% of its limit, within 70%. These figures come from run signoff-07,
+often, while the host port, the flash and the pads keep their rates. Core power rises from 86.7 to 98.2 mW in the BIST
+and from 61.7 to 69.7 mW in the storm, about in proportion, and the pads' power stays where it was. The BIST is still the
+core's peak, and the drop at 1.25 times its power is 0.719% on VDD and 0.587% on VSS, within 2%. The densest item is
+a Metal1 cell pin in the west column at 63.0% of its limit, within 70%. These figures come from run signoff-09,
 at the typical corner (estimates), and the BIST window runs from 121802 to 160402 ns.
 
 .. include:: power/133/rails.rst
@@ -261,10 +261,10 @@ at the typical corner (estimates), and the BIST window runs from 121802 to 16040
 
 .. image:: power/133/VDD_bist.png
    :width: 45%
-   :alt: static drop on VDD, signoff-07, memory BIST scenario
+   :alt: static drop on VDD, signoff-09, memory BIST scenario
 
 .. image:: power/133/VSS_bist.png
    :width: 45%
-   :alt: static drop on VSS, signoff-07, memory BIST scenario
+   :alt: static drop on VSS, signoff-09, memory BIST scenario
 
 .. include:: power/133/density.rst

@@ -41,18 +41,18 @@ The worst path at 7.5 ns runs from the miss slots' decode position to ``u_core.u
 +0.161 ns without fill and -0.267 ns with it. The clock arrives 0.12 ns later at both ends, which the common path
 cancels. The data path takes 0.404 ns more, and two stages hold half of it:
 
-==================  ================  ===========  ============  ============  ==============================  ==================
-net                 driver            C (fF)       slew (ns)     stage (ns)    routing (um)                    fill within 2 um,
-                                      unfilled,    unfilled,     unfilled,                                     beside / above and
-                                      filled       filled        filled                                        below (um2)
-==================  ================  ===========  ============  ============  ==============================  ==================
-``_06662_``         ``nand3_1``       47.1, 57.0   0.663, 0.792  0.599, 0.703  Metal5 356                      201 / 854
-``_04548_``         ``nand4_1``       41.2, 47.5   0.769, 0.879  0.743, 0.833  Metal4 70, Metal5 194            154 / 326
-``_01903_``         ``inv_1``         33.8, 39.1   0.196, 0.222  0.260, 0.293  Metal4 18, Metal5 126            135 / 249
-``_06638_``         ``a22oi_1``       14.3, 16.5   0.244, 0.270  0.274, 0.300  Metal5 68                        53 / 142
-``_01817_``         ``inv_4``         102.4, 114.1 0.170, 0.188  0.190, 0.206  Metal4 493, Metal5 93           122 / 1060
-``net11884``        ``inv_4``         120.5, 132.9 0.198, 0.217  0.223, 0.239  Metal5 784                      77 / 1548
-==================  ================  ===========  ============  ============  ==============================  ==================
+============  ===========  ============  ============  ============  =====================  ==================
+net           driver       C (fF)        slew (ns)     stage (ns)    routing (um)           fill within 2 um,
+                           unfilled,     unfilled,     unfilled,                            beside / above and
+                           filled        filled        filled                               below (um2)
+============  ===========  ============  ============  ============  =====================  ==================
+``_06662_``   ``nand3_1``  47.1, 57.0    0.663, 0.792  0.599, 0.703  Metal5 356             201 / 854
+``_04548_``   ``nand4_1``  41.2, 47.5    0.769, 0.879  0.743, 0.833  Metal4 70, Metal5 194  154 / 326
+``_01903_``   ``inv_1``    33.8, 39.1    0.196, 0.222  0.260, 0.293  Metal4 18, Metal5 126  135 / 249
+``_06638_``   ``a22oi_1``  14.3, 16.5    0.244, 0.270  0.274, 0.300  Metal5 68              53 / 142
+``_01817_``   ``inv_4``    102.4, 114.1  0.170, 0.188  0.190, 0.206  Metal4 493, Metal5 93  122 / 1060
+``net11884``  ``inv_4``    120.5, 132.9  0.198, 0.217  0.223, 0.239  Metal5 784             77 / 1548
+============  ===========  ============  ============  ============  =====================  ==================
 
 Fill raised the path's 26 data nets from 0.696 to 0.757 pF (+9%). The cost is not spread evenly: a single-strength NAND
 that drives 250 to 360 um of Metal4 and Metal5 with a slew near 0.8 ns turns each added femtofarad into about 10 ps,

@@ -30,3 +30,8 @@ signoff-06,09fda28,sign-off,0.058,0.000,0.132,0,0,723338,117.5 MHz: make signoff
 signoff-07,c1dc11c,sign-off,0.065,0.000,0.143,0,0,726547,133 MHz: make signoff GRADE=133 from an empty build: SIGNOFF PASS 29 passed; storm power and ir pass; own checks pass but the SPEF view's read-back, passed at 53acc3a (IR x1.25 BIST 0.725% storm 0.573%; current density 60.0%; insertion 2.486 skew 0.470; pad inputs 0.095)
 release-1.2,53acc3a,release,0.058,0.000,0.132,0,0,723338,signoff run --release on signoff-06's build (117.5 MHz): SIGNOFF PASS 30 passed (lock and record compared)
 release-1.2-133,53acc3a,release,0.065,0.000,0.143,0,0,726547,signoff run --release on signoff-07's build (133 MHz): SIGNOFF PASS 30 passed (lock and record compared)
+flow-19,bd9faad,fill estimate,0.121,0.000,0.142,0,,,metal fill diagnosis on release 1.2 layouts: grounded fill cost the token aligner up to 0.43 ns at 7.5 ns (own 0.45 um fill beside single-strength gates' long Metal4/Metal5 nets); fill kept 2 um beside and 1 um above/below nets of setup paths under 0.6 ns: 7.5 ns func with fill -0.267 to +0.121 shift +0.228 fast hold 0.142; 8.51 ns func +0.299 shift +0.183 fast hold 0.121
+signoff-08,9e64d8f,sign-off,0.058,0.000,0.132,0,0,723338,117.5 MHz: make signoff SIGNOFF_FLAGS=--record from an empty build: SIGNOFF PASS 29 passed; storm power and ir pass; own checks pass (with fill slow func +0.299 shift +0.183 hold 0.393 fast hold 0.121; IR x1.25 BIST 0.634%; current density 56.3%; insertion 2.701 skew 0.462)
+signoff-09,9e64d8f,sign-off,0.060,0.000,0.147,0,0,727139,133 MHz: make signoff GRADE=133 SIGNOFF_FLAGS=--record from an empty build after signoff-08 under the lock: SIGNOFF PASS 29 passed; storm power and ir pass; own checks pass (with fill slow func +0.147 shift +0.197 hold 0.409 fast hold 0.151; IR x1.25 BIST 0.719%; current density 63.0%; insertion 2.483 skew 0.483)
+release-1.3,9e64d8f,release,0.058,0.000,0.132,0,0,723338,signoff run --release on signoff-08's build (117.5 MHz): SIGNOFF PASS 30 passed (lock and record compared)
+release-1.3-133,9e64d8f,release,0.060,0.000,0.147,0,0,727139,signoff run --release on signoff-09's build (133 MHz): SIGNOFF PASS 30 passed (lock and record compared)

@@ -8,7 +8,7 @@ is one flat layout, `cld_chip`, in IHP SG13G2 at a 117.5 MHz core clock: an 89-p
 SRAMs. The same design is also laid out as a 133 MHz speed grade, `cld_chip_133`, with every other clock, port and pad
 unchanged.
 
-![cld_chip, routed, filled and sealed (run signoff-06)](doc/layout.png)
+![cld_chip, routed, filled and sealed (run signoff-08)](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (the design, its floorplan and clocking) and
 [doc/interface.rst](doc/interface.rst) (everything seen at the pins). The plan's review is in
@@ -17,82 +17,91 @@ The specification is [doc/plan.rst](doc/plan.rst) (the design, its floorplan and
 figures from [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pinout.rst) and
 [doc/power_integrity.rst](doc/power_integrity.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is **signed off at both speed grades**: the sign-off command gave SIGNOFF PASS for each, also with
-`--release`, and every one of our own checks passed. Both layouts were built from an
-empty `build/` on one fresh checkout of c1dc11c with an empty `HOME`. Release 1.2 is 53acc3a, which changes no input of
-the flow from c1dc11c, only the SPEF view's read-back and records.
+Release 1.3 is **signed off at both speed grades**: the sign-off command gave SIGNOFF PASS for each, also with
+`--release`, and every one of our own checks passed, the timing with metal fill included. Release 1.3 is 9e64d8f.
+Both layouts were built on one fresh clone of it with an empty `HOME`, each grade from its own empty build folder, and
+the sign-off command runs took turns under the lock of `make signoff`. The commits after it add only records.
 
-- 133 MHz: `make signoff GRADE=133 SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** `cld_chip_133` (run signoff-07, 29
-  passed), and the storm configuration passed its power and drop checks. Every own check passed except the SPEF view's
-  read-back, which then passed at 53acc3a with the rest of `make views GRADE=133` and `make check-views-cases`.
-  `signoff run signoff/cld_chip_133.toml --release` on that build gave **SIGNOFF PASS** (30 passed).
-- 117.5 MHz: the first `make signoff` on that build was stopped by the machine's memory, with both grades' sign-offs
-  running at once. `make signoff SIGNOFF_FLAGS=--record` then ran again at 09fda28 on the same build, whose stages were
-  all current, and gave **SIGNOFF PASS** `cld_chip` (run signoff-06, 29 passed), with every own check passing.
-  `signoff run signoff/cld_chip.toml --release` on that build gave **SIGNOFF PASS** (30 passed, the lock and the
-  recorded figures compared).
+- 117.5 MHz: `make signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** `cld_chip` (run signoff-08, 29 passed), the
+  storm configuration passed its power and drop checks, and every own check passed. `signoff run
+  signoff/cld_chip.toml --release` on that build gave **SIGNOFF PASS** (30 passed, the lock and the recorded figures
+  compared).
+- 133 MHz: `make signoff GRADE=133 SIGNOFF_FLAGS=--record`, started after the 117.5 MHz one, gave **SIGNOFF PASS**
+  `cld_chip_133` (run signoff-09, 29 passed), the storm configuration passed its power and drop checks, and every own
+  check passed. `signoff run signoff/cld_chip_133.toml --release` on that build gave **SIGNOFF PASS** (30 passed, the lock
+  and the recorded figures compared).
 
-The records are [runs/release-1.2.rst](runs/release-1.2.rst), [runs/flow-16.rst](runs/flow-16.rst) (the 133 MHz
-baseline), [runs/flow-17.rst](runs/flow-17.rst) and [runs/flow-18.rst](runs/flow-18.rst), and every figure below comes
-from signoff-06 or signoff-07 unless named otherwise. `signoff/pending` is empty. CI (`make ci`) on 53acc3a passed
-21 checks, with no failure and no listed miss (626 s of checks).
+Sign-off's extraction reads no metal fill, so its timing is that of the unfilled layout. Our own bound, `make
+fill-timing`, takes the drawn fill as one grounded net, which overstates floating fill, and `make signoff` now fails
+where that bound's setup at the slow corner, or its hold at the slow or the fast corner, is below 0 in any mode. On
+release 1.2 it gave -0.267 ns at 133 MHz. The cause was our own fill squares beside single-strength gates' long Metal4
+and Metal5 nets in the token aligner ([runs/flow-19.rst](runs/flow-19.rst)); the fill now stays 2 um beside and 1 um
+above and below every net of a setup path with less than 0.6 ns, found by query on the unfilled extraction, and the
+bound is positive at both grades (rows "setup and hold with metal fill" below).
+
+The records are [runs/release-1.3.rst](runs/release-1.3.rst) and [runs/flow-19.rst](runs/flow-19.rst), and every
+figure below comes from signoff-08 or signoff-09 unless named otherwise. `signoff/pending` is empty. CI (`make ci`) on
+bd9faad passed 22 checks, with no failure and no listed miss.
 
 | release | build inputs | what changed |
 |---|---|---|
 | 1.0 | ebd0e20 (records to a74b0ef) | first sign-off: [runs/release-1.0.rst](runs/release-1.0.rst) |
 | 1.1 | d2fd44b | the flow takes the LEF's cut resistances and balances the core clock again on the global routes (skew 0.583 to 0.253 ns); the miss storm runs at the ports' bound and the memory BIST, the higher core power, is judged by `[power]`, with the storm in a second configuration; the I/O supply estimate; `make signoff` passes with no variables |
-| 1.2 | 53acc3a (layouts from c1dc11c) | the 133 MHz grade beside the 117.5 MHz one; port nets extracted as sign-off sees them; a designed core reset tree; the SRAM clock pins lead their reads by 0.30 to 0.45 ns; the ECO trims the `flash_dq` hold chains; the latency bench |
+| 1.2 | 53acc3a (layouts from c1dc11c) | the 133 MHz grade beside the 117.5 MHz one; port nets extracted as sign-off sees them; a designed core reset tree; the SRAM clock pins lead their reads by 0.30 to 0.45 ns; the ECO trims the `flash_dq` hold chains; the latency bench: [runs/release-1.2.rst](runs/release-1.2.rst) |
+| 1.3 | 9e64d8f | metal fill kept back from the nets of thin setup paths; timing with fill a bar of `make signoff`; the slow corner's SPEF and timing model with fill; no loadless strobe-tree buffer; unique flow message IDs; the sign-off command runs take turns under a lock: [runs/release-1.3.rst](runs/release-1.3.rst) |
 
 Release 1.0 rebuilds from ebd0e20 with `make signoff SIGNOFF_RUN=signoff-04`, release 1.1 from d2fd44b with a plain
-`make signoff`, and release 1.2 from 53acc3a with `make signoff` and `make signoff GRADE=133`.
+`make signoff`, and releases 1.2 and 1.3 from their commits with `make signoff` and then `make signoff GRADE=133`.
 
-### 117.5 MHz grade, `cld_chip` (signoff-06)
+### 117.5 MHz grade, `cld_chip` (signoff-08)
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, all modes | closed | +0.058 ns worst (`shift`, `flash_dq[4]` to its falling-edge capture); `func` +0.202 ns | signoff-06 slack |
-| hold, slow and fast corners, all modes | closed | +0.132 ns worst (fast corner) | signoff-06 slack |
-| static IR drop per rail at 1.25 x peak power | 2% | 0.63% VDD, 0.52% VSS in the memory BIST (86.7 mW core); 0.51% and 0.40% in the miss storm (61.7 mW core) | signoff-06 ir, own check-power |
-| current density in straps and vias at 1.25 x peak | 70% of the LEF DC limit | 56.3% worst item (a cell's Metal1 pin, BIST) | own check-power on signoff-06 |
-| core clock insertion from the pad | 3.5 ns | 2.701 ns | own check on the layout of signoff-06 |
+| setup, slow corner, 5% OCV, all modes | closed | +0.058 ns worst (`shift`, `flash_dq[4]` to its falling-edge capture); `func` +0.202 ns | signoff-08 slack |
+| hold, slow and fast corners, all modes | closed | +0.132 ns worst (fast corner) | signoff-08 slack |
+| setup and hold with metal fill, every mode (own estimate: the drawn fill as a grounded net, on the slow side; sign-off's extraction reads no fill) | setup at the slow corner and hold at the slow and fast corners at least 0 | setup +0.299 ns `func`, +0.183 ns `shift`; hold +0.393 ns slow, +0.121 ns fast | own `make fill-timing` on the layout of signoff-08 |
+| static IR drop per rail at 1.25 x peak power | 2% | 0.63% VDD, 0.52% VSS in the memory BIST (86.7 mW core); 0.51% and 0.40% in the miss storm (61.7 mW core) | signoff-08 ir, own check-power |
+| current density in straps and vias at 1.25 x peak | 70% of the LEF DC limit | 56.3% worst item (a cell's Metal1 pin, BIST) | own check-power on signoff-08 |
+| core clock insertion from the pad | 3.5 ns | 2.701 ns | own check on the layout of signoff-08 |
 | core clock skew, SRAM clock pins included | 0.6 ns | 0.462 ns | same |
-| port skew (sign-off) | 0.6 ns func, 1.2 ns shift | 0.148 ns at `flash_dqs`, 0.826 ns in `shift` | signoff-06 clocks |
-| board load (10 pF, 9.5 pF on `flash_dq`) inside the pads' tables | pass | pass, 28 of 28 items | signoff-06 electrical |
+| port skew (sign-off) | 0.6 ns func, 1.2 ns shift | 0.148 ns at `flash_dqs`, 0.826 ns in `shift` | signoff-08 clocks |
+| board load (10 pF, 9.5 pF on `flash_dq`) inside the pads' tables | pass | pass, 28 of 28 items | signoff-08 electrical |
 | transition at the output pads' inputs | 0.25 ns (derived in the plan) | 0.104 ns | own check in `make final` |
-| core reset recovery and removal, slow corner | closed | recovery +2.200 ns in `func` (synchronizer to a BIST collar), removal +1.763 ns (own) | signoff-06 slack, own timing |
+| core reset recovery and removal, slow corner | closed | recovery +2.200 ns in `func` (synchronizer to a BIST collar), removal +1.763 ns (own); in `shift` the raw `core_rst_n` into the flash sequencer's `sck` register has +0.087 ns | signoff-08 slack, own timing |
 | miss path: request to queued flash command | 6 core cycles | 6 | lookup unit bench, assertion |
 | decode path: critical token to the word toward the host | 6 core cycles | 4 | decoder unit bench, assertion |
-| resident throughput, host words per 1000 host cycles | 950 | 1000 | signoff-06 bench `test=workload` |
-| cells without buffers, pads and macros | about 30,000; 60,000 at most | 32,191 (34,554 with buffers) | signoff-06 size |
-| die area | 7,507,600 um2 at most (2740 um square) | 7,507,600 um2 | signoff-06 goals |
-| utilization of the core, cells and SRAMs | 52% at the start, enlarged for the pads | 42.8% routed | signoff-06 placement |
-| DRC, LVS | clean | 0 violations, main, extra and density rules; LVS 26 of 26 | signoff-06 drc, lvs |
+| resident throughput, host words per 1000 host cycles | 950 | 1000 | signoff-08 bench `test=workload` |
+| cells without buffers, pads and macros | about 30,000; 60,000 at most | 32,191 (34,554 with buffers) | signoff-08 size |
+| die area | 7,507,600 um2 at most (2740 um square) | 7,507,600 um2 | signoff-08 goals |
+| utilization of the core, cells and SRAMs | 52% at the start, enlarged for the pads | 42.8% routed | signoff-08 placement |
+| DRC, LVS | clean | 0 violations, main, extra and density rules; LVS 26 of 26 | signoff-08 drc, lvs |
 
-### 133 MHz grade, `cld_chip_133` (signoff-07)
+### 133 MHz grade, `cld_chip_133` (signoff-09)
 
 The same bars, with the core clock at 7.5 ns in `func` and `bist` (goal `period_ns` at most 7.5) and the locked
 0.256 ns of setup uncertainty, 3.4% of the period.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, all modes | closed | +0.065 ns worst (`shift`, `flash_dq[3]` to its falling-edge capture); `func` +0.127 ns (a data bank's read) | signoff-07 slack |
-| hold, slow and fast corners, all modes | closed | +0.143 ns worst (fast corner) | signoff-07 slack |
-| static IR drop per rail at 1.25 x peak power | 2% | 0.73% VDD, 0.59% VSS in the memory BIST (98.5 mW core); 0.57% and 0.49% in the miss storm (70.0 mW core) | signoff-07 ir, own check-power |
-| current density in straps and vias at 1.25 x peak | 70% of the LEF DC limit | 60.0% worst item (a cell's Metal1 pin, BIST) | own check-power on signoff-07 |
-| core clock insertion from the pad | 3.5 ns | 2.486 ns | own check on the layout of signoff-07 |
-| core clock skew, SRAM clock pins included | 0.6 ns | 0.470 ns | same |
-| port skew (sign-off) | 0.6 ns func, 1.2 ns shift | 0.174 ns at `flash_dqs`, 1.046 ns in `shift` | signoff-07 clocks |
-| board load inside the pads' tables | pass | pass, 28 of 28 items | signoff-07 electrical |
+| setup, slow corner, 5% OCV, all modes | closed | +0.060 ns worst (`shift`, `flash_dq[3]` to its falling-edge capture); `func` +0.130 ns (a data bank's read) | signoff-09 slack |
+| hold, slow and fast corners, all modes | closed | +0.147 ns worst (fast corner) | signoff-09 slack |
+| setup and hold with metal fill, every mode (own estimate: the drawn fill as a grounded net, on the slow side; sign-off's extraction reads no fill) | as above | setup +0.147 ns `func`, +0.197 ns `shift`; hold +0.409 ns slow, +0.151 ns fast | own `make fill-timing` on the layout of signoff-09 |
+| static IR drop per rail at 1.25 x peak power | 2% | 0.72% VDD, 0.59% VSS in the memory BIST (98.2 mW core); 0.59% and 0.49% in the miss storm (69.7 mW core) | signoff-09 ir, own check-power |
+| current density in straps and vias at 1.25 x peak | 70% of the LEF DC limit | 63.0% worst item (a cell's Metal1 pin, BIST) | own check-power on signoff-09 |
+| core clock insertion from the pad | 3.5 ns | 2.483 ns | own check on the layout of signoff-09 |
+| core clock skew, SRAM clock pins included | 0.6 ns | 0.483 ns | same |
+| port skew (sign-off) | 0.6 ns func, 1.2 ns shift | 0.168 ns at `flash_dqs`, 1.039 ns in `shift` | signoff-09 clocks |
+| board load inside the pads' tables | pass | pass, 28 of 28 items | signoff-09 electrical |
 | transition at the output pads' inputs | 0.25 ns | 0.095 ns | own check in `make final` |
-| core reset recovery and removal, slow corner | closed | recovery +2.527 ns, removal +1.818 ns in `func` (own); sign-off's worst recovery +1.444 ns is the raw reset into its synchronizer | own timing, signoff-07 slack |
-| BIST on the final netlist at 7.5 ns, scan shift, four-state | pass | gate BIST pass from four starts, SCAN PASS 8 chains, FOURSTATE PASS | own netlist checks, signoff-07 gatesim |
+| core reset recovery and removal, slow corner | closed | recovery +1.300 ns, removal +1.587 ns in `func` (own); sign-off's `func` recovery +1.337 ns; in `shift` the raw `core_rst_n` into the flash sequencer's `sck` register has +0.188 ns | own timing, signoff-09 slack |
+| BIST on the final netlist at 7.5 ns, scan shift, four-state | pass | gate BIST pass from four starts, SCAN PASS 8 chains, FOURSTATE PASS | own netlist checks, signoff-09 gatesim |
 | miss path, decode path | 6, 6 core cycles | 6, 4 (same RTL) | unit benches |
-| resident throughput | 950 | 1000 at 7.5 ns | signoff-07 bench |
-| cells without buffers, pads and macros | 60,000 at most | 32,560 (34,493 with buffers) | signoff-07 size |
-| utilization | as above | 42.9% routed | signoff-07 placement |
-| DRC, LVS | clean | 0 violations; LVS 26 of 26 | signoff-07 drc, lvs |
+| resident throughput | 950 | 1000 at 7.5 ns | signoff-09 bench |
+| cells without buffers, pads and macros | 60,000 at most | 32,560 (34,493 with buffers) | signoff-09 size |
+| utilization | as above | 42.9% routed | signoff-09 placement |
+| DRC, LVS | clean | 0 violations; LVS 26 of 26 | signoff-09 drc, lvs |
 
 What the faster grade gains: a miss's critical word reaches the host 22.6 ns sooner on an idle chip, 891.2 against
 913.9 ns on average (89.1 against 91.4 host cycles) over 20 misses of the test image, index hits and misses, words 0 and
@@ -103,22 +112,24 @@ Closed: the specification and its review table, the protocol models, the referen
 (9705b7e, one RTL for both grades), the top-level bench and unit benches, coverage (100% of lines, 99.6% of branches),
 mutants (27 of 30, 17 of 20), equivalence, crossings, gate-level simulation and BIST on the final netlists, the
 constraints of all three modes at both periods, both layouts through routing, fill, seal ring and GDS, setup and hold at
-every corner, port skew, the board loads, routing, antennas, the grid, IR and current density for both power scenarios
-of both grades, DRC and LVS, the hand-off views of both grades, the pinout, the power page and the I/O supply estimate.
+every corner, setup and hold with the metal fill (own bound), port skew, the board loads, routing, antennas, the grid,
+IR and current density for both power scenarios of both grades, DRC and LVS, the hand-off views of both grades, the
+pinout, the power page and the I/O supply estimate.
 
 Nothing is open.
 
 Known weaknesses:
-- The `shift` window on `flash_dq` is narrow at both grades: +0.058 and +0.065 ns of setup at the falling-edge capture,
-  with the strobe registers 0.826 and 1.046 ns from the mean clock arrival against 1.2 ns allowed. The ECO's trim of
-  the hold chains keeps it positive ([runs/flow-18.rst](runs/flow-18.rst)).
-- With the metal fill as a grounded net, the 133 MHz grade misses setup in `func` by 0.267 ns on ten token-aligner
-  window endpoints (from the miss slots' decode position, 25 cells), where the extraction without fill gives +0.127 ns.
-  Grounded fill overstates floating fill's coupling, so this is an estimate, but the token aligner is the grade's
-  thinnest logic path. At 117.5 MHz the same estimate gives +0.135 ns in `func` and +0.009 ns in `shift`.
-- The core reset tree's nets take about 250 repair buffers after routing, so its latency is 3.5 to 4.9 ns, not the
-  lean tree's 2.5 ns; recovery still has more than 2 ns to spare ([runs/flow-18.rst](runs/flow-18.rst)).
-- The 133 MHz layout keeps one strobe-tree leaf buffer (`clkbuf_leaf_2__00561_`) that drives nothing.
+- The `shift` window on `flash_dq` is narrow at both grades: +0.058 and +0.060 ns of setup at the falling-edge capture,
+  with the strobe registers 0.826 and 1.039 ns from the mean clock arrival against 1.2 ns allowed. The ECO's trim of
+  the hold chains keeps it positive ([runs/flow-18.rst](runs/flow-18.rst)). Also in `shift`, the raw `core_rst_n` has
+  +0.087 and +0.188 ns of recovery at the flash sequencer's `sck` register in sign-off's timing.
+- Timing with metal fill is our own estimate: the drawn fill as one grounded net, which overstates floating fill's
+  coupling, extracted by the router's extractor with the kit's rules. Sign-off's extraction reads no fill. The fill's
+  keep-out follows the unfilled layout's slack (below 0.6 ns); a path that lost more than that to fill would not be
+  kept out, and `make signoff` would then fail on the bound ([runs/flow-19.rst](runs/flow-19.rst)).
+- The core reset tree's nets take about 230 repair buffers after routing, so its latency is about 4.9 ns, not the
+  lean tree's 2.5 ns. Recovery has +2.167 ns at 117.5 MHz but +1.300 ns at 133 MHz in `func` (own timing,
+  [runs/flow-18.rst](runs/flow-18.rst)).
 - Power is known at the typical corner only, for the miss storm and the memory BIST; the resident loop and scan shift
   are not measured. The sign-off command's SRAM power is 6 to 7 mW below what the enables' own duty gives
   ([doc/power_integrity.rst](doc/power_integrity.rst)).
@@ -150,7 +161,8 @@ rebuilds every stage from the committed files to the filled GDS, runs `signoff r
 (`signoff/cld_chip_storm.toml` or `cld_chip_133_storm.toml`, `--only power,ir`), and then our own checks (scan shift,
 four-state reset and BIST on the final netlist at the grade's period, IR at 1.25 times each scenario's power with
 current density, utilization, the unit benches with the two latency assertions and each check's bad inputs), the
-hand-off views with their read-backs, the timing with metal fill, the pinout and the I/O supply estimate, all written
+hand-off views with their read-backs, the timing with metal fill (which fails `make signoff` where setup at the slow
+corner, or hold at the slow or the fast corner, is below 0 in any mode), the pinout and the I/O supply estimate, all written
 under `build/`. `SIGNOFF_FLAGS=--record` renews the grade's rows of `runs/signoff.csv`. The committed pinout and the
 power page's tables are renewed from a finished run by name:
 
@@ -158,8 +170,8 @@ power page's tables are renewed from a finished run by name:
     make signoff GRADE=133 SIGNOFF_FLAGS=--record
     signoff run signoff/cld_chip.toml --release --out build/signoff_release
     signoff run signoff/cld_chip_133.toml --release --out build/signoff_release_133
-    make power-report CHECK_SIGNOFF=build/signoff/cld_chip POWER_RUN=signoff-06
-    make power-report GRADE=133 CHECK_SIGNOFF=build/signoff/cld_chip_133 POWER_RUN=signoff-07
+    make power-report CHECK_SIGNOFF=build/signoff/cld_chip POWER_RUN=signoff-08
+    make power-report GRADE=133 CHECK_SIGNOFF=build/signoff/cld_chip_133 POWER_RUN=signoff-09
     make pinout
 
 Other targets (each takes `GRADE=133`): `make synth`, `make floorplan`, `make place`, `make place-timing`,
