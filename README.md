@@ -43,7 +43,7 @@ bound is positive at both grades (rows "setup and hold with metal fill" below).
 
 The records are [runs/release-1.3.rst](runs/release-1.3.rst) and [runs/flow-19.rst](runs/flow-19.rst), and every
 figure below comes from signoff-08 or signoff-09 unless named otherwise. `signoff/pending` is empty. CI (`make ci`) on
-bd9faad passed 22 checks, with no failure and no listed miss.
+b0274ac passed 22 checks, with no failure and no listed miss, in 9 minutes from a fresh clone with an empty `HOME`.
 
 | release | build inputs | what changed |
 |---|---|---|
