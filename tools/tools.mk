@@ -20,3 +20,12 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$(3)" SYNTH_SDC=$(4) \
 # Equivalence of a netlist with the RTL: $(call equivalence,top,out folder,sources,netlist)
 equivalence = $(TOOLS_DIR)eqcheck.sh $(1) $(2) $(4) "$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" "$(3)" $(THREADS) \
   $(dir $(NETLIST))stages
+
+# An ECO patch mapped onto the cell types listed in a file, buffers aside, under constraints:
+# $(call map_patch,patch,netlist,cell list,sdc)
+LIBRARY_CELLS = $(shell sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p' $(CELL_SLOW_LIB))
+map_patch = dont_use=""; for cell in $(LIBRARY_CELLS); do \
+    test $$cell = sg13g2_buf_1 || grep -qx $$cell $(3) || dont_use="$$dont_use --dont-use $$cell"; \
+  done; \
+  gatesyn --top eco_patch --lib $(CELL_SLOW_LIB) --same-polarity --sdc $(4) $$dont_use -o $(2) $(1) > $(2:.v=.log) 2>&1 \
+  || { tail -20 $(2:.v=.log); false; }
