@@ -21,14 +21,26 @@ $(error GRADE is empty or 133, not $(GRADE))
 endif
 export CORE_PERIOD
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-# The grade's description for the bench, whose first clock is the core clock
-DESIGN_FILE := design$(GRADE_SUFFIX).json
+# Revisions: FLOW_VARIANT base builds the base layout, eco1 makes ECO 1 on the base's routed database
+# (eco.mk). The variant also names the stock flow's result folders.
+FLOW_VARIANT ?= base
+ifeq ($(FLOW_VARIANT),base)
+REVISION_SUFFIX :=
+else ifeq ($(FLOW_VARIANT),eco1)
+REVISION_SUFFIX := _eco1
+else
+$(error FLOW_VARIANT is base or eco1, not $(FLOW_VARIANT))
+endif
+# The grade's description for the bench, whose first clock is the core clock; the ECO's points into its
+# patched sources
+GRADE_DESIGN_FILE := design$(GRADE_SUFFIX).json
+DESIGN_FILE := $(if $(REVISION_SUFFIX),build/eco1$(GRADE_SUFFIX)/design.json,$(GRADE_DESIGN_FILE))
 # The slow corner's maximum RC: wire capacitance 12% above the platform's values, for the
 # flow's repairs and checks alike
 RC_CAPACITANCE_SCALE := 1.12
 TOP := cld_chip
-NAME := $(TOP)$(GRADE_SUFFIX)
-BUILD ?= build/flow$(GRADE_SUFFIX)
+NAME := $(TOP)$(GRADE_SUFFIX)$(REVISION_SUFFIX)
+BUILD ?= build/$(if $(REVISION_SUFFIX),eco1,flow)$(GRADE_SUFFIX)
 STAMPS := $(BUILD)/stamps
 
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
@@ -36,7 +48,9 @@ FLOW_SDC ?= constraints/func.sdc
 SDC_FILES := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 
 NETLIST := $(BUILD)/synth/$(TOP).v
-RESULTS := $(BUILD)/results/ihp-sg13g2/$(TOP)/base
+RESULTS := $(BUILD)/results/ihp-sg13g2/$(TOP)/$(FLOW_VARIANT)
+LOGS := $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/$(FLOW_VARIANT)
+BASE_RESULTS := build/flow$(GRADE_SUFFIX)/results/ihp-sg13g2/$(TOP)/base
 PLACED := $(BUILD)/place/$(TOP)
 ALL_LEFS := $(KIT_LEFS) $(SRAM_LEFS) $(PAD_LEFS)
 SLOW_LIBS := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(PAD_SLOW_LIB)
@@ -50,7 +64,7 @@ LAYOUT := $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: signoff-ci-grade design-grade check-design-grade
+.PHONY: signoff-ci-grade design-grade check-design-grade signoff-revision
 .PHONY: all synth floorplan place place-timing check-pad-inputs cts grt route final fill-timing equivalence early check-floorplan model cases-check signoff-ci ci signoff clean FORCE
 all: place-timing
 
@@ -68,8 +82,8 @@ RC_SCRIPTS := flow/slow_corner_rc.tcl flow/layer_rc.tcl flow/cut_resistance.tcl
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) flow/config.mk flow/kit.mk flow/pads.tcl $(RC_SCRIPTS) \
   flow/pad_ring.tcl flow/port_pins.tcl flow/macro_place.tcl flow/power_grid.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(SDC_FILES) flow/config.mk flow/scan.tcl $(RC_SCRIPTS) \
-  flow/scan_stitch.tcl flow/place_moves.tcl flow/sram_registers.tcl flow/flash_clock.tcl flow/pad_drivers.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
-PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl flow/reset_tree.tcl \
+  flow/scan_stitch.tcl flow/place_moves.tcl flow/sram_registers.tcl flow/flash_clock.tcl flow/pad_drivers.tcl flow/flash_registers.tcl flow/write_views.tcl flow/check_place.tcl flow/image.tcl
+PLACE_REPAIR_INPUTS := $(PLACED).def $(SDC_FILES) flow/config.mk flow/place_repair.tcl flow/spares.tcl flow/scan.tcl flow/reset_tree.tcl \
   flow/reset_sinks.tcl $(RC_SCRIPTS)
 
 $(eval $(call stage_sum,synth,$(SYNTH_INPUTS),$(RTL_SOURCES) $(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
@@ -115,6 +129,18 @@ PLACE_TIMING := $(BUILD)/timing/place
 
 $(RESULTS)/3_5_place_dp.odb: $(STAMPS)/place_repair.sum
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@DATABASE=$@ PLACES_OUT=$(SPARE_PLACES) $(LAYOUT) -log $(BUILD)/place/spares.log scripts/check_spares.tcl > /dev/null \
+	  || { grep FAIL $(BUILD)/place/spares.log; false; }
+
+# Spares against the plan, on any database; on the final one also against their places after placement
+SPARE_PLACES := $(RESULTS)/3_5_spares.places
+SPARE_DATABASE ?= $(RESULTS)/3_5_place_dp.odb
+SPARE_PLACES_REFERENCE ?=
+.PHONY: check-spares
+check-spares:
+	@mkdir -p $(BUILD)/checks
+	@DATABASE=$(SPARE_DATABASE) PLACES_REFERENCE=$(SPARE_PLACES_REFERENCE) $(LAYOUT) -log $(BUILD)/checks/spares.log \
+	  scripts/check_spares.tcl > /dev/null; status=$$?; grep -h "^pass\|^FAIL\|check_spares" $(BUILD)/checks/spares.log; test $$status = 0
 
 # Each mode's timing at the slow corner: $(call time_modes,database,report folder,tree built,spef).
 # At another corner, or against other limits: [,libraries,setup limit,hold limit,corner name]
@@ -265,19 +291,26 @@ FINAL_FILL_INPUTS := $(SDC_FILES) flow/fill.py flow/critical_nets.tcl flow/criti
 $(eval $(call stage_sum,final_fill,$(FINAL_FILL_INPUTS),$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD) \
   FILL_KEEPOUT_SLACK=$(FILL_KEEPOUT_SLACK) FILL_KEEPOUT_PATHS=$(FILL_KEEPOUT_PATHS) FILL_KEEPOUT_CLOCKS=$(FILL_KEEPOUT_CLOCKS)))
 
+# The kit's metal fill and the slow corner's SPEF
+kit_fill = cd $(RESULTS) && $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=6_final.gds -rd no_activ 6_final.gds \
+	  > $(LOGS)/6_metal_fill.log 2>&1 && cd $(CURDIR) && \
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_CAPACITANCE_SCALE) PF/' $(RESULTS)/6_final.spef > $(RESULTS)/6_final.max.spef
+# Our own fill, kept back from the wires of the nets in a list: $(call own_fill,nets)
+own_fill = $(PYTHON_EXE) flow/critical_wires.py $(RESULTS)/6_final.def $(1) $(FILL_KEEPOUT).wires && \
+	FILL_KEEPOUT=$(FILL_KEEPOUT).wires THREADS=$(THREADS) $(PYTHON_EXE) flow/fill.py $(RESULTS)/6_final.gds \
+	  $(RESULTS)/6_final.gds > $(LOGS)/6_fill.log 2>&1 \
+	  || { tail -4 $(LOGS)/6_fill.log; false; }
+
+ifeq ($(FLOW_VARIANT),base)
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(SEAL_RING) $(STAMPS)/final_fill.sum
 	$(ORFS) SEAL_GDS=$(abspath $(SEAL_RING)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	cd $(@D) && $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=6_final.gds -rd no_activ 6_final.gds \
-	  > $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/base/6_metal_fill.log 2>&1
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_CAPACITANCE_SCALE) PF/' $(RESULTS)/6_final.spef > $(RESULTS)/6_final.max.spef
+	$(kit_fill)
 	@$(critical_nets)
-	$(PYTHON_EXE) flow/critical_wires.py $(RESULTS)/6_final.def $(FILL_KEEPOUT).nets $(FILL_KEEPOUT).wires
-	FILL_KEEPOUT=$(FILL_KEEPOUT).wires THREADS=$(THREADS) $(PYTHON_EXE) flow/fill.py $(RESULTS)/6_final.gds \
-	  $(RESULTS)/6_final.gds > $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/base/6_fill.log 2>&1 \
-	  || { tail -4 $(abspath $(BUILD))/logs/ihp-sg13g2/$(TOP)/base/6_fill.log; false; }
+	$(call own_fill,$(FILL_KEEPOUT).nets)
+endif
 
 # The final report extracts at nominal RC; the checks take the slow corner's maximum, as sign-off does
-final: route $(RESULTS)/6_final.def
+final: $(if $(REVISION_SUFFIX),,route) $(RESULTS)/6_final.def
 	@sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_CAPACITANCE_SCALE) PF/' $(RESULTS)/6_final.spef > $(RESULTS)/6_final.max.spef
 	@$(call clock_check,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,$(RESULTS)/6_final.max.spef); \
 	  $(call time_modes,$(RESULTS)/6_final.odb,$(BUILD)/timing/route,1,$(RESULTS)/6_final.max.spef) && test $$status = 0
@@ -396,12 +429,20 @@ ci:
 # no part of the sign-off.
 SIGNOFF_OUT := build/signoff/$(NAME)
 SIGNOFF_FLAGS ?=
-CHECKS_OUT := build/checks$(GRADE_SUFFIX)
+CHECKS_OUT := build/checks$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 # A sign-off command run takes about 19 GB (12 GB in python, 7 GB in its DRC), and two at once ran the machine
 # out of memory. Each command run holds this lock, so two make signoff runs of either grade or checkout may
 # overlap in their flows and checks but take turns in the command.
 SIGNOFF_LOCK ?= /tmp/chafer-cld-signoff.lock
+# Both revisions of the grade, the base first, since ECO 1 starts from its routed database
 signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-revision FLOW_VARIANT=base || failed="$$failed base"; \
+	$(MAKE) --no-print-directory signoff-revision FLOW_VARIANT=eco1 || failed="$$failed eco1"; \
+	test -z "$$failed" || { echo "make signoff failed in:$$failed"; false; }
+
+# One revision: ECO 1's placement is the base's, so its utilization is read from the base's placed database
+signoff-revision:
 	@failed=""; \
 	$(MAKE) --no-print-directory final || failed="$$failed final"; \
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(NAME).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
@@ -411,17 +452,21 @@ signoff:
 	$(MAKE) --no-print-directory netlist-checks CHECKS_OUT=$(CHECKS_OUT) || failed="$$failed netlist-checks"; \
 	$(MAKE) --no-print-directory check-power CHECK_SIGNOFF=$(SIGNOFF_OUT) CHECK_SIGNOFF_SECOND=$(SIGNOFF_OUT)_storm \
 	  || failed="$$failed check-power"; \
-	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
+	$(if $(REVISION_SUFFIX),,$(MAKE) --no-print-directory check-spares SPARE_DATABASE=$(RESULTS)/6_final.odb \
+	  SPARE_PLACES_REFERENCE=$(SPARE_PLACES) || failed="$$failed check-spares";) \
+	$(MAKE) --no-print-directory check-utilization \
+	  $(if $(REVISION_SUFFIX),CHECK_PLACED=$(BASE_RESULTS)/3_place.odb CHECK_SYNTH_NETLIST=$(ECO_NETLIST)) \
+	  || failed="$$failed check-utilization"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory check-views-cases || failed="$$failed check-views-cases"; \
 	$(MAKE) --no-print-directory fill-timing || failed="$$failed fill-timing"; \
-	$(MAKE) --no-print-directory pinout PINOUT_OUTPUT=build/pinout$(GRADE_SUFFIX)/pinout.rst \
-	  PINOUT_LOG=build/pinout$(GRADE_SUFFIX)/pinout.log || failed="$$failed pinout"; \
+	$(MAKE) --no-print-directory pinout PINOUT_OUTPUT=build/pinout$(GRADE_SUFFIX)$(REVISION_SUFFIX)/pinout.rst \
+	  PINOUT_LOG=build/pinout$(GRADE_SUFFIX)$(REVISION_SUFFIX)/pinout.log || failed="$$failed pinout"; \
 	$(MAKE) --no-print-directory io-supply || failed="$$failed io-supply"; \
 	$(MAKE) --no-print-directory check-cases CHECK_SIGNOFF=$(SIGNOFF_OUT) || failed="$$failed check-cases"; \
 	OUT_DIR=$(CHECKS_OUT)/unit_core tests/unit/core/run.sh || failed="$$failed latency-lookup"; \
 	OUT_DIR=$(CHECKS_OUT)/unit_decode tests/unit/decode/run.sh || failed="$$failed latency-decode"; \
-	test -z "$$failed" || { echo "make signoff failed:$$failed"; false; }
+	test -z "$$failed" || { echo "make signoff failed in $(NAME):$$failed"; false; }
 
 clean:
 	rm -rf $(BUILD)
@@ -438,10 +483,13 @@ picture:
 # Hand-off views
 include views.mk
 
+# ECO 1 on the base database
+include eco.mk
+
 # Simultaneous switching at the I/O supplies: pad currents, the ring's drop and the package inductance, an
 # estimate from the pads' views, the board loads and the final DEF's pad ring
 IO_SUPPLY_DEF ?= $(RESULTS)/6_final.def
-IO_SUPPLY_OUT ?= build/io_supply$(GRADE_SUFFIX)
+IO_SUPPLY_OUT ?= build/io_supply$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 IO_SUPPLY_FAST_LIB ?= $(KIT_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 .PHONY: io-supply
 io-supply:
@@ -474,6 +522,10 @@ worst-paths:
 	@grep -h "FLW-013[01]" $(BUILD)/timing/worst/$(WORST_STAGE)_$(WORST_MODE).log
 
 # A miss's critical-word latency at both grades, on the RTL and the test image
-.PHONY: latency
+.PHONY: latency latency-eco
 latency:
 	OUT_DIR=build/latency tests/latency/run.sh
+
+# The same on ECO 1's patched sources
+latency-eco: $(ECO_DESIGN)
+	SOURCE_DIR=$(ECO_SOURCES) OUT_DIR=build/latency_eco1 tests/latency/run.sh

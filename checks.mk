@@ -3,7 +3,7 @@
 CHECK_FLOW = $(or $(BUILD),build/flow)
 # Logs and builds of these checks, one folder for each grade
 CHECKS_OUT ?= build/checks$(GRADE_SUFFIX)
-CHECK_NETLIST ?= $(CHECK_FLOW)/results/ihp-sg13g2/cld_chip/base/6_final.v
+CHECK_NETLIST ?= $(CHECK_FLOW)/results/ihp-sg13g2/cld_chip/$(FLOW_VARIANT)/6_final.v
 
 # The flow's chain list is written with the placed netlist, and a later placement rewrites it, so it is held
 # against the placed netlist only
@@ -134,9 +134,29 @@ check-cases:
 	$(call expect_failure,fill-timing-case,Unreadable fill shape); \
 	$(call expect_failure,fill-bound-case,misses the limit); \
 	$(call expect_failure,fill-touch-case,touch or overlap drawn metal); \
+	$(call expect_failure,keepout-case KEEPOUT_CASE_NETS=build/missing.nets,No such file); \
+	$(call expect_failure,check-spares SPARE_PLACES_REFERENCE=tests/cases/spares_unread.places,unread line); \
+	mkdir -p $(CHECKS_OUT) && sed '1s/^\([^ ]* [^ ]*\) [0-9]*/\1 0/' $(SPARE_PLACES) > $(CHECKS_OUT)/spares_moved.places; \
+	$(call expect_failure,check-spares SPARE_PLACES_REFERENCE=$(CHECKS_OUT)/spares_moved.places,FAIL  every spare of the reference); \
+	$(call expect_failure,keepout-case KEEPOUT_CASE_WIRES=tests/cases/fill_keepout_no_count.txt,expected the count line); \
+	$(MAKE) --no-print-directory keepout-case > $(CHECKS_OUT)/keepout_case.log 2>&1 && grep -q "^0 wire rectangles of 0 nets" \
+	  $(CHECKS_OUT)/keepout_case.log && echo "passes as it should: keepout-case on an empty net list" \
+	  || { tail -5 $(CHECKS_OUT)/keepout_case.log; echo "FAIL  keepout-case on an empty net list"; failed=1; }; \
 	$(call expect_failure,io-supply IO_SUPPLY_FAST_LIB=tests/cases/io_supply_no_fall_transition.lib \
 	  IO_SUPPLY_OUT=$(CHECKS_OUT)/io_supply_case,no fall_transition); \
 	test $$failed = 0
+
+# The fill keep-out of an empty net list, which is valid, on the final DEF, and the fill's reading of the
+# wires (it stops at the keep-out file, before the GDS is read)
+KEEPOUT_CASE_NETS ?= $(CHECKS_OUT)/keepout_case/empty.nets
+KEEPOUT_CASE_WIRES ?= $(CHECKS_OUT)/keepout_case/empty.wires
+.PHONY: keepout-case
+keepout-case:
+	@mkdir -p $(CHECKS_OUT)/keepout_case
+	@test -f $(KEEPOUT_CASE_NETS) || : > $(CHECKS_OUT)/keepout_case/empty.nets
+	$(PYTHON_EXE) flow/critical_wires.py $(RESULTS)/6_final.def $(KEEPOUT_CASE_NETS) $(CHECKS_OUT)/keepout_case/empty.wires
+	$(PYTHON_EXE) flow/fill.py build/missing.gds $(CHECKS_OUT)/keepout_case/unused.gds $(KEEPOUT_CASE_WIRES) 2>&1 \
+	  | tee $(CHECKS_OUT)/keepout_case/fill.log; grep -q "missing.gds" $(CHECKS_OUT)/keepout_case/fill.log
 
 # The fill list of a small layout whose fill crosses a wire
 .PHONY: fill-touch-case

@@ -1,7 +1,7 @@
 # Hand-off views of the chip from the final database. Each view is read back in the step that writes
 # it, by the tool that takes it, and a view that does not read back fails its step and is removed.
 
-VIEWS ?= build/views$(GRADE_SUFFIX)
+VIEWS ?= build/views$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_REPORTS = $(VIEWS)/reports
 

@@ -47,10 +47,30 @@ export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.45
 # SRAM read registers go beside their macros' output pins after global placement, the flash clock's
-# buffer beside its pad, and a driver beside every other output pad's input
+# buffer beside its pad, a driver beside every other output pad's input, and the flash port's output
+# registers beside their pads' drivers
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_moves.tcl
 export FLASH_CLOCK_BUFFER = sg13g2_buf_8
 export PAD_DRIVER = sg13g2_buf_8
+export FLASH_REGISTER_INSET = 20
+
+# Spare cells for metal-only fixes, placed after detailed placement in groups of the mix below (name and
+# cell), 2.5% of the logic cells in all, over tiles of 250 um by their logic, a control unit's flop counting
+# as ten cells. The mix follows the cells that synthesis gives control logic here (the plan derives it).
+export SPARE_SHARE = 0.025
+export SPARE_TILE = 250
+export SPARE_CONTROL_WEIGHT = 10
+export SPARE_CONTROL_UNITS = u_core.u_lookup.* u_core.u_order_queue.* u_core.u_resp.* u_core.u_flash_seq.* \
+  u_core.u_dict_load.* u_core.u_fill.* u_core.u_bist.* u_core.u_clk_rst.* u_core.[a-tv-z]*
+export SPARE_GROUP = nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nand2_2 sg13g2_nand2_1 \
+  nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1 inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 inv_2 sg13g2_inv_1 \
+  a21oi_0 sg13g2_a21oi_1 a21oi_1 sg13g2_a21oi_1 a21oi_2 sg13g2_a21oi_1 \
+  o21ai_0 sg13g2_o21ai_1 o21ai_1 sg13g2_o21ai_1 o21ai_2 sg13g2_o21ai_1 \
+  and2_0 sg13g2_and2_1 and2_1 sg13g2_and2_1 or2 sg13g2_or2_1 xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1 \
+  mux2 sg13g2_mux2_1 flop_0 sg13g2_dfrbp_1 flop_1 sg13g2_dfrbp_1 tie_hi sg13g2_tiehi
+export SPARE_TIE_FANOUT = 8
+export SPARE_DOMAIN_FLOPS = 8
+export SPARE_DOMAIN_MIN = 2
 
 # Core reset tree: a trunk from the synchronizer to a tap in each channel, band and the west column, and
 # below each tap a tree within the kit's fanout limit. It is built on the global placement before the

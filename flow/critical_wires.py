@@ -154,10 +154,9 @@ def read_wires(def_path, names, lef=TECH_LEF):
 
 
 def read_names(path):
+    """Net names, one a line. An empty list is valid: no setup path came under the keep-out slack."""
     with open(path) as file:
         names = [line.strip() for line in file if line.strip() and not line.startswith("#")]
-    if not names:
-        raise DefError(f"{path}: no net names")
     return list(dict.fromkeys(names))
 
 
@@ -170,6 +169,8 @@ if __name__ == "__main__":
         sys.exit(f"critical_wires: {error}")
     count = 0
     with open(sys.argv[3], "w") as file:
+        # The count line tells an empty list from a lost or cut file
+        file.write(f"# wires of {len(wires)} nets\n")
         for name, (rectangles, lengths) in wires.items():
             for rectangle in rectangles:
                 file.write(" ".join(str(value) for value in rectangle) + "\n")

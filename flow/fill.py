@@ -1,6 +1,7 @@
 # Activ, GatPoly and extra metal fill on the merged GDS, after the kit's metal fill
 
 import os
+import re
 import sys
 import time
 
@@ -102,7 +103,11 @@ def tiling(layout, top, frame, layers, tile):
 def read_keepout(path):
     wires = {name: db.Region() for name in STACK}
     with open(path) as file:
-        for number, line in enumerate(file, 1):
+        header = file.readline()
+        match = re.match(r"# wires of ([0-9]+) nets$", header.strip())
+        if not match:
+            sys.exit(f"{path} line 1: expected the count line '# wires of N nets', read: {header.strip()}")
+        for number, line in enumerate(file, 2):
             words = line.split()
             if not words:
                 continue
@@ -112,8 +117,9 @@ def read_keepout(path):
                 wires[words[0]].insert(db.Box(*(int(word) for word in words[1:])))
             except ValueError:
                 sys.exit(f"{path} line {number}: expected a metal layer and four integers, read: {line.strip()}")
-    if all(region.is_empty() for region in wires.values()):
-        sys.exit(f"{path}: no keep-out rectangles")
+    # No net under the keep-out slack is valid, and the fill then keeps back from nothing
+    if int(match.group(1)) > 0 and all(region.is_empty() for region in wires.values()):
+        sys.exit(f"{path}: {match.group(1)} nets but no keep-out rectangles")
     return wires
 
 

@@ -3,6 +3,29 @@
 # into the falling-edge flops at the chain heads) would first be seen after routing. Each mode
 # gets a scene of its own, and one repair serves them all before the clock tree.
 
+# Spares go into free sites after the first detailed placement, every other cell locked meanwhile, so the
+# placement around them stays as it was; from then on they are fixed
+source [file join [file dirname [info script]] spares.tcl]
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+utl::info FLW 221 "Spares fixed in place: $spares, placement violations [check_placement -verbose]."
+
 foreach sdc $::env(MODE_SDCS) {
   set mode [file rootname [file tail $sdc]]
   read_sdc -mode $mode $sdc

@@ -19,7 +19,9 @@ proc check {condition text} {
 # Settings as the flow's make include gives them
 set settings [dict create]
 set channel [open $flow_dir/config.mk]
-foreach line [split [read $channel] \n] {
+set text [read $channel]
+regsub -all {\\\n\s*} $text " " text
+foreach line [split $text \n] {
   if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
     dict for {known known_value} $settings {
       set value [string map [list "\$($known)" $known_value] $value]
@@ -173,6 +175,9 @@ set chain_count [dict get $settings SCAN_CHAINS]
 set flops [dict create]
 set plain 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[is_scan_flop $inst]} {
     dict set flops [$inst getName] 0
   } elseif {[dict exists [scan_twins] [[$inst getMaster] getName]]} {

@@ -49,9 +49,14 @@ check unit_bist tests/unit/bist/run.sh
 check signoff_function make signoff-ci
 check grade_design make check-design-grade
 check signoff_function_133 make signoff-ci-grade
+check eco_patches make eco-sources
+check eco_patch_case make eco-patch-case
+check unit_eco_patch tests/unit/eco_patch/run.sh
+check signoff_function_eco1 make signoff-ci-eco
 check bench_slots tests/slots/run.sh
 check flow_place make place
 check placement_timing make place-timing
+check spares make check-spares
 check equivalence make equivalence
 check signoff_early make early
 check floorplan_targets make check-floorplan
@@ -59,6 +64,7 @@ check scan_shift make check-scan CHECK_NETLIST=build/flow/place/cld_chip.v
 check four_state make check-fourstate CHECK_NETLIST=build/flow/place/cld_chip.v
 check flow_place_133 make place GRADE=133
 check placement_timing_133 make place-timing GRADE=133
+check spares_133 make check-spares GRADE=133
 check signoff_early_133 make early GRADE=133
 
 echo "failed:${failures:- none}"

@@ -1,11 +1,13 @@
 #!/bin/bash
 # Critical-word latency of a miss at both speed grades
 # usage: tests/latency/run.sh [+plusarg ...]   (OUT_DIR=folder for the build and logs, default build/latency;
+# SOURCE_DIR=folder that holds rtl/ and tb/, default the checkout, for example an ECO's patched copy;
 # the plusargs go to both grades' runs, for example +phases=8)
 set -u
 
 cd "$(dirname "$0")/../.."
 out=${OUT_DIR:-build/latency}
+source_dir=${SOURCE_DIR:-.}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 fail() {
@@ -41,8 +43,8 @@ mkdir -p "$out"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
         -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-ASSIGNIN -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$out/obj" \
         --top-module cld_latency_tb -o bench --x-initial unique --x-assign unique -j 4 \
-        -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" -Itb "${kit_models[@]}" rtl/*.v \
-        tb/cld_tb_pkg.sv tb/cld_flash_model.sv tb/cld_host_model.sv tests/latency/latency_tb.sv \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" -I"$source_dir/tb" "${kit_models[@]}" "$source_dir"/rtl/*.v \
+        "$source_dir"/tb/cld_tb_pkg.sv "$source_dir"/tb/cld_flash_model.sv "$source_dir"/tb/cld_host_model.sv tests/latency/latency_tb.sv \
         > "$out/build.log" 2>&1; then
     tail -n 20 "$out/build.log"
     fail "the bench does not build (see $out/build.log)"

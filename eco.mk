@@ -1,0 +1,108 @@
+# ECO 1: ten dummy flash_sck cycles on flash reads, as a metal-only change on the signed-off base
+
+# The frozen RTL and bench with the ECO's patches applied, in each grade's ECO folder
+ECO_BUILD := build/eco1$(GRADE_SUFFIX)
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_BUILD)/design.json
+
+.PHONY: eco-sources
+eco-sources: $(ECO_DESIGN)
+$(ECO_DESIGN): $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard tb/*) $(GRADE_DESIGN_FILE) scripts/eco_design.tcl
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/"; false; }
+	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	@cp -r rtl tb $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch > $(ECO_SOURCES)/$$(basename $$patch).log \
+	  || { cat $(ECO_SOURCES)/$$(basename $$patch).log; echo "eco: $$patch does not apply to the frozen sources"; exit 1; }; \
+	  echo "eco: $$patch applied"; \
+	done
+	@tclsh scripts/eco_design.tcl $(GRADE_DESIGN_FILE) $(ECO_SOURCES) $@
+
+# The patched RTL synthesised as the base was, for the patch's cones and for equivalence
+ECO_NETLIST := $(ECO_BUILD)/resynthesis/$(TOP).v
+ECO_RTL = $(sort $(wildcard $(ECO_SOURCES)/rtl/*.v))
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_DESIGN) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk
+	@mkdir -p $(@D)
+	@echo "synthesis of the patched RTL: $(words $(ECO_RTL)) files, $(FLOW_SDC)"
+	@$(call synthesize,$(TOP),$(@D),$(abspath $(ECO_RTL)),$(abspath $(FLOW_SDC)))
+
+ifeq ($(FLOW_VARIANT),eco1)
+# The spare groups' gates, from the flow's settings
+SPARE_GROUP := $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' flow/config.mk | sed -n 's/^export SPARE_GROUP = //p')
+SPARE_GATE_CELLS := $(sort $(filter-out sg13g2_dfrbp% sg13g2_tie%,$(filter sg13g2_%,$(SPARE_GROUP))))
+# The change is routed on Metal2 to Metal4, so Metal5 and the top metals stay as they are (the plan)
+ECO_LAYERS := Metal2-Metal4
+ECO_PATCH := $(BUILD)/patch
+ECO_START := $(BASE_RESULTS)/6_final.odb
+BASE_NETLIST := build/flow$(GRADE_SUFFIX)/synth/$(TOP).v
+
+# The patch: the patched RTL's changed cones against the base's final netlist, then mapped onto the spares' cells
+$(ECO_PATCH)/patch.tsv: $(ECO_NETLIST) $(ECO_START) flow/eco_patch.py flow/eco_locations.tcl
+	@test -s $(ECO_START) || { echo "eco: no base database $(ECO_START); make the base first"; false; }
+	@mkdir -p $(@D)
+	DATABASE=$(ECO_START) OUTPUT=$(@D)/locations.tsv $(LAYOUT) -log $(@D)/locations.log flow/eco_locations.tcl > /dev/null
+	$(PYTHON_EXE) flow/eco_patch.py $(addprefix --black-box-liberty ,$(SRAM_SLOW_LIBS) $(PAD_SLOW_LIB)) \
+	  $(BASE_NETLIST) $(ECO_NETLIST) $(BASE_RESULTS)/6_final.v $(CELL_SLOW_LIB) $(@D)/locations.tsv $(@D)
+
+# Mapped onto the spares' gates within that budget, and mapped again without each cell that the spares within ECO_RADIUS um of the
+# changed pins run out of, until the patch fits them (at most four rounds). Where no round fits, the first round's
+# mapping stands and each gate takes the nearest free spare of its cell, however far (run eco1-01).
+ECO_RADIUS := 400
+ECO_ROUNDS := 1 2 3 4
+# The patch's budget: its inputs' arrival and its outputs' required times in the base's routed timing (func, slow)
+$(ECO_PATCH)/budget.sdc: $(ECO_PATCH)/patch.tsv flow/eco_budget.tcl
+	@DATABASE=$(ECO_START) SDC=$(dir $(FLOW_SDC))func.sdc SPEF=$(BASE_RESULTS)/6_final.max.spef PATCH_PORTS=$< \
+	  OUTPUT=$@ PATCH_PERIOD=20 RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE) PLATFORM_DIR=$(KIT_DIR) LIBS="$(SLOW_LIBS)" \
+	  $(LAYOUT) -log $(@D)/budget.log flow/eco_budget.tcl > /dev/null || { tail -5 $(@D)/budget.log; false; }
+	@grep -h "FLW-0244" $(@D)/budget.log
+
+$(ECO_PATCH)/mapped.v: $(ECO_PATCH)/patch.tsv $(ECO_PATCH)/budget.sdc flow/eco_fit.py
+	@test -n "$(SPARE_GATE_CELLS)" || { echo "eco: no spare gates in flow/config.mk"; false; }
+	@printf '%s\n' $(SPARE_GATE_CELLS) > $(ECO_PATCH)/cells.txt
+	@fits=0; for round in $(ECO_ROUNDS); do \
+	  $(call map_patch,$(ECO_PATCH)/patch.v,$(ECO_PATCH)/round$$round.v,$(ECO_PATCH)/cells.txt,$(ECO_PATCH)/budget.sdc) || exit 1; \
+	  over=$$($(PYTHON_EXE) flow/eco_fit.py $(ECO_PATCH)/locations.tsv $(ECO_PATCH)/patch.tsv $(ECO_PATCH)/round$$round.v \
+	    $(ECO_RADIUS) "$(SPARE_GROUP)"); status=$$?; \
+	  if test $$status = 0; then fits=1; cp $(ECO_PATCH)/round$$round.v $@; break; fi; \
+	  test $$status = 3 || exit 1; \
+	  echo "eco: round $$round needs more $$over than the spares near the change"; \
+	  for cell in $$over; do sed -i "/^$$cell$$/d" $(ECO_PATCH)/cells.txt; done; \
+	  grep -q . $(ECO_PATCH)/cells.txt && grep -qx 'sg13g2_inv_1' $(ECO_PATCH)/cells.txt \
+	    && grep -qx 'sg13g2_nand2_1\|sg13g2_nor2_1' $(ECO_PATCH)/cells.txt || break; \
+	done; \
+	test $$fits = 1 || { cp $(ECO_PATCH)/round1.v $@; \
+	  echo "eco: WARNING the patch does not fit the spares within $(ECO_RADIUS) um; round 1 stands, on the nearest spares"; }
+	@grep -o '^ *sg13g2_[a-z0-9_]*' $@ | sort | uniq -c
+
+# The patch wired into spares of the base's routed database, and its nets routed
+$(RESULTS)/6_1_fill.odb: $(ECO_PATCH)/mapped.v flow/eco_connect.tcl
+	@mkdir -p $(@D) $(LOGS)
+	DATABASE=$(ECO_START) PATCH_PORTS=$(ECO_PATCH)/patch.tsv MAPPED=$(ECO_PATCH)/mapped.v OUT=$(ECO_PATCH)/eco OUTPUT=$@ \
+	  ECO_LAYERS=$(ECO_LAYERS) $(shell sed -n 's/^export \(MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\) = \(.*\)/\1="\2"/p' flow/config.mk) \
+	  $(LAYOUT) -log $(ECO_PATCH)/eco.log flow/eco_connect.tcl > /dev/null || { tail -20 $(ECO_PATCH)/eco.log; false; }
+	@grep -h "FLW-024[01]\]" $(ECO_PATCH)/eco.log
+	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/6_1_fill.sdc $(RESULTS)/
+
+# The final database and GDS as the base's, with the base's fill keep-out nets, so that the fill beside every
+# other net stays as it was
+$(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb $(SEAL_RING)
+	$(ORFS) SEAL_GDS=$(abspath $(SEAL_RING)) do-6_final.sdc do-6_report do-gds
+	$(kit_fill)
+	cp $(BASE_RESULTS)/6_fill_keepout.nets $(FILL_KEEPOUT).nets
+	$(call own_fill,$(FILL_KEEPOUT).nets)
+endif
+
+# A patch that no longer applies to the frozen sources must stop the copy
+.PHONY: eco-patch-case
+eco-patch-case:
+	@out=$$($(MAKE) --no-print-directory eco-sources ECO_PATCHES=tests/cases/eco_stale.patch ECO_BUILD=build/eco_case 2>&1); \
+	if test $$? -ne 0 && echo "$$out" | grep -q "does not apply"; then echo "fails as it should: a stale patch"; \
+	else echo "$$out" | tail -5; echo "FAIL  a stale patch was applied"; false; fi
+
+# The patched bench on the patched RTL, as sign-off runs it
+.PHONY: signoff-ci-eco
+signoff-ci-eco: $(ECO_DESIGN)
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX)_eco1.toml --only lock,design,bench --out build/signoff_ci$(GRADE_SUFFIX)_eco1 -j 8

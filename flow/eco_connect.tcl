@@ -1,0 +1,346 @@
+# Metal-only ECO: the patch, mapped onto the spare cells' types, wired into spares of the routed base
+#
+# Each gate of the mapped patch takes the free spare of its cell that stands nearest the changed
+# registers; a spare is free while every input is on a spare tie net and its output drives nothing.
+# The changed registers' data pins leave their old nets for the patch's outputs. Every net whose pins
+# change loses its wires and is routed again on ECO_LAYERS; the router keeps every other wire where it is.
+
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set out $::env(OUT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# Patch ports: inputs are nets of the base, outputs drive pins of the base
+set inputs [dict create]
+set outputs [dict create]
+set channel [open $::env(PATCH_PORTS)]
+foreach line [split [read -nonewline $channel] \n] {
+  if {[string match #* $line] || $line == ""} {
+    continue
+  }
+  set fields [split $line \t]
+  lassign $fields direction port name
+  if {$direction == "input"} {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      utl::error FLW 230 "ECO: no net $name in the base for patch input $port."
+    }
+    dict set inputs $port $net
+  } elseif {$direction == "output"} {
+    lassign [split $name /] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL" || [$inst findITerm $pin_name] == "NULL"} {
+      utl::error FLW 231 "ECO: no pin $name in the base for patch output $port."
+    }
+    dict lappend outputs $port [$inst findITerm $pin_name]
+  } else {
+    utl::error FLW 232 "ECO: unread line in $::env(PATCH_PORTS): $line"
+  }
+}
+
+# The mapped patch: cell instances and plain assignments
+set channel [open $::env(MAPPED)]
+set text [read $channel]
+close $channel
+regsub -all {/\*.*?\*/} $text {} text
+regsub -all {//[^\n]*} $text {} text
+set gates {}
+foreach {all cell name body} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\)\s*;} $text] {
+  set pins [dict create]
+  foreach {all pin wire} [regexp -all -inline {\.(\w+)\s*\(\s*([^)\s]*)\s*\)} $body] {
+    dict set pins $pin $wire
+  }
+  lappend gates [list $cell $name $pins]
+}
+set aliases [dict create]
+foreach {all left right} [regexp -all -inline {assign\s+(\S+)\s*=\s*([^;\s]+)\s*;} $text] {
+  dict set aliases $left $right
+}
+set statements [llength [regexp -all -inline {;} $text]]
+set declared [llength [regexp -all -inline {\m(?:module|input|output|wire)\M[^;]*;} $text]]
+if {$statements != [llength $gates] + [dict size $aliases] + $declared} {
+  utl::error FLW 233 "ECO: $::env(MAPPED) holds statements other than cells, assignments and declarations."
+}
+
+# A buffer of the mapping is a plain connection
+set kept {}
+foreach gate $gates {
+  lassign $gate cell name pins
+  if {[string match sg13g2_buf_* $cell]} {
+    dict set aliases [dict get $pins X] [dict get $pins A]
+  } else {
+    lappend kept $gate
+  }
+}
+set gates $kept
+proc resolve {wire} {
+  upvar 1 aliases aliases
+  set seen 0
+  while {[dict exists $aliases $wire]} {
+    set wire [dict get $aliases $wire]
+    if {[incr seen] > 1000} {
+      utl::error FLW 234 "ECO: the mapped patch's assignments form a loop at $wire."
+    }
+  }
+  return $wire
+}
+
+# Where the patch goes: the centre of the changed registers
+set sum_x 0
+set sum_y 0
+set count 0
+dict for {port iterms} $outputs {
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+}
+if {$count == 0} {
+  utl::error FLW 235 "ECO: the patch changes no pin."
+}
+set anchor_x [expr {$sum_x / $count}]
+set anchor_y [expr {$sum_y / $count}]
+
+# Free spares by cell, nearest first
+proc free_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] != "CLK"} {
+      if {$net == "NULL" || ![string match spare_*_low* [$net getName]]} {
+        return 0
+      }
+    } elseif {[$iterm isOutputSignal] && $net != "NULL" && [llength [$net getITerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [free_spare $inst]} {
+    lassign [$inst getLocation] x y
+    dict lappend free [[$inst getMaster] getName] [list [expr {hypot($x - $anchor_x, $y - $anchor_y)}] $inst]
+  }
+}
+dict for {cell spares} $free {
+  dict set free $cell [lsort -real -index 0 $spares]
+}
+
+# Net of a patch wire: a base net for an input, a new net otherwise
+set nets [dict create]
+set touched [dict create]
+proc wire_net {wire} {
+  upvar 1 inputs inputs nets nets block block touched touched
+  if {[dict exists $inputs $wire]} {
+    set net [dict get $inputs $wire]
+  } elseif {[dict exists $nets $wire]} {
+    set net [dict get $nets $wire]
+  } else {
+    set net [odb::dbNet_create $block eco1_[string map {\\ {} [ _ ] {} . _} $wire]]
+    dict set nets $wire $net
+  }
+  dict set touched [$net getName] $net
+  return $net
+}
+
+# A constant 1: the output net of the nearest spare tie-high, made at its first use
+set high_net NULL
+proc tie_high {} {
+  upvar 1 free free high_net high_net block block inputs inputs
+  if {$high_net == "NULL"} {
+    if {![dict exists $free sg13g2_tiehi] || [llength [dict get $free sg13g2_tiehi]] == 0} {
+      utl::error FLW 238 "ECO: the patch needs a constant 1, and no spare tie-high is free."
+    }
+    set tie [lindex [dict get $free sg13g2_tiehi] 0 1]
+    dict set free sg13g2_tiehi [lrange [dict get $free sg13g2_tiehi] 1 end]
+    set high_net [odb::dbNet_create $block eco1_tie_hi]
+    $tie setDoNotTouch 0
+    [$tie findITerm L_HI] connect $high_net
+    $tie setDoNotTouch 1
+  }
+  dict set inputs eco1_tie_hi $high_net
+  return eco1_tie_hi
+}
+
+# Gates in the order of their inputs, so that each gate's inputs are placed before it
+set output_pins {X Y}
+set driven [dict create]
+foreach gate $gates {
+  lassign $gate cell name pins
+  dict for {pin wire} $pins {
+    if {$pin in $output_pins} {
+      dict set driven [resolve $wire] $name
+    }
+  }
+}
+set ordered {}
+set done [dict create]
+while {[llength $ordered] < [llength $gates]} {
+  set progress 0
+  foreach gate $gates {
+    lassign $gate cell name pins
+    if {[dict exists $done $name]} {
+      continue
+    }
+    set ready 1
+    dict for {pin wire} $pins {
+      set wire [resolve $wire]
+      if {$pin ni $output_pins && [dict exists $driven $wire] && ![dict exists $done [dict get $driven $wire]]} {
+        set ready 0
+      }
+    }
+    if {$ready} {
+      lappend ordered $gate
+      dict set done $name 1
+      set progress 1
+    }
+  }
+  if {!$progress} {
+    utl::error FLW 242 "ECO: the mapped patch has a loop."
+  }
+}
+
+# Each gate takes the free spare of its cell nearest the centre of its inputs' drivers and the changed
+# registers, so that the patch's wires stay short
+set place_of [dict create]
+proc input_points {pins} {
+  upvar 1 inputs inputs place_of place_of driven driven output_pins output_pins aliases aliases
+  set points {}
+  dict for {pin wire} $pins {
+    set wire [resolve $wire]
+    if {$pin in $output_pins} {
+      continue
+    }
+    if {[dict exists $driven $wire] && [dict exists $place_of [dict get $driven $wire]]} {
+      lappend points [dict get $place_of [dict get $driven $wire]]
+    } elseif {[dict exists $inputs $wire]} {
+      foreach iterm [[dict get $inputs $wire] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend points [[$iterm getInst] getLocation]
+        }
+      }
+    }
+  }
+  return $points
+}
+
+# The patch gates onto spares
+set used {}
+set held_cells {}
+set held_nets {}
+foreach gate $ordered {
+  lassign $gate cell name pins
+  if {![dict exists $free $cell] || [llength [dict get $free $cell]] == 0} {
+    utl::error FLW 236 "ECO: no free spare $cell left for patch gate $name."
+  }
+  set points [concat [input_points $pins] [list [list $anchor_x $anchor_y]]]
+  set target_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set target_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set best 0
+  set best_distance Inf
+  set candidates [dict get $free $cell]
+  for {set index 0} {$index < [llength $candidates]} {incr index} {
+    lassign [[lindex $candidates $index 1] getLocation] x y
+    set distance [expr {hypot($x - $target_x, $y - $target_y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  set spare [lindex $candidates $best 1]
+  dict set free $cell [lreplace $candidates $best $best]
+  dict set place_of $name [$spare getLocation]
+  lappend used [list $name $cell [$spare getName] [format %.0f [expr {$best_distance / 1000.0}]]]
+  # The spare and its tie nets are kept from repair; the mark is lifted for the wiring and set again below
+  $spare setDoNotTouch 0
+  foreach iterm [$spare getITerms] {
+    if {[$iterm getNet] != "NULL" && [[$iterm getNet] isDoNotTouch]} {
+      [$iterm getNet] setDoNotTouch 0
+      lappend held_nets [$iterm getNet]
+    }
+  }
+  lappend held_cells $spare
+  dict for {pin wire} $pins {
+    set iterm [$spare findITerm $pin]
+    if {$iterm == "NULL"} {
+      utl::error FLW 237 "ECO: spare [$spare getName] has no pin $pin."
+    }
+    set wire [resolve $wire]
+    if {[regexp {^1'[bh]0$} $wire]} {
+      continue
+    }
+    if {[regexp {^1'[bh]1$} $wire]} {
+      set wire [tie_high]
+    }
+    set old [$iterm getNet]
+    if {$old != "NULL"} {
+      dict set touched [$old getName] $old
+      $iterm disconnect
+    }
+    $iterm connect [wire_net $wire]
+  }
+}
+
+# The changed pins onto the patch's outputs
+set moved {}
+dict for {port iterms} $outputs {
+  set wire [resolve $port]
+  foreach iterm $iterms {
+    set old [$iterm getNet]
+    if {$old != "NULL"} {
+      dict set touched [$old getName] $old
+      $iterm disconnect
+    }
+    if {[regexp {^1'[bh]([01])$} $wire -> value]} {
+      utl::error FLW 239 "ECO: patch output $port is the constant $value; tie it by hand."
+    }
+    $iterm connect [wire_net $wire]
+    lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {$old == "NULL" ? "-" : [$old getName]}] -> [[$iterm getNet] getName]"
+  }
+}
+
+# Every touched net loses its wires; nets left without pins go
+set report [open $out.connect.txt w]
+set list [open $out.nets w]
+dict for {name net} $touched {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    puts $report "net removed $name"
+    odb::dbNet_destroy $net
+    continue
+  }
+  puts $list $name
+}
+close $list
+foreach entry $used {
+  puts $report "gate [join $entry { }]"
+}
+foreach entry $moved {
+  puts $report "pin $entry"
+}
+close $report
+
+utl::info FLW 240 "ECO: [llength $used] patch gates on spares, [llength $moved] pins moved, [dict size $touched] nets touched."
+
+# Only the touched nets are routed, on the ECO's layers
+set routed [lmap name [split [read -nonewline [open $out.nets]] \n] {get_nets $name}]
+set_net_routing -layers $::env(ECO_LAYERS) $routed
+global_route -end_incremental
+detailed_route -no_timing -output_drc $out.drc.rpt -verbose 1
+utl::info FLW 241 "ECO: [check_antennas] antenna violations, [check_wiring] wiring faults after routing."
+
+# The used spares and their tie nets are kept from repair again
+foreach spare $held_cells {
+  $spare setDoNotTouch 1
+}
+# (a tie net keeps its tie cell, so none of them was removed)
+foreach net [lsort -unique $held_nets] {
+  $net setDoNotTouch 1
+}
+write_db $::env(OUTPUT)
