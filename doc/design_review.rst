@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, by reading concrete cases through it and
-recomputing its budgets. A second review added the cases from 14 on. Each row gives the failing case, its severity, the fix
+recomputing its budgets. A second review added the cases from 14 on, and a third, of ECO 1 and the spare cells, those from
+19 on. Each row gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. A cover marked *planned* does not exist yet. The bench
 runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
 
@@ -135,3 +136,64 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - Lookup issue is blocked in any cycle that writes the index arrays, as for a tag write.
      - pipeline model; lookup unit bench; bench ``test=protocol`` (the record write of an index miss on group 5
        meets lookups of groups 6 and 7, swept over 0 to 20 host cycles)
+   * - 19
+     - ECO 1's patch, mapped onto the spares' cells, misses setup by far: the 58 gates of the patched netlist's cones
+       become 73 spare gates (16 ``o21ai``, 13 ``a21oi``, 9 ``and2``, ...), and since a group holds one of each of the
+       first three, they take 16 groups up to 674 um from the counter. The path from the command FIFO's word through
+       14 spare gates in 9 groups to ``remaining[12]`` arrives at 14.72 ns against 7.36 ns required at 8.51 ns.
+     - serious
+     - Open: ECO 1 stays listed until a patch meets timing. Only 6 groups lie within 300 um of the counter. The next
+       attempts bound the mapping to the cells of the nearest groups, and compute the patch over the old data inputs
+       (an increment by 4 of the old sum when a read starts) in place of the new adder's cones.
+     - the ECO's timing in every mode and corner (``make signoff``, revision ``eco1``); ``signoff/pending``
+   * - 20
+     - The spare gates and their tie nets are kept from repair, so the ECO's wiring stopped at the first spare
+       (``ODB-0369``).
+     - serious
+     - The ECO lifts the mark on the spares that it uses and on their tie nets, wires and routes them, and sets it again.
+     - the ECO step of ``make signoff``; ``make check-spares`` on the base
+   * - 21
+     - The patch computation could not read the netlist's SRAMs and pads, and looked up the layout's bracketed names with
+       their escapes, so it stopped before any patch.
+     - serious
+     - The SRAM and pad Liberty files are given as black boxes, and the layout's names are written as the netlist writes
+       them.
+     - the ECO step of ``make signoff``; ECO patch unit bench (bracketed names *planned*)
+   * - 22
+     - The spares change the base layout, so release 1.3's sign-off does not describe the database that ECO 1 starts
+       from.
+     - serious
+     - The base with spares is signed off as release 1.4's base before the ECO, and the ECO's ``[frozen]`` start is that
+       database.
+     - ``make signoff``, which signs off the base and then the ECO
+   * - 23
+     - The plan offered a tie-high for a patch's constant 1, which the ECO refused, and a spare flop for a new state bit,
+       which the patch computation refuses.
+     - minor
+     - A constant 1 now takes the nearest free spare tie-high. A new register still stops the patch computation, so the
+       spare flops serve only a patch written by hand.
+     - *planned*: an ECO unit case with a constant 1
+   * - 24
+     - At 10 dummy cycles a 10-byte line's read and gap take 42 host cycles, more than the 40 of one miss and four hits in
+       the miss storm, so in ECO 1 the flash sets the storm's pace and its power can differ.
+     - minor
+     - The storm's power and drop are measured again on ECO 1's layout.
+     - ``signoff/cld_chip_eco1_storm.toml`` (power and drop of the ECO's storm)
+   * - 25
+     - No bench run resets both domains together in one of the four new dummy edges (23 to 26).
+     - minor
+     - None needed for the design: a reset ends a read at once in any edge, as in the other dummy edges. A run at edge 24
+       would show it.
+     - bench ``test=reset_core`` and ``test=reset_sweep`` on ECO 1 (edges around the dummy phase); both together at edge
+       24 *planned*
+
+The third review also worked through these cases without a fault. The longest read, the dictionary's 4,096 bytes, takes
+4,124 edges, within the 13-bit counter, and the shortest 30. The strobe capture's clear is still released one host cycle
+before ``flash_cs_n`` falls, and its first strobe edge now comes about 263 ns later in place of 223 ns. The gap stays four
+host cycles. A host reset, a core reset or both in the dummy phase end the read at once and leave the capture unarmed, and
+the next read loads the counter afresh. No core-side counter depends on flash cycles, so the latencies in core cycles hold,
+and a miss and the dictionary load each take 40 ns longer. The patch changes only the data inputs of the ``remaining``
+scan flops, so the chains stay as they are, and the spare flops are held in reset with their data tied low, so they are
+known in the four-state check. The ECO bench passes every run on the ECO's RTL and netlist, and fails on the base's
+with the dummy-count error.
+

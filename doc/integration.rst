@@ -409,6 +409,21 @@ of that bench whose bits change 8 ns after the rising edge. It gave the last col
 checks. The order of flops in each chain is in the flow's chain report, ``scan_chains.rpt``. No test patterns beyond the
 shift check have been generated.
 
+Revisions and ECO 1
+-------------------
+
+The chip has two revisions, the base and ECO 1, which differ only in the dummy phase of a flash read: 8 ``flash_sck``
+cycles in the base and 10 in ECO 1 (`interface.rst <interface.rst>`_, "Flash port"). ECO 1 is for octal flashes whose
+read latency at 50 MHz in octal DDR mode needs 10 dummy cycles. The flash's own dummy-cycle setting, held in its
+non-volatile configuration since the chip never writes it, must equal the revision's count exactly: a flash set for 10
+cycles on a base chip, or for 8 on an ECO 1 chip, gives every byte two strobe cycles early or late, and no line decodes.
+
+Nothing else changes for the board. The pads, the pinout, the board loads, the port budgets and the resets are the same,
+and so are the latencies in core cycles. Each flash read takes 40 ns longer, so a miss takes about 40 ns longer on an idle
+chip and the dictionary load after a core reset or a BIST run about 40 ns longer, and the flash serves 16-byte lines about
+9% more slowly. ECO 1 is made with metal and vias alone, on the spare cells that the base layout carries, so a wafer
+held before metal can take either revision. The hand-off views of each revision come from its own final database.
+
 Hand-off views
 --------------
 

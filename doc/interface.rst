@@ -224,26 +224,42 @@ Flash port
 
 The flash is an octal xSPI device in octal DDR mode from power-up (8D-8D-8D). The chip issues only reads, one at a time, each
 as follows. ``flash_sck`` idles low and toggles only while ``flash_cs_n`` is low; the chip moves one byte on each of its edges.
+The two revisions of the chip differ only in the dummy phase: the base chip waits 8 ``flash_sck`` cycles, and ECO 1 waits 10,
+for flashes whose read latency is set higher at 50 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 58
+   :widths: 16 14 14 56
 
    * - phase
-     - ``flash_sck`` cycles
+     - base, ``flash_sck`` cycles
+     - ECO 1, ``flash_sck`` cycles
      - ``flash_dq``
    * - command
+     - 1
      - 1
      - 0xEE on the rising edge, 0x11 on the falling edge, driven by the chip
    * - address
      - 2
+     - 2
      - four bytes, most significant first (the first is 0x00), driven by the chip
    * - dummy
      - 8
+     - 10
      - not driven by the chip
    * - data
      - count / 2 + 1
+     - count / 2 + 1
      - driven by the flash, one byte per ``flash_dqs`` edge
+   * - whole read
+     - count / 2 + 12
+     - count / 2 + 14
+     - ``flash_cs_n`` low for twice as many ``host_clk`` cycles as ``flash_sck`` cycles
+
+The flash must give its first data byte on the first ``flash_sck`` edge after the dummy phase, so its dummy cycle setting must
+equal the revision's count exactly. A flash set for fewer cycles gives its data early and the chip takes the wrong bytes, and one
+set for more gives its data late and the chip ends the read before the last bytes. The gap between reads, the extra cycle, the
+command and address phases and every latency in core cycles are the same in both revisions.
 
 The chip changes command and address bytes and ``flash_cs_n`` no earlier than 0 ns after a ``flash_sck`` edge at its pins,
 and holds them stable from 4.0 ns before the next edge; they change about half an SCK phase after each edge. This relies on

@@ -304,6 +304,101 @@ and with the corridor by none (run flow-04). Channels start at
 The pads follow the previous part's pinout: host request on the south edge, read data on the north and east edges, flash and
 test pins on the west edge and the core clock in the south-west corner slot.
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a logic fix after the masks are made needs new metal and vias only. They stand in
+groups of the same mix, each enough for a small cone of control logic with a register or two. The mix follows the cells
+that synthesis gives this design's control logic, in which ``a21oi``, ``o21ai``, ``nand2`` and ``inv`` make up most of a
+cone: ECO 1's patch, mapped onto the spare cells, took 15 ``a21oi``, 15 ``o21ai``, 13 ``nand2``, 10 ``inv``, 9 ``nor2``,
+8 ``and2`` and one or two of the rest (run eco1-01), and the first mix, with one ``a21oi`` and one ``o21ai`` a group, spread
+that patch over 16 groups.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cells
+     - count
+     - use
+   * - ``nand2_1``, ``inv_1``, ``a21oi_1``, ``o21ai_1``
+     - 3 each
+     - most of a cone of control logic
+   * - ``nor2_1``, ``and2_1``
+     - 2 each
+     - enables, set and clear terms
+   * - ``or2_1``, ``xor2_1``, ``xnor2_1``, ``mux2_1``
+     - 1 each
+     - counters, compares and selects
+   * - ``dfrbp_1``
+     - 2
+     - a new state bit, with its reset
+   * - ``tiehi``
+     - 1
+     - a constant 1 for a patch
+   * - ``tielo``
+     - 6
+     - hold every spare input low, at most 8 inputs each
+
+A group is 29 cells and about 340 um\ :sup:`2`. Every input but a flop's clock is tied low, so a gate's output is constant and
+a flop is held in reset, and no spare draws more than leakage and its clock pin's load. The number of groups follows from a
+share of 2.5% of the logic cells, about 1,000 cells: a typical late fix of a state machine or a counter takes 10 to 80
+gates, and the groups within 400 um of one unit should hold one such fix. About 34 groups take 0.012 mm\ :sup:`2`, a small
+part of the free area of a core at 45% density.
+
+The groups are spread by a query on the detailed placement (``flow/spares.tcl``). The core is cut into tiles of 250 um, and
+each tile gets groups in proportion to its logic cells, with each flop of a control unit (lookup, order queue, response
+sequencer, flash sequencer, dictionary load, fill, BIST, resets and the core's own registers) counting as ten cells, since
+a fix is most likely there. A group goes into the free sites nearest the centre of its tile's logic, with every other cell
+held in place, so the placement around it stays as it was. Its first flop takes the clock of the domain that has the most
+flops in the tile and its second flop the next domain, where that domain has 8 flops or more there, and a domain left
+with fewer than two spare flops gets one more group at its densest tile. The flops join their domain's clock net before
+the tree is built, so each is a sink of that tree, counts in its insertion and skew, and reaches ``core_clk`` in ``shift``
+through the same test clock mux as the other flops of its domain. The spares are then fixed, the gates and ties are kept
+from every repair (the flops are not, because the tree builder must connect them), and ``make check-spares`` holds the
+result to this plan at placement and at the end of the flow.
+
+The spare flops stay out of the scan chains, which are stitched before them, and the four-state check sees no spare,
+since it judges the control outputs. Equivalence in CI runs on the globally placed netlist, which has no spares yet, and
+sign-off's equivalence check proves the final netlist with them, as cells that drive nothing.
+
+Revisions
+---------
+
+The base chip and ECO 1 differ only in the dummy phase of a flash read, 8 ``flash_sck`` cycles in the base and 10 in
+ECO 1, for octal flashes whose read latency is set higher at 50 MHz. The change is one constant of the flash sequencer, the
+header of each read (from 24 to 28 ``flash_sck`` edges), and it is made as a metal-only ECO on the base's routed
+database with the spare cells. Every other figure in this plan holds for both revisions.
+
+A read's time in ``host_clk`` cycles of 10 ns, from the cycle in which the sequencer takes the command, to within a cycle
+of the sequencer's own steps:
+
+.. list-table:: Flash read timing
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - phase
+     - base
+     - ECO 1
+   * - command and address, 3 ``flash_sck`` cycles
+     - 6
+     - 6
+   * - dummy
+     - 16
+     - 20
+   * - data and the extra cycle, count / 2 + 1 ``flash_sck`` cycles
+     - count + 2
+     - count + 2
+   * - gap with ``flash_cs_n`` high
+     - 4
+     - 4
+   * - a 16-byte line's read, gap included
+     - 44
+     - 48
+
+So a miss takes 4 host cycles (40 ns) longer in ECO 1, and the flash serves reads 9% slower for 16-byte lines (3% for
+63-byte lines). The latencies in core cycles, the miss and decode paths and the two-cycle add do not change.
+
 Power and clock
 ---------------
 

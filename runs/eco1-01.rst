@@ -1,0 +1,113 @@
+eco1-01: ECO 1 on the spares, the first attempts
+=================================================
+
+ECO 1 makes every flash read wait 10 dummy ``flash_sck`` cycles in place of 8 (plan, "Revisions"). The RTL change is
+one constant of the flash sequencer, ``eco/rtl.patch``: the read's header grows from 24 to 28 ``flash_sck`` edges in
+``remaining <= command_entry[36:24] + HEADER_EDGES``. This record follows the change from the patched RTL to a routed
+database on the base's spares, at 8.51 ns unless named otherwise, and gives why it is not yet signed off.
+
+The bench tells the revisions apart
+-----------------------------------
+
+The patched bench (``eco/tb.patch``) has the flash model wait 20 dummy edges, and at the end of every read that no reset
+broke it compares the read's length with the read that the image holds at that address, so a chip with the other dummy
+count fails with a message that names it. The runs, on one build of each (sign-off's bench check with ``--only bench``,
+and the project's gate-level BIST bench on the synthesized netlists):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - design
+     - result
+   * - patched
+     - patched RTL
+     - all 12 runs pass, 32 s
+   * - patched
+     - frozen RTL
+     - all 12 runs fail: ``flash: 16 dummy edges, not 20, reading 4096 bytes at 0x000000 (4120 edges, not 4124)``
+   * - frozen
+     - patched RTL
+     - all 12 runs fail: ``flash: read of 4102 data edges at 0x000000 matches no dictionary, index or line read``
+   * - patched
+     - frozen RTL's netlist
+     - fails from all four start states with the dummy-count message
+   * - frozen
+     - patched RTL's netlist
+     - fails from all four start states, then data errors
+   * - patched
+     - patched RTL's netlist
+     - passes from all four start states, BIST status pass, and all 12 runs
+
+The check sees only the length of a read, so a wrong data length at an address that the image reads is also reported as a
+wrong dummy count. Of the test image's 883 reads, only one address is read with two lengths (4 and 22 data edges), and
+the 4 edges between the revisions cannot hide between those.
+
+The patch
+---------
+
+``flow/eco_patch.py`` simulates the base's and the patched synthesized netlists on the same random values of every
+register, port and macro output, and finds the changed endpoints: the data inputs of ``u_flash_seq.remaining[2]`` to
+``[12]``. It then walks back through the patched netlist's cones of those inputs and reuses every net whose values equal
+a net of the base's final netlist, which gives a patch of 58 cells on 45 reused nets of the base (the counter's own bits
+and the command FIFO's read multiplexer among them). The final netlist with the patch equals the patched netlist at all
+14,111 endpoints on fresh vectors. This is a simulation, not a proof, and sign-off's equivalence check proves the
+result.
+
+The patch is then mapped onto the spares' cells by synthesis, and its gates are wired into spares. Three ways were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - mapped gates
+     - spares used
+     - setup at ``remaining``, slow corner
+   * - first mix, each gate on the free spare of its cell nearest the counter
+     - 73: 16 ``o21ai``, 13 ``a21oi``, 9 ``and2``, 12 ``inv``, ...
+     - 16 groups, up to 674 um away
+     - -7.36 ns (placement estimate, against the command FIFO's 8.0 ns bound)
+   * - the same mapping bound to the 8 groups within 400 um, each cell that ran short taken out of the mapping
+     - 74, then 93 (60 ``nand2``), then 124
+     - none fits
+     - not routed
+   * - mix of control logic, each gate on the spare nearest its inputs' drivers and the counter, area mapping
+     - 73
+     - 7 groups within 400 um, 369 um at most
+     - -0.557 ns at the 8.0 ns bound; +0.05 ns in ``host_clk`` (routed, extracted)
+   * - the same, mapping within the base's timing budget of the patch's inputs and outputs
+     - 71
+     - 7 groups, 155 nets rerouted
+     - -0.23 ns at the 8.0 ns bound (``remaining[10]``); +0.30 ns in ``host_clk``
+
+The first mix had one ``a21oi``, one ``o21ai`` and one ``and2`` a group, while the patch, like the control logic that
+synthesis gives here, is mostly those: it spread over 16 groups, and the path from the command FIFO's word through 14
+spare gates in 9 groups arrived at 14.72 ns against 7.36 ns. Mapping with fewer kinds of cell made the patch grow faster
+than the spares near it. So the mix was changed in the base, before its sign-off, to three ``nand2``, ``inv``, ``a21oi``
+and ``o21ai`` and two ``nor2`` and ``and2`` a group (plan, "Spare cells"), and the gates take spares near their own inputs.
+
+The remaining miss is on the command crossing. The command's length leaves the FIFO word through the read multiplexer
+at about 0.75 ns and must reach ``remaining`` within the crossing's bound of 8.0 ns less the register's setup:
+
+::
+
+    u_core.u_flash_seq.u_command_fifo.memory[2][26]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)     0.387
+    _56228_/Y (sg13g2_a22oi_1)                                                          0.750
+    ... 14 spare gates of groups 031, 030, 027, 011 ...
+    u_core.u_flash_seq.remaining[10]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)                    8.134
+    max_delay 8.000, library setup time -0.423                                          7.577
+                                                                                       -0.557   slack (VIOLATED)
+
+(the path of the area mapping; the budgeted mapping takes the same route with 0.33 ns less). The budget that the
+mapping takes is one frame for all of the patch's paths, with each input's latest arrival and each output's earliest
+required time, and the command crossing's paths run in a frame about 3 ns tighter than the ``host_clk`` paths through the
+counter's own bits. The next step gives the crossing's paths their own frame in the mapping's budget.
+
+What failed or went unchecked
+-----------------------------
+
+- ECO 1 is not signed off, at either grade: its setup at the command crossing misses as above, and it stands in
+  ``signoff/pending``. Its sign-off configurations were validated but not run.
+- The 7.5 ns grade's crossing bound is 7.0 ns, 1 ns tighter; its ECO was built and routed but its timing is not
+  recorded here.
+- The patch computation cannot add a register, so the spare flops serve only a patch written by hand.
