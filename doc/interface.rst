@@ -217,7 +217,8 @@ Throughput
 Back-to-back fetches of resident lines stream at one word per ``host_clk`` cycle, apart from the gap between responses; the
 specification's goal is at least 950 words per 1000 ``host_clk`` cycles. The first word of a miss follows the flash read,
 about 0.45 to 1.6 us after the request on an idle chip: the least for an early critical word of a line whose index entry is
-held, the most for the last word of a 63-byte line behind an index miss (``make latency``, on the RTL).
+held, the most for the last word of a 63-byte line behind an index miss (``make latency``, on the RTL). ECO 1's longer
+dummy phase adds 40 ns to each flash read, so 40 ns to a miss on an index hit and 80 ns behind an index miss.
 
 Flash port
 ----------

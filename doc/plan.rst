@@ -396,8 +396,31 @@ of the sequencer's own steps:
      - 44
      - 48
 
-So a miss takes 4 host cycles (40 ns) longer in ECO 1, and the flash serves reads 9% slower for 16-byte lines (3% for
-63-byte lines). The latencies in core cycles, the miss and decode paths and the two-cycle add do not change.
+So each read takes 4 host cycles (40 ns) longer in ECO 1, and the flash serves reads 9% slower for 16-byte lines (3% for
+63-byte lines). A miss on an index hit makes one read and a miss on an index miss two, the record's and the line's. The
+latencies in core cycles, the miss and decode paths and the two-cycle add do not change. The latency bench measures the
+critical word's latency at the host pins on an idle chip, over 80 fetches of the test image (``make latency`` and
+``make latency-eco``, on the RTL):
+
+.. list-table:: Miss latency, host cycles of 10 ns, at 117.5 MHz (133 MHz)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - fetch
+     - base
+     - ECO 1
+   * - mean over all 80
+     - 91.4 (89.1)
+     - 97.5 (95.0)
+   * - mean on an index hit
+     - 66.2 (64.3)
+     - 70.2 (68.2)
+   * - mean on an index miss
+     - 116.6 (114.0)
+     - 124.9 (121.9)
+   * - worst, the last word of a 63-byte line behind an index miss
+     - 161 (159)
+     - 170 (167)
 
 Power and clock
 ---------------

@@ -35,3 +35,7 @@ signoff-08,9e64d8f,sign-off,0.058,0.000,0.132,0,0,723338,117.5 MHz: make signoff
 signoff-09,9e64d8f,sign-off,0.060,0.000,0.147,0,0,727139,133 MHz: make signoff GRADE=133 SIGNOFF_FLAGS=--record from an empty build after signoff-08 under the lock: SIGNOFF PASS 29 passed; storm power and ir pass; own checks pass (with fill slow func +0.147 shift +0.197 hold 0.409 fast hold 0.151; IR x1.25 BIST 0.719%; current density 63.0%; insertion 2.483 skew 0.483)
 release-1.3,9e64d8f,release,0.058,0.000,0.132,0,0,723338,signoff run --release on signoff-08's build (117.5 MHz): SIGNOFF PASS 30 passed (lock and record compared)
 release-1.3-133,9e64d8f,release,0.060,0.000,0.147,0,0,727139,signoff run --release on signoff-09's build (133 MHz): SIGNOFF PASS 30 passed (lock and record compared)
+flow-20,6f91b5a,route,0.022,0.000,0.392,0,,,117.5 MHz with spares (35 groups 1015 cells after detailed placement) and the flash output registers at their pads: own func +0.179 shift +0.022; insertion 2.827 skew 0.423; spares after global placement had given func -1.029 (flash_dq_oe port path) and skew 0.634
+flow-20-133,6f91b5a,route,0.007,0.000,0.402,0,,,133 MHz with spares and the flash output registers at their pads: own func +0.126 shift +0.007; insertion 2.873 skew 0.516; spares after global placement had given func -0.350 (token aligner)
+eco1-01,6f91b5a,ECO route,-0.233,-0.233,0.392,0,,,ECO 1 at 8.51 ns: 58-cell patch mapped to 71 spare gates in 7 groups within 400 um; 155 nets rerouted on Metal2-Metal4; func -0.233 at remaining[10] against the command crossing's 8.0 ns bound; host_clk +0.30; first mix with nearest spares had -7.36 (estimate)
+eco1-01-133,6f91b5a,ECO route,-2.577,,0.402,0,,,ECO 1 at 7.5 ns: func -2.577 at remaining[9] against the 7.0 ns crossing bound and -1.373 on host_clk; shift +0.008

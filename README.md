@@ -8,6 +8,11 @@ is one flat layout, `cld_chip`, in IHP SG13G2 at a 117.5 MHz core clock: an 89-p
 SRAMs. The same design is also laid out as a 133 MHz speed grade, `cld_chip_133`, with every other clock, port and pad
 unchanged.
 
+The chip has two revisions. The base waits 8 dummy `flash_sck` cycles in every flash read. ECO 1 waits 10, for octal
+flashes whose read latency is set higher at 50 MHz, and is otherwise the same chip: it is made with metal and vias
+alone on the spare cells that the base layout carries, and the flash's own dummy-cycle setting must match the
+revision ([doc/interface.rst](doc/interface.rst), "Flash port").
+
 ![cld_chip, routed, filled and sealed (run signoff-08)](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (the design, its floorplan and clocking) and
@@ -16,6 +21,42 @@ The specification is [doc/plan.rst](doc/plan.rst) (the design, its floorplan and
 [doc/protocol_models.rst](doc/protocol_models.rst). Chip integration takes the hand-off views, the pinout and the power
 figures from [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pinout.rst) and
 [doc/power_integrity.rst](doc/power_integrity.rst).
+
+## Release 1.4, in progress
+
+Release 1.4 puts spare cells into both grades' base layouts and makes ECO 1 on them. **It is not signed off.** The
+signed-off release is still 1.3 (9e64d8f, below), and the hand-off views and the pinout that integration takes are
+release 1.3's, of the base revision. The figures in this section come from the flow inputs of 6f91b5a
+([runs/flow-20.rst](runs/flow-20.rst), [runs/eco1-01.rst](runs/eco1-01.rst)).
+
+- Spares: 35 groups of 29 cells in each grade (1,015 cells, 2.5% of the logic), of a mix taken from the cells that
+  synthesis gives control logic, spread over the detailed placement with more for the control units, every input tied
+  low, fixed and kept from repair; 60 to 61 spare flops on the core clock's tree, 6 to 8 on the host clock's and 2 to
+  3 on the strobe's. `make check-spares` holds them to the plan at placement and at the end of the flow, and sign-off's
+  structure and equivalence checks pass with them.
+- The flash port's output registers now stand beside their pads. With the spares in, the output enable's port path,
+  1.4 mm from the sequencer, had missed by 0.42 ns at 117.5 MHz.
+- ECO 1: the RTL and bench patches in `eco/`, applied by make to a copy; the patched bench fails on the base's RTL and
+  netlist with the dummy-count message, and the base's bench on ECO 1's. The patch is computed from the changed cones
+  (58 cells for `u_flash_seq.remaining[2..12]`), mapped within the base's timing budget onto 71 spare gates within
+  400 um, and only its 155 nets are routed, on Metal2 to Metal4.
+
+SIGNOFF_STATUS
+
+| grade, revision | setup (own, slow, extracted) | hold | core clock insertion, skew | state |
+|---|---|---|---|---|
+| 117.5 MHz, base | +0.179 ns `func`, +0.022 ns `shift` | +0.392 ns | 2.827, 0.423 ns | BASE_STATE |
+| 117.5 MHz, ECO 1 | -0.233 ns `func` (`remaining[10]`, command crossing's 8.0 ns bound), +0.022 ns `shift` | +0.392 ns | 2.827, 0.423 ns (the tree is the base's) | open, `signoff/pending` |
+| 133 MHz, base | +0.126 ns `func`, +0.007 ns `shift` | +0.402 ns | 2.873, 0.516 ns | own timing closed; sign-off not run |
+| 133 MHz, ECO 1 | -2.577 ns `func` (`remaining[9]`, the 7.0 ns bound), -1.373 ns on `host_clk` | +0.402 ns | 2.873, 0.516 ns | open, `signoff/pending` |
+
+Open in release 1.4: ECO 1 at both grades misses setup on the path from the command FIFO's word through the patch to the
+read counter ([runs/eco1-01.rst](runs/eco1-01.rst)); its sign-off configurations (`signoff/cld_chip_eco1.toml`,
+`cld_chip_133_eco1.toml`) are written but not run; the 133 MHz base is not signed off; the `shift` window on
+`flash_dq` is thinner than in release 1.3 (+0.022 and +0.007 ns against +0.061 and +0.063 ns, own timing), and its
+cause was not traced; the patch computation cannot add a register, so the spare flops serve only a patch written by
+hand. CI (`make ci`) on aa46485 passed 28 checks, with no failure and no listed miss, in 12 minutes from a fresh clone
+with an empty `HOME`.
 
 ## Release 1.3
 
@@ -42,7 +83,7 @@ above and below every net of a setup path with less than 0.6 ns, found by query 
 bound is positive at both grades (rows "setup and hold with metal fill" below).
 
 The records are [runs/release-1.3.rst](runs/release-1.3.rst) and [runs/flow-19.rst](runs/flow-19.rst), and every
-figure below comes from signoff-08 or signoff-09 unless named otherwise. `signoff/pending` is empty. CI (`make ci`) on
+figure below comes from signoff-08 or signoff-09 unless named otherwise. `signoff/pending` was empty at release 1.3. CI (`make ci`) on
 b0274ac passed 22 checks, with no failure and no listed miss, in 9 minutes from a fresh clone with an empty `HOME`.
 
 | release | build inputs | what changed |
@@ -116,9 +157,9 @@ every corner, setup and hold with the metal fill (own bound), port skew, the boa
 IR and current density for both power scenarios of both grades, DRC and LVS, the hand-off views of both grades, the
 pinout, the power page and the I/O supply estimate.
 
-Nothing is open.
+Nothing was open in release 1.3.
 
-Known weaknesses:
+Known weaknesses of release 1.3:
 - The `shift` window on `flash_dq` is narrow at both grades: +0.058 and +0.060 ns of setup at the falling-edge capture,
   with the strobe registers 0.826 and 1.039 ns from the mean clock arrival against 1.2 ns allowed. The ECO's trim of
   the hold chains keeps it positive ([runs/flow-18.rst](runs/flow-18.rst)). Also in `shift`, the raw `core_rst_n` has
@@ -150,11 +191,16 @@ bench (`signoff run signoff/cld_chip_133.toml --only lock,design,bench`, every r
 at `MISS_SLOTS` 2 and 6, the flow through placement with its checks, placed timing in every mode, equivalence of the
 placed netlist, sign-off's early run on the placed layout, the floorplan check and the scan-shift and four-state checks
 on the placed netlist, then the 133 MHz grade's flow through placement, its placed timing and its early run, and ends
-with a count of passed and failed checks. An own check that is known to fail is a listed miss when `signoff/pending`
+with a count of passed and failed checks. For ECO 1 it checks that the patches apply to the frozen sources and that a
+stale one is refused, runs the patched bench on the patched RTL (`signoff run signoff/cld_chip_eco1.toml --only
+lock,design,bench`) and the patch computation's unit cases, and at both grades it holds the placed spares to the plan. An own check that is known to fail is a listed miss when `signoff/pending`
 names it under a key without a colon.
 
-Each speed grade signs off on its own. `make signoff` builds the 117.5 MHz chip under `build/flow` and
-`make signoff GRADE=133` the 133 MHz one under `build/flow_133`. Both may be started together, and their sign-off
+Each speed grade signs off on its own, the base and then ECO 1 on it. `make signoff` builds the 117.5 MHz chip under
+`build/flow` and its ECO 1 under `build/eco1`, and `make signoff GRADE=133` the 133 MHz one under `build/flow_133` and
+`build/eco1_133`; each revision is signed off under its own configuration (`signoff/cld_chip.toml`, then
+`signoff/cld_chip_eco1.toml`) with every own check, and `make signoff-revision FLOW_VARIANT=base` (or `eco1`) runs one
+of them. `make final FLOW_VARIANT=eco1` builds ECO 1's final database alone, from the base's. Both may be started together, and their sign-off
 command runs then take turns, since two at once need more memory than the machine has. The sign-off, outside CI,
 rebuilds every stage from the committed files to the filled GDS, runs `signoff run signoff/cld_chip.toml` (or
 `cld_chip_133.toml`) on it, whose `[power]` judges the memory BIST, and the same configuration's miss storm
@@ -180,7 +226,8 @@ Other targets (each takes `GRADE=133`): `make synth`, `make floorplan`, `make pl
 `make worst-paths` (the worst core-internal paths of a mode by unit and cause), `make pinout`, `make power-report`,
 `make fill-timing`, `make picture`, `make io-supply`, `make netlist-checks`, `make check-power`,
 `make check-utilization`, `make check-pad-inputs`, `make check-cases` (each own check on its bad inputs),
-`make latency` (a miss's critical-word latency at both core periods, on the RTL), `make design-grade` (writes
+`make latency` (a miss's critical-word latency at both core periods, on the RTL; `make latency-eco` on ECO 1's
+patched copy), `make check-spares`, `make eco-sources` (ECO 1's patched copy of the RTL and bench), `make design-grade` (writes
 `design_133.json` from `design.json`) and `make model` (the protocol models, outside CI).
 
 `build/` holds every result; it may be a link to a cache folder.
@@ -206,4 +253,5 @@ the flow binds, with their versions and the steps each runs, are described in [t
 | `signoff/` | sign-off configurations of both grades and their shared part, the specification's limits, open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, review, protocol models, integration notes, pinout, power integrity |
+| `eco/` | ECO 1's patches of the frozen RTL and bench |
 | `tools/` | tool bindings |
