@@ -41,11 +41,11 @@ release 1.3's, of the base revision. The figures in this section come from the f
   (58 cells for `u_flash_seq.remaining[2..12]`), mapped within the base's timing budget onto 71 spare gates within
   400 um, and only its 155 nets are routed, on Metal2 to Metal4.
 
-SIGNOFF_STATUS
+The 117.5 MHz base is being signed off (run signoff-10); until its record lands, it counts as not signed off.
 
 | grade, revision | setup (own, slow, extracted) | hold | core clock insertion, skew | state |
 |---|---|---|---|---|
-| 117.5 MHz, base | +0.179 ns `func`, +0.022 ns `shift` | +0.392 ns | 2.827, 0.423 ns | BASE_STATE |
+| 117.5 MHz, base | +0.179 ns `func`, +0.022 ns `shift` | +0.392 ns | 2.827, 0.423 ns | own timing closed; sign-off running (signoff-10) |
 | 117.5 MHz, ECO 1 | -0.233 ns `func` (`remaining[10]`, command crossing's 8.0 ns bound), +0.022 ns `shift` | +0.392 ns | 2.827, 0.423 ns (the tree is the base's) | open, `signoff/pending` |
 | 133 MHz, base | +0.126 ns `func`, +0.007 ns `shift` | +0.402 ns | 2.873, 0.516 ns | own timing closed; sign-off not run |
 | 133 MHz, ECO 1 | -2.577 ns `func` (`remaining[9]`, the 7.0 ns bound), -1.373 ns on `host_clk` | +0.402 ns | 2.873, 0.516 ns | open, `signoff/pending` |
