@@ -80,6 +80,11 @@ The patch is then mapped onto the spares' cells by synthesis, and its gates are 
      - 7 groups, 155 nets rerouted
      - -0.23 ns at the 8.0 ns bound (``remaining[10]``); +0.30 ns in ``host_clk``
 
+One more way of choosing spares was tried on the budgeted mapping: each gate on the spare nearest its deepest input's
+gate, to keep the longest chains within one group. It gave -0.96 ns at ``remaining[12]`` and -0.71 ns on ``host_clk``, so
+the choice by the centre of all inputs and the counter stands. The last row's -0.23 and +0.30 ns came out the same on
+the base rebuilt from synthesis (its inputs unchanged), so the ECO repeats on the same base.
+
 The first mix had one ``a21oi``, one ``o21ai`` and one ``and2`` a group, while the patch, like the control logic that
 synthesis gives here, is mostly those: it spread over 16 groups, and the path from the command FIFO's word through 14
 spare gates in 9 groups arrived at 14.72 ns against 7.36 ns. Mapping with fewer kinds of cell made the patch grow faster
