@@ -142,9 +142,10 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
        first three, they take 16 groups up to 674 um from the counter. The path from the command FIFO's word through
        14 spare gates in 9 groups to ``remaining[12]`` arrives at 14.72 ns against 7.36 ns required at 8.51 ns.
      - serious
-     - Open: ECO 1 stays listed until a patch meets timing. Only 6 groups lie within 300 um of the counter. The next
-       attempts bound the mapping to the cells of the nearest groups, and compute the patch over the old data inputs
-       (an increment by 4 of the old sum when a read starts) in place of the new adder's cones.
+     - The spare mix now follows synthesized control logic (three ``a21oi``, ``o21ai``, ``nand2`` and ``inv`` a group),
+       each gate takes the spare nearest its inputs' drivers and the counter, and the mapping keeps within the base's
+       timing budget: the patch fits 7 groups within 400 um, and the miss fell to -0.233 ns at 8.51 ns and -2.577 ns at
+       7.5 ns against the command crossing's bound (run eco1-01). Still open, and listed.
      - the ECO's timing in every mode and corner (``make signoff``, revision ``eco1``); ``signoff/pending``
    * - 20
      - The spare gates and their tie nets are kept from repair, so the ECO's wiring stopped at the first spare
