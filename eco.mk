@@ -77,13 +77,16 @@ $(ECO_PATCH)/mapped.v: $(ECO_PATCH)/patch.tsv $(ECO_PATCH)/budget.sdc flow/eco_f
 	  echo "eco: WARNING the patch does not fit the spares within $(ECO_RADIUS) um; round 1 stands, on the nearest spares"; }
 	@grep -o '^ *sg13g2_[a-z0-9_]*' $@ | sort | uniq -c
 
-# The patch wired into spares of the base's routed database, and its nets routed
+# The patch wired into spares of the base's routed database, and its nets routed. After the first choice, up to
+# ECO_PASSES passes trade spares between gates of one cell where that shortens the patch's wires: at 8.51 ns that took
+# the command crossing's path from -0.23 to +0.44 ns (run eco1-01).
+ECO_PASSES := 4
 $(RESULTS)/6_1_fill.odb: $(ECO_PATCH)/mapped.v flow/eco_connect.tcl
 	@mkdir -p $(@D) $(LOGS)
 	DATABASE=$(ECO_START) PATCH_PORTS=$(ECO_PATCH)/patch.tsv MAPPED=$(ECO_PATCH)/mapped.v OUT=$(ECO_PATCH)/eco OUTPUT=$@ \
-	  ECO_LAYERS=$(ECO_LAYERS) $(shell sed -n 's/^export \(MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\) = \(.*\)/\1="\2"/p' flow/config.mk) \
+	  ECO_LAYERS=$(ECO_LAYERS) ECO_PASSES=$(ECO_PASSES) $(shell sed -n 's/^export \(MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\) = \(.*\)/\1="\2"/p' flow/config.mk) \
 	  $(LAYOUT) -log $(ECO_PATCH)/eco.log flow/eco_connect.tcl > /dev/null || { tail -20 $(ECO_PATCH)/eco.log; false; }
-	@grep -h "FLW-024[01]\]" $(ECO_PATCH)/eco.log
+	@grep -h "FLW-024[015]\]" $(ECO_PATCH)/eco.log
 	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/6_1_fill.sdc $(RESULTS)/
 
 # The final database and GDS as the base's, with the base's fill keep-out nets, so that the fill beside every

@@ -232,6 +232,7 @@ proc input_points {pins} {
 set used {}
 set held_cells {}
 set held_nets {}
+set spare_of [dict create]
 foreach gate $ordered {
   lassign $gate cell name pins
   if {![dict exists $free $cell] || [llength [dict get $free $cell]] == 0} {
@@ -254,7 +255,116 @@ foreach gate $ordered {
   set spare [lindex $candidates $best 1]
   dict set free $cell [lreplace $candidates $best $best]
   dict set place_of $name [$spare getLocation]
-  lappend used [list $name $cell [$spare getName] [format %.0f [expr {$best_distance / 1000.0}]]]
+  dict set spare_of $name $spare
+}
+
+# Then gates move to other spares of their cell, or trade spares, while that shortens the patch's wires: the
+# half perimeter of each patch wire's pins, its base driver and the changed pins counted where they stand
+set fixed_points [dict create]
+dict for {port net} $inputs {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict lappend fixed_points $port [[$iterm getInst] getLocation]
+    }
+  }
+}
+dict for {port iterms} $outputs {
+  foreach iterm $iterms {
+    dict lappend fixed_points [resolve $port] [[$iterm getInst] getLocation]
+  }
+}
+set wire_gates [dict create]
+set gate_wires [dict create]
+foreach gate $ordered {
+  lassign $gate cell name pins
+  dict for {pin wire} $pins {
+    set wire [resolve $wire]
+    if {[regexp {^1'[bh][01]$} $wire]} {
+      continue
+    }
+    dict lappend wire_gates $wire $name
+    dict lappend gate_wires $name $wire
+  }
+}
+proc wire_length {wire} {
+  upvar 1 wire_gates wire_gates fixed_points fixed_points place_of place_of
+  set points [expr {[dict exists $fixed_points $wire] ? [dict get $fixed_points $wire] : {}}]
+  foreach gate [lsort -unique [dict get $wire_gates $wire]] {
+    lappend points [dict get $place_of $gate]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc gates_length {gates} {
+  upvar 1 wire_gates wire_gates fixed_points fixed_points place_of place_of gate_wires gate_wires
+  set total 0
+  foreach wire [lsort -unique [concat {*}[lmap gate $gates {dict get $gate_wires $gate}]]] {
+    incr total [wire_length $wire]
+  }
+  return $total
+}
+set cell_of [dict create]
+foreach gate $ordered {
+  dict set cell_of [lindex $gate 1] [lindex $gate 0]
+}
+set before [gates_length [dict keys $spare_of]]
+for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
+  set gain 0
+  foreach gate $ordered {
+    lassign $gate cell name pins
+    set options [lmap entry [dict get $free $cell] {lindex $entry 1}]
+    dict for {other spare} $spare_of {
+      if {$other != $name && [dict get $cell_of $other] == $cell} {
+        lappend options $spare
+      }
+    }
+    foreach option $options {
+      set mine [dict get $spare_of $name]
+      set holder {}
+      dict for {other spare} $spare_of {
+        if {$spare == $option} {
+          set holder $other
+        }
+      }
+      set affected [concat [list $name] $holder]
+      set old [gates_length $affected]
+      dict set place_of $name [$option getLocation]
+      if {$holder != {}} {
+        dict set place_of $holder [$mine getLocation]
+      }
+      set new [gates_length $affected]
+      if {$new < $old} {
+        dict set spare_of $name $option
+        if {$holder != {}} {
+          dict set spare_of $holder $mine
+        } else {
+          set entries [dict get $free $cell]
+          set index [lsearch -index 1 $entries $option]
+          dict set free $cell [lreplace $entries $index $index [list 0 $mine]]
+        }
+        incr gain [expr {$old - $new}]
+      } else {
+        dict set place_of $name [$mine getLocation]
+        if {$holder != {}} {
+          dict set place_of $holder [$option getLocation]
+        }
+      }
+    }
+  }
+  if {$gain == 0} {
+    break
+  }
+}
+utl::info FLW 245 [format "ECO: patch wires %.0f um before the spares were traded, %.0f um after %d passes." \
+  [expr {$before / 1000.0}] [expr {[gates_length [dict keys $spare_of]] / 1000.0}] $pass]
+
+# The wiring
+foreach gate $ordered {
+  lassign $gate cell name pins
+  set spare [dict get $spare_of $name]
+  lassign [$spare getLocation] x y
+  lappend used [list $name $cell [$spare getName]]
   # The spare and its tie nets are kept from repair; the mark is lifted for the wiring and set again below
   $spare setDoNotTouch 0
   foreach iterm [$spare getITerms] {
