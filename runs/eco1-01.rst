@@ -79,6 +79,11 @@ The patch is then mapped onto the spares' cells by synthesis, and its gates are 
      - 71
      - 7 groups, 155 nets rerouted
      - -0.23 ns at the 8.0 ns bound (``remaining[10]``); +0.30 ns in ``host_clk``
+   * - the same, then gates trading spares of their cell while the patch's wires get shorter (26.0 to 23.9 mm)
+     - 71
+     - 7 groups, 156 nets rerouted
+     - +0.44 ns at the 8.0 ns bound (``remaining[9]``), +0.89 ns in ``host_clk``; every mode closed, ``func`` +0.179 ns
+       and ``shift`` +0.022 ns as on the base
 
 One more way of choosing spares was tried on the budgeted mapping: each gate on the spare nearest its deepest input's
 gate, to keep the longest chains within one group. It gave -0.96 ns at ``remaining[12]`` and -0.71 ns on ``host_clk``, so
@@ -91,7 +96,16 @@ spare gates in 9 groups arrived at 14.72 ns against 7.36 ns. Mapping with fewer 
 than the spares near it. So the mix was changed in the base, before its sign-off, to three ``nand2``, ``inv``, ``a21oi``
 and ``o21ai`` and two ``nor2`` and ``and2`` a group (plan, "Spare cells"), and the gates take spares near their own inputs.
 
-The remaining miss is on the command crossing. The command's length leaves the FIFO word through the read multiplexer
+The wires decided it. At 8.51 ns the patch's path from the command FIFO's word crossed four groups on single-strength
+gates, and the first choice of spares, by the centre of each gate's inputs, left wires that a second look shortens: a
+gate moves to another free spare of its cell, or trades spares with another gate of its cell, wherever the half
+perimeters of the patch's wires shrink, until a pass gains nothing (``flow/eco_connect.tcl``, two passes at 8.51 ns,
+three at 7.5 ns, where the wires fell from 24.3 to 17.7 mm). At 7.5 ns the ECO still misses by 0.568 ns, on
+``host_clk`` from the core-active synchronizer's output (``u_clk_rst.u_core_active_sync.stage2``) through the patch to
+``remaining[4]``: that net of the base feeds
+the patch far from its driver.
+
+Before the trade, the miss was on the command crossing. The command's length leaves the FIFO word through the read multiplexer
 at about 0.75 ns and must reach ``remaining`` within the crossing's bound of 8.0 ns less the register's setup:
 
 ::
@@ -111,8 +125,6 @@ counter's own bits. The next step gives the crossing's paths their own frame in 
 What failed or went unchecked
 -----------------------------
 
-- ECO 1 is not signed off, at either grade: its setup at the command crossing misses as above, and it stands in
-  ``signoff/pending``. Its sign-off configurations were validated but not run.
-- The 7.5 ns grade's crossing bound is 7.0 ns, 1 ns tighter; its ECO was built and routed but its timing is not
-  recorded here.
+- ECO 1 is not signed off at either grade. At 8.51 ns our own timing closes in every mode; at 7.5 ns it misses by
+  0.568 ns, which stands in ``signoff/pending``. No whole sign-off run of an ECO configuration was made.
 - The patch computation cannot add a register, so the spare flops serve only a patch written by hand.
