@@ -27,7 +27,8 @@ check-gate-bist:
 netlist-checks:
 	@failed=""; \
 	OUT=$(CHECKS_OUT)/scan scripts/check_scan.sh $(CHECK_NETLIST) $(CHECK_CHAIN_REPORT) || failed="$$failed scan"; \
-	OUT=$(CHECKS_OUT)/fourstate scripts/check_fourstate.sh $(CHECK_NETLIST) || failed="$$failed fourstate"; \
+	OUT=$(CHECKS_OUT)/fourstate $(if $(REVISION_SUFFIX),SOURCE_DIR=$(ECO_SOURCES)) scripts/check_fourstate.sh $(CHECK_NETLIST) \
+	  || failed="$$failed fourstate"; \
 	OUT=$(CHECKS_OUT)/gatebist DESIGN=$(DESIGN_FILE) scripts/check_gate_bist.sh $(CHECK_NETLIST) || failed="$$failed gate-bist"; \
 	test -z "$$failed" || { echo "netlist checks failed:$$failed"; false; }
 

@@ -122,9 +122,33 @@ mapping takes is one frame for all of the patch's paths, with each input's lates
 required time, and the command crossing's paths run in a frame about 3 ns tighter than the ``host_clk`` paths through the
 counter's own bits. The next step gives the crossing's paths their own frame in the mapping's budget.
 
+The ECO's netlist fails the gate-level runs
+------------------------------------------
+
+On the 8.51 ns ECO's final netlist our netlist checks fail (``make netlist-checks FLOW_VARIANT=eco1``), although a
+simulation of that netlist against the patched synthesized netlist agrees at every endpoint on 16,384 random vectors:
+
+::
+
+    random1: BENCH ERROR 41461.937 ns: flash: -8 dummy edges, not 20, reading 4096 bytes at 0x000000 (4096 edges, not 4124)
+    FOURSTATE ERROR flash_sck unknown in 693 samples, first at 41384.300 ns, 41063.9 ns after the resets ended
+    BENCH ERROR 41389.300 ns: flash: -7 dummy edges, not 20, reading 4096 bytes at 0x000000 (4097 edges, not 4124)
+
+The gate-level BIST bench, from random two-state starts, sees the dictionary's read of 4,096 bytes (count 0x1000)
+loaded as 4,096 edges in place of 4,124, so bits 2 to 4 of the patched sum come out 0 for that count. Random vectors
+almost never give a count whose low 12 bits are all 0, so the patch computation's matching by simulation can take a net
+of the base as equal to the patched netlist's where it differs only in such cases. The four-state run shows the read
+counter unknown from the same read. Neither the sign-off command's equivalence proof nor our own equivalence check was
+run on the ECO's netlist in this session. The scan check fails too, because it counts the 70 spare flops as flops outside
+the chains. The patch computation needs directed vectors (counts of 0, powers of two, all ones) and a proof of each
+reused net before the patch is mapped.
+
 What failed or went unchecked
 -----------------------------
 
-- ECO 1 is not signed off at either grade. At 8.51 ns our own timing closes in every mode; at 7.5 ns it misses by
-  0.568 ns, which stands in ``signoff/pending``. No whole sign-off run of an ECO configuration was made.
+- ECO 1 is not signed off at either grade. At 8.51 ns our own timing closes in every mode, but the netlist checks fail
+  as above; at 7.5 ns setup misses by 0.568 ns. Both stand in ``signoff/pending``. No whole sign-off run of an ECO
+  configuration was made.
+- The timing with fill of the 8.51 ns ECO misses: ``func`` -0.430 ns with the fill as a grounded net, since the fill
+  keep-out takes the base's net list, which has none of the patch's new nets.
 - The patch computation cannot add a register, so the spare flops serve only a patch written by hand.

@@ -1,17 +1,19 @@
 #!/bin/bash
 # Four-state reset check on the RTL and on a netlist: no control output unknown after both resets
-# usage: scripts/check_fourstate.sh [NETLIST]   (OUT=folder for the logs, default build/checks/fourstate)
+# usage: scripts/check_fourstate.sh [NETLIST]   (OUT=folder for the logs, default build/checks/fourstate;
+# SOURCE_DIR=folder that holds rtl/ and tb/, default the checkout, for example an ECO's patched copy)
 set -u
 
 cd "$(dirname "$0")/.."
 netlist=${1:-build/flow/results/ihp-sg13g2/cld_chip/base/6_final.v}
 out=${OUT:-build/checks/fourstate}
 limit=${LIMIT:-600}
-bench=(-Itb tb/cld_tb_pkg.sv tb/cld_flash_model.sv tests/fourstate/fourstate_tb.sv)
+source_dir=${SOURCE_DIR:-.}
+bench=(-I"$source_dir/tb" "$source_dir/tb/cld_tb_pkg.sv" "$source_dir/tb/cld_flash_model.sv" tests/fourstate/fourstate_tb.sv)
 
 [[ -f $netlist ]] || { echo "fourstate: FAIL: no netlist $netlist"; exit 1; }
-rtl=(rtl/*.v)
-[[ -f ${rtl[0]} ]] || { echo "fourstate: FAIL: no RTL in rtl/"; exit 1; }
+rtl=("$source_dir"/rtl/*.v)
+[[ -f ${rtl[0]} ]] || { echo "fourstate: FAIL: no RTL in $source_dir/rtl/"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
 

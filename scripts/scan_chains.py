@@ -206,7 +206,11 @@ def main():
 
     failures = []
     flops = {name for name, (cell, _) in netlist.instances.items() if is_scan_flop(cell)}
-    others = sorted(name for name, (cell, _) in netlist.instances.items() if cell.startswith("sg13g2_df"))
+    # Spare flops stand off the chains by design, held in reset until a metal fix uses one
+    spares = sorted(name for name, (cell, _) in netlist.instances.items()
+                    if cell.startswith("sg13g2_df") and name.startswith("spare_"))
+    others = sorted(name for name, (cell, _) in netlist.instances.items()
+                    if cell.startswith("sg13g2_df") and not name.startswith("spare_"))
     stitched = set()
     for index, (members, inverted) in enumerate(chains):
         if not members:
@@ -238,7 +242,7 @@ def main():
                    f"last {members[-1] if members else '-'}"
             output.write(line + "\n")
             print(line)
-    print(f"{len(stitched)} of {len(flops)} scan flops on {CHAINS} chains")
+    print(f"{len(stitched)} of {len(flops)} scan flops on {CHAINS} chains; {len(spares)} spare flops off them")
     for failure in failures:
         print(f"scan chains: {failure}", file=sys.stderr)
     return 1 if failures else 0
