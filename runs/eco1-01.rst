@@ -135,20 +135,31 @@ simulation of that netlist against the patched synthesized netlist agrees at eve
     BENCH ERROR 41389.300 ns: flash: -7 dummy edges, not 20, reading 4096 bytes at 0x000000 (4097 edges, not 4124)
 
 The gate-level BIST bench, from random two-state starts, sees the dictionary's read of 4,096 bytes (count 0x1000)
-loaded as 4,096 edges in place of 4,124, so bits 2 to 4 of the patched sum come out 0 for that count. Random vectors
-almost never give a count whose low 12 bits are all 0, so the patch computation's matching by simulation can take a net
-of the base as equal to the patched netlist's where it differs only in such cases. The four-state run shows the read
-counter unknown from the same read. Neither the sign-off command's equivalence proof nor our own equivalence check was
-run on the ECO's netlist in this session. The scan check fails too, because it counts the 70 spare flops as flops outside
-the chains. The patch computation needs directed vectors (counts of 0, powers of two, all ones) and a proof of each
-reused net before the patch is mapped.
+loaded as 4,096 edges in place of 4,124, so bits 2 to 4 of the patched sum come out 0 for that count, and the four-state
+run shows the read counter unknown from the same read. Sign-off's equivalence proof settles it. A run of the ECO's
+configuration with ``--only frozen,equiv,structure,goals`` (``build/signoff_eco1_partial``) gave::
+
+    FAIL  equiv        5 of 6 items passed, 79 s
+        fail registers: 5 of 5786 registers' next states differ from the synthesised netlist: u_core.u_flash_seq.remaining[11],
+        u_core.u_flash_seq.remaining[12], u_core.u_flash_seq.remaining[2], u_core.u_flash_seq.remaining[3], u_core.u_flash_seq.remaining[4]
+    PASS  frozen       12 of 12 items passed, 94 s
+    PASS  structure    6 of 6 items passed, 27 s
+
+with the figures ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 164
+against the plan's 200. So the change is metal-only as planned, with Metal5 and the top metals untouched, but the patch
+is wrong for 5 of the 11 bits. Random vectors almost never give a count whose low 12 bits are all 0, and the patch
+computation's matching by simulation took a net of the base as equal to the patched netlist's where it differs only in
+such cases; its own check, on 16,384 fresh random vectors, passed. The patch computation needs directed vectors
+(counts of 0, powers of two, all ones) and a proof of each reused net before the patch is mapped. The scan check failed
+on the ECO too, because it counted the 70 spare flops as flops outside the chains; it now leaves them out by name.
 
 What failed or went unchecked
 -----------------------------
 
-- ECO 1 is not signed off at either grade. At 8.51 ns our own timing closes in every mode, but the netlist checks fail
-  as above; at 7.5 ns setup misses by 0.568 ns. Both stand in ``signoff/pending``. No whole sign-off run of an ECO
-  configuration was made.
+- ECO 1 is not signed off at either grade. At 8.51 ns our own timing closes in every mode, but sign-off's equivalence
+  proof and our netlist checks fail as above; at 7.5 ns setup misses by 0.568 ns. They stand in ``signoff/pending``.
+  No whole sign-off run of an ECO configuration was made; the partial run's ``goals`` check erred on the figures that
+  only a whole run measures.
 - The timing with fill of the 8.51 ns ECO misses: ``func`` -0.430 ns with the fill as a grounded net, since the fill
   keep-out takes the base's net list, which has none of the patch's new nets.
 - The patch computation cannot add a register, so the spare flops serve only a patch written by hand.

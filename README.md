@@ -41,21 +41,26 @@ release 1.3's, of the base revision. The figures in this section come from the f
   (58 cells for `u_flash_seq.remaining[2..12]`), mapped within the base's timing budget onto 71 spare gates within
   400 um, and only its 155 nets are routed, on Metal2 to Metal4.
 
-The 117.5 MHz base is being signed off (run signoff-10); until its record lands, it counts as not signed off.
+The 117.5 MHz base with its spares gave **SIGNOFF PASS** `cld_chip` (run signoff-10, 29 passed, from `make signoff-revision
+FLOW_VARIANT=base SIGNOFF_FLAGS=--record` on the flow inputs of 6f91b5a): setup +0.017 ns (`shift`), `func` +0.179 ns,
+hold +0.144 ns (fast corner), port skew 0.837 ns in `shift`, drop 0.52%, DRC 0 and LVS 26 of 26. OWN_CHECKS It is not
+yet a release: the 133 MHz base has no sign-off run, and ECO 1 is open at both grades.
 
 | grade, revision | setup (own, slow, extracted) | hold | core clock insertion, skew | state |
 |---|---|---|---|---|
-| 117.5 MHz, base | +0.179 ns `func`, +0.022 ns `shift` | +0.392 ns | 2.827, 0.423 ns | own timing closed; sign-off running (signoff-10) |
-| 117.5 MHz, ECO 1 | -0.233 ns `func` (`remaining[10]`, command crossing's 8.0 ns bound), +0.022 ns `shift` | +0.392 ns | 2.827, 0.423 ns (the tree is the base's) | open, `signoff/pending` |
+| 117.5 MHz, base | +0.179 ns `func`, +0.022 ns `shift` | +0.392 ns | 2.827, 0.423 ns | SIGNOFF PASS (signoff-10) |
+| 117.5 MHz, ECO 1 | +0.179 ns `func` (the patch's own paths +0.44 ns at the command crossing's 8.0 ns bound), +0.022 ns `shift`; with fill -0.430 ns `func` | +0.392 ns | 2.827, 0.423 ns (the tree is the base's) | open: sign-off's `equiv` fails on 5 bits, `frozen` passes; `signoff/pending` |
 | 133 MHz, base | +0.126 ns `func`, +0.007 ns `shift` | +0.402 ns | 2.873, 0.516 ns | own timing closed; sign-off not run |
-| 133 MHz, ECO 1 | -2.577 ns `func` (`remaining[9]`, the 7.0 ns bound), -1.373 ns on `host_clk` | +0.402 ns | 2.873, 0.516 ns | open, `signoff/pending` |
+| 133 MHz, ECO 1 | -0.568 ns `func` on `host_clk` (`remaining[4]`), +0.008 ns `shift` | +0.402 ns | 2.873, 0.516 ns | open, `signoff/pending` |
 
-Open in release 1.4: ECO 1 at both grades misses setup on the path from the command FIFO's word through the patch to the
-read counter ([runs/eco1-01.rst](runs/eco1-01.rst)); its sign-off configurations (`signoff/cld_chip_eco1.toml`,
-`cld_chip_133_eco1.toml`) are written but not run; the 133 MHz base is not signed off; the `shift` window on
-`flash_dq` is thinner than in release 1.3 (+0.022 and +0.007 ns against +0.061 and +0.063 ns, own timing), and its
-cause was not traced; the patch computation cannot add a register, so the spare flops serve only a patch written by
-hand. CI (`make ci`) on aa46485 passed 28 checks, with no failure and no listed miss, in 12 minutes from a fresh clone
+Open in release 1.4 ([runs/eco1-01.rst](runs/eco1-01.rst)): ECO 1 at 117.5 MHz is metal-only as planned (sign-off's
+`frozen` check passed, with no cell added, moved, resized or removed and 164 nets rerouted against the plan's 200), but
+sign-off's equivalence proof finds 5 of the read counter's 11 changed bits wrong, as do the gate-level BIST bench and the
+four-state run on the dictionary's read (4,096 edges in place of 4,124): the patch computation matched base nets on
+random vectors, which almost never give a count with its low 12 bits 0; its timing with fill misses by 0.430 ns, because the fill keep-out has none of the patch's nets; at 133 MHz ECO 1 misses setup by 0.568 ns;
+no whole sign-off run of an ECO configuration was made; the 133 MHz base is not signed off; the `shift` window on
+`flash_dq` is thinner than in release 1.3 (+0.017 ns in signoff-10 against +0.058 ns in signoff-08), and its cause was
+not traced; the patch computation cannot add a register, so the spare flops serve only a patch written by hand. CI (`make ci`) on aa46485 passed 28 checks, with no failure and no listed miss, in 12 minutes from a fresh clone
 with an empty `HOME`.
 
 ## Release 1.3
