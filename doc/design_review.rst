@@ -148,14 +148,6 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
        within 400 um and closes in our timing at 8.51 ns (+0.44 ns on its own paths); at 7.5 ns it misses by 0.568 ns
        (run eco1-01). Still open and listed, also because sign-off's equivalence proof finds 5 of its 11 bits wrong.
      - the ECO's timing in every mode and corner (``make signoff``, revision ``eco1``); ``signoff/pending``
-   * - 26
-     - The patch computation takes a base net as equal to the patched netlist's net where they agree on random vectors,
-       and random counts almost never have their low 12 bits 0: at 8.51 ns the ECO's netlist loads the dictionary's read
-       (count 4096) as 4,096 edges, and 5 of the counter's 11 bits differ in sign-off's proof.
-     - serious
-     - Open: directed vectors (counts of 0, powers of two, all ones) and a proof of each reused net before the patch is
-       mapped.
-     - sign-off's ``equiv`` on the ECO; own gate-level BIST and four-state runs on the ECO's netlist (run eco1-01)
    * - 20
      - The spare gates and their tie nets are kept from repair, so the ECO's wiring stopped at the first spare
        (``ODB-0369``).
@@ -196,6 +188,14 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
        would show it.
      - bench ``test=reset_core`` and ``test=reset_sweep`` on ECO 1 (edges around the dummy phase); both together at edge
        24 *planned*
+   * - 26
+     - The patch computation takes a base net as equal to the patched netlist's net where they agree on random vectors,
+       and random counts almost never have their low 12 bits 0: at 8.51 ns the ECO's netlist loads the dictionary's read
+       (count 4096) as 4,096 edges, and 5 of the counter's 11 bits differ in sign-off's proof.
+     - serious
+     - Open: directed vectors (counts of 0, powers of two, all ones) and a proof of each reused net before the patch is
+       mapped.
+     - sign-off's ``equiv`` on the ECO; own gate-level BIST and four-state runs on the ECO's netlist (run eco1-01)
 
 The third review also worked through these cases without a fault. The longest read, the dictionary's 4,096 bytes, takes
 4,124 edges, within the 13-bit counter, and the shortest 30. The strobe capture's clear is still released one host cycle
