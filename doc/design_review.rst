@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by reading concrete cases through it and
 recomputing its budgets. A second review added the cases from 14 on, and a third, of ECO 1 and the spare cells, those from
-19 on. Each row gives the failing case, its severity, the fix
+19 to 25; row 26 came from the ECO's own runs. Each row gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. A cover marked *planned* does not exist yet. The bench
 runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
 
