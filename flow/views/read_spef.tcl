@@ -70,8 +70,26 @@ dict for {driver pins} $missing {
   }
 }
 set partial [expr {$partial - $bond_pad_only}]
+
+# A spare cell's output drives nothing until a metal fix uses it, so it has no wire to annotate
+set spare_outputs 0
+set listing 0
+foreach line [split $annotation \n] {
+  if {[regexp {Found \d+ unannotated drivers} $line]} {
+    set listing 1
+  } elseif {[regexp {partially unannotated drivers} $line]} {
+    set listing 0
+  } elseif {$listing && [regexp {^ (spare_[^/\s]+)/(\S+)$} $line -> inst_name pin_name]} {
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    if {[$iterm getNet] == "NULL" || [llength [[$iterm getNet] getITerms]] == 1} {
+      incr spare_outputs
+    }
+  }
+}
+set unannotated [expr {$unannotated - $spare_outputs}]
 if {$unannotated > 0 || $partial > 0} {
   puts $annotation
   fail "$::env(SPEF) leaves $unannotated drivers unannotated and $partial in part"
 }
-puts "SPEF $::env(SPEF): *C_UNIT $scale PF, every driver annotated, $bond_pad_only of them on port nets without their bond pads"
+puts "SPEF $::env(SPEF): *C_UNIT $scale PF, every driver annotated, $bond_pad_only of them on port nets without their bond pads,\
+  $spare_outputs spare outputs without a load left out"
