@@ -43,7 +43,12 @@ release 1.3's, of the base revision. The figures in this section come from the f
 
 The 117.5 MHz base with its spares gave **SIGNOFF PASS** `cld_chip` (run signoff-10, 29 passed, from `make signoff-revision
 FLOW_VARIANT=base SIGNOFF_FLAGS=--record` on the flow inputs of 6f91b5a): setup +0.017 ns (`shift`), `func` +0.179 ns,
-hold +0.144 ns (fast corner), port skew 0.837 ns in `shift`, drop 0.52%, DRC 0 and LVS 26 of 26. OWN_CHECKS It is not
+hold +0.144 ns (fast corner), port skew 0.837 ns in `shift`, drop 0.52%, DRC 0 and LVS 26 of 26. The storm configuration passed its power and drop checks, and
+every own check passed (scan, four-state and gate BIST on the final netlist, drop 0.65% and current density at 1.25
+times power, spares, utilization, timing with fill: setup +0.224 ns `func`, +0.126 ns `shift`, hold +0.141 ns fast,
+pinout, I/O supply, each check's bad inputs, the latency benches) but the hand-off views: their SPEF read-back counted the
+875 spare outputs, which drive nothing, as unannotated drivers. With that read-back fixed (312a108), `make views` and
+`make check-views-cases` passed on the same build; `make signoff` has not been run again since. It is not
 yet a release: the 133 MHz base has no sign-off run, and ECO 1 is open at both grades.
 
 | grade, revision | setup (own, slow, extracted) | hold | core clock insertion, skew | state |
