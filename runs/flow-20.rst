@@ -104,10 +104,28 @@ The last rows are from the build in which the tie nets were still named after th
 of sign-off refuses (a cell and a wire of one name); the nets were renamed and both grades rebuilt from the detailed
 placement, so the signed-off figures are those of release 1.4's records.
 
+Sign-off of the 117.5 MHz base
+------------------------------
+
+``make signoff-revision FLOW_VARIANT=base SIGNOFF_FLAGS=--record`` (run signoff-10), on the flow inputs of 6f91b5a. It
+rebuilt every stage from synthesis first, since the synthesis stage's inputs had changed on a line that touches no
+netlist, and came to the same figures as the runs above::
+
+    SIGNOFF PASS cld_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    setup_slack_shift_slow_1p08V_125C_ns 0.016795    setup_slack_func_slow_1p08V_125C_ns 0.178712
+    hold_slack_func_fast_1p32V_m40C_ns 0.144156      port_skew_ns 0.837    ir_drop_pct 0.521    drc_violations 0
+
+The storm configuration passed its power and drop checks. Of our own checks every one passed (scan shift, four-state,
+gate BIST from four starts, drop and current density, the spares against their places after placement, utilization
+42.0%, timing with fill: setup +0.224 ns ``func`` and +0.126 ns ``shift``, hold +0.351 ns slow and +0.141 ns fast, the
+pinout, the I/O supply estimate, every bad-input case and the latency benches) except the hand-off views: the SPEF
+read-back counted the 875 spare outputs, which drive nothing, as unannotated drivers. The read-back now leaves out a
+spare cell's output with no load (312a108), and ``make views`` and ``make check-views-cases`` passed on the same build.
+
 What is left
 ------------
 
 The ``shift`` window from the ``flash_dq`` pads into the strobe capture's falling-edge registers became thinner: +0.022 ns
-at 8.51 ns and +0.007 ns at 7.5 ns in our timing, against +0.061 and +0.063 ns in release 1.3. That path does not pass the
+at 8.51 ns and +0.007 ns at 7.5 ns in our timing, against +0.061 and +0.063 ns in release 1.3; sign-off read +0.017 ns at 8.51 ns (signoff-10). That path does not pass the
 moved registers, and its cause was not traced in this run. Sign-off read about 3 ps less than our timing on this path in
-release 1.3.
+release 1.3; sign-off read +0.017 ns at 8.51 ns (signoff-10).

@@ -40,4 +40,4 @@ flow-20-133,6f91b5a,route,0.007,0.000,0.402,0,,,133 MHz with spares and the flas
 eco1-01,6f91b5a,ECO route,-0.233,-0.233,0.392,0,,,ECO 1 at 8.51 ns: 58-cell patch mapped to 71 spare gates in 7 groups within 400 um; 155 nets rerouted on Metal2-Metal4; func -0.233 at remaining[10] against the command crossing's 8.0 ns bound; host_clk +0.30; first mix with nearest spares had -7.36 (estimate)
 eco1-01-133,6f91b5a,ECO route,-2.577,,0.402,0,,,ECO 1 at 7.5 ns: func -2.577 at remaining[9] against the 7.0 ns crossing bound and -1.373 on host_clk; shift +0.008
 signoff-10,6f91b5a,sign-off,0.017,0.000,0.144,0,0,735042,117.5 MHz base with spares: make signoff-revision FLOW_VARIANT=base SIGNOFF_FLAGS=--record: SIGNOFF PASS 29 passed (func +0.179 shift +0.017 fast hold 0.144 port skew 0.837 drop 0.52%); storm power and ir pass; own checks pass (with fill func +0.224 shift +0.126 fast hold 0.141) but views (SPEF read-back counted 875 spare outputs; passes after 312a108 on the same build)
-eco1-02,6f91b5a+682e6d1,ECO route,0.179,0.000,0.392,0,,,ECO 1 at 8.51 ns with spares traded for shorter wires (26.0 to 23.9 mm): own timing closed in every mode (crossing +0.44 host +0.89); with fill func -0.430; signoff --only frozen,equiv,structure,goals: frozen pass (0 cells added, 164 nets rerouted), equiv FAIL 5 registers (remaining[2,3,4,11,12]); gate BIST and four-state fail on the dictionary read; 7.5 ns func -0.568
+eco1-02,682e6d1,ECO route,0.179,0.000,0.392,0,,,ECO 1 at 8.51 ns with spares traded for shorter wires (26.0 to 23.9 mm): own timing closed in every mode (crossing +0.44 host +0.89); with fill func -0.430; signoff --only frozen,equiv,structure,goals: frozen pass (0 cells added, 164 nets rerouted), equiv FAIL 5 registers (remaining[2,3,4,11,12]); gate BIST and four-state fail on the dictionary read; 7.5 ns func -0.568

@@ -26,8 +26,8 @@ figures from [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pi
 
 Release 1.4 puts spare cells into both grades' base layouts and makes ECO 1 on them. **It is not signed off.** The
 signed-off release is still 1.3 (9e64d8f, below), and the hand-off views and the pinout that integration takes are
-release 1.3's, of the base revision. The figures in this section come from the flow inputs of 6f91b5a
-([runs/flow-20.rst](runs/flow-20.rst), [runs/eco1-01.rst](runs/eco1-01.rst)).
+release 1.3's, of the base revision. The base's figures in this section come from the flow inputs of 6f91b5a
+([runs/flow-20.rst](runs/flow-20.rst)), and ECO 1's from those of 682e6d1 ([runs/eco1-01.rst](runs/eco1-01.rst)).
 
 - Spares: 35 groups of 29 cells in each grade (1,015 cells, 2.5% of the logic), of a mix taken from the cells that
   synthesis gives control logic, spread over the detailed placement with more for the control units, every input tied
