@@ -126,6 +126,6 @@ What is left
 ------------
 
 The ``shift`` window from the ``flash_dq`` pads into the strobe capture's falling-edge registers became thinner: +0.022 ns
-at 8.51 ns and +0.007 ns at 7.5 ns in our timing, against +0.061 and +0.063 ns in release 1.3; sign-off read +0.017 ns at 8.51 ns (signoff-10). That path does not pass the
+at 8.51 ns and +0.007 ns at 7.5 ns in our timing, against +0.061 and +0.063 ns in release 1.3. That path does not pass the
 moved registers, and its cause was not traced in this run. Sign-off read about 3 ps less than our timing on this path in
 release 1.3; sign-off read +0.017 ns at 8.51 ns (signoff-10).
