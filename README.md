@@ -39,7 +39,7 @@ release 1.3's, of the base revision. The base's figures in this section come fro
 - ECO 1: the RTL and bench patches in `eco/`, applied by make to a copy; the patched bench fails on the base's RTL and
   netlist with the dummy-count message, and the base's bench on ECO 1's. The patch is computed from the changed cones
   (58 cells for `u_flash_seq.remaining[2..12]`), mapped within the base's timing budget onto 71 spare gates within
-  400 um, and only its 155 nets are routed, on Metal2 to Metal4.
+  400 um, and only its 156 nets are routed, on Metal2 to Metal4 (164 nets rerouted in sign-off's count).
 
 The 117.5 MHz base with its spares gave **SIGNOFF PASS** `cld_chip` (run signoff-10, 29 passed, from `make signoff-revision
 FLOW_VARIANT=base SIGNOFF_FLAGS=--record` on the flow inputs of 6f91b5a): setup +0.017 ns (`shift`), `func` +0.179 ns,
