@@ -65,7 +65,7 @@ four-state run on the dictionary's read (4,096 edges in place of 4,124): the pat
 random vectors, which almost never give a count with its low 12 bits 0; its timing with fill misses by 0.430 ns, because the fill keep-out has none of the patch's nets; at 133 MHz ECO 1 misses setup by 0.568 ns;
 no whole sign-off run of an ECO configuration was made; the 133 MHz base is not signed off; the `shift` window on
 `flash_dq` is thinner than in release 1.3 (+0.017 ns in signoff-10 against +0.058 ns in signoff-08), and its cause was
-not traced; the patch computation cannot add a register, so the spare flops serve only a patch written by hand. CI (`make ci`) on 312a108 passed 28 checks, with no failure and no listed miss, in 7 minutes from a fresh clone
+not traced; the patch computation cannot add a register, so the spare flops serve only a patch written by hand. CI (`make ci`) on 312a108 passed 28 checks, with no failure and no listed miss, in 9 minutes from a fresh clone
 with an empty `HOME`.
 
 ## Release 1.3
