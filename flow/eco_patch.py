@@ -15,8 +15,12 @@ HELD_PORTS = {"scan_en": 0, "test_mode": 0}
 SPARE_PREFIX = "spare_"
 INVERTER = "sg13g2_inv_1"
 
-VECTORS = 16384
 BLOCK = 1024
+BIASED_BLOCKS = 10
+WORD_BLOCKS = 8
+VECTORS = (2 + BIASED_BLOCKS + WORD_BLOCKS) * BLOCK
+# Values that a word's bits take together in the word blocks
+WORD_PATTERNS = ("zero", "ones", "one", "cold", "small", "full", "sparse", "dense", "even")
 
 # Chances of a 1 per block, as draws combined by AND or by OR: 1/16, 1/4, 1/2, 3/4 and 15/16
 BIASES = ((4, False), (2, False), (1, False), (2, True), (4, True))
@@ -822,21 +826,36 @@ class Design:
 class Stimulus:
     """Leaf values by leaf name, so that every netlist sees the same values.
 
-    The vectors come in blocks. In the first two every leaf is 1 at half the vectors, and in each later
-    block every leaf takes its own chance of a 1, so that long carries, wide compares and state
-    decodes are reached, which even vectors alone seldom reach.
+    The vectors come in blocks. In the first two every leaf is 1 at half the vectors, and in each of
+    the next BIASED_BLOCKS every leaf takes its own chance of a 1, so that long carries, wide compares
+    and state decodes are reached, which even vectors alone seldom reach. In the last WORD_BLOCKS the
+    bits of one register, port or macro bus (a word) take a value together in each vector: 0, all ones,
+    one bit set or clear, a small or nearly full count, or sparse, dense or even bits. A count whose low
+    bits are all 0 (the dictionary's 4096) is then common, where independent bits almost never give it.
     """
 
-    def __init__(self, seeds, vectors):
-        if vectors % BLOCK or vectors < 2 * BLOCK:
-            fail(f"vector count must be a multiple of {BLOCK}, at least two blocks")
+    def __init__(self, seeds, vectors, keys):
+        if vectors % BLOCK or vectors != (2 + BIASED_BLOCKS + WORD_BLOCKS) * BLOCK:
+            fail(f"vector count must be {2 + BIASED_BLOCKS + WORD_BLOCKS} blocks of {BLOCK}")
         self.seeds = seeds
         self.vectors = vectors
         self.mask = (1 << (vectors * len(seeds))) - 1
         self.cache = {}
+        self.word_cache = {}
+
+        # Bits of each word, in order
+        self.word_of = {}
+        self.word_bits = {}
+        for key in keys:
+            word, bit = word_key(key)
+            self.word_of[key] = (word, bit)
+            self.word_bits.setdefault(word, set()).add(bit)
+        self.word_bits = {word: sorted(bits) for word, bits in self.word_bits.items()}
 
     def value(self, key):
         if key not in self.cache:
+            if key not in self.word_of:
+                fail(f"internal: leaf {key} has no word")
             value = 0
             for position, seed in enumerate(self.seeds):
                 value |= self.seed_value(seed, key) << (position * self.vectors)
@@ -846,7 +865,7 @@ class Stimulus:
     def seed_value(self, seed, key):
         generator = random.Random(f"{seed}/{key}")
         value = generator.getrandbits(2 * BLOCK)
-        for block in range(2, self.vectors // BLOCK):
+        for block in range(2, 2 + BIASED_BLOCKS):
             draws, wide = generator.choice(BIASES)
             bits = generator.getrandbits(BLOCK)
             for _ in range(draws - 1):
@@ -855,7 +874,58 @@ class Stimulus:
                 else:
                     bits &= generator.getrandbits(BLOCK)
             value |= bits << (block * BLOCK)
+        word, bit = self.word_of[key]
+        rank = self.word_bits[word].index(bit)
+        value |= self.word_values(seed, word)[rank] << ((2 + BIASED_BLOCKS) * BLOCK)
         return value
+
+    def word_values(self, seed, word):
+        """The word blocks' values of each bit of a word, by the bit's rank in the word."""
+        if (seed, word) in self.word_cache:
+            return self.word_cache[(seed, word)]
+        width = len(self.word_bits[word])
+        generator = random.Random(f"{seed}/word/{word}")
+        values = [0] * width
+        for block in range(WORD_BLOCKS):
+            shift = block * BLOCK
+            kinds = [0] * len(WORD_PATTERNS)
+            single = {}   # rank: vectors with that bit alone set (one-hot) or clear (one-cold)
+            cold = {}
+            short = {}    # rank: vectors whose low bits up to it are free (small or nearly full count)
+            nearly_full = {}
+            for vector in range(BLOCK):
+                pattern = generator.randrange(len(WORD_PATTERNS))
+                kinds[pattern] |= 1 << vector
+                name = WORD_PATTERNS[pattern]
+                if name in ("one", "cold"):
+                    rank = generator.randrange(width)
+                    table = single if name == "one" else cold
+                    table[rank] = table.get(rank, 0) | 1 << vector
+                elif name in ("small", "full"):
+                    table = short if name == "small" else nearly_full
+                    for rank in range(min(width, generator.randint(1, 3))):
+                        table[rank] = table.get(rank, 0) | 1 << vector
+            kind = dict(zip(WORD_PATTERNS, kinds))
+            for rank in range(width):
+                bits = kind["ones"] | single.get(rank, 0)
+                bits |= kind["cold"] & ~cold.get(rank, 0)
+                bits |= short.get(rank, 0) & generator.getrandbits(BLOCK)
+                bits |= kind["full"] & ~(nearly_full.get(rank, 0) & ~generator.getrandbits(BLOCK))
+                sparse = generator.getrandbits(BLOCK) & generator.getrandbits(BLOCK) & generator.getrandbits(BLOCK)
+                dense = generator.getrandbits(BLOCK) | generator.getrandbits(BLOCK) | generator.getrandbits(BLOCK)
+                bits |= kind["sparse"] & sparse | kind["dense"] & dense | kind["even"] & generator.getrandbits(BLOCK)
+                values[rank] |= bits << shift
+        self.word_cache[(seed, word)] = values
+        return values
+
+
+def word_key(key):
+    """A leaf's word and bit: u_seq.count[4]$_DFF_P_/* is bit 4 of u_seq.count."""
+    name = key[:-2] if key.endswith("/*") else key
+    match = re.fullmatch(r"(.*)\[([0-9]+)\](\$[^\[\]]*)?", name)
+    if not match:
+        return name, 0
+    return match.group(1), int(match.group(2))
 
 
 def simulate(design, stimulus):
@@ -1011,6 +1081,7 @@ def main(arguments):
     eco = Design(eco_path, cells, boxes, "patched")
     final = Design(final_path, cells, boxes, "final")
     locations = read_locations(locations_path) if locations_path else None
+    leaf_keys = base.leaf_keys | eco.leaf_keys | final.leaf_keys
 
     # Registers and endpoints across netlists
     new_registers = sorted(set(eco.registers) - set(base.registers))
@@ -1034,7 +1105,7 @@ def main(arguments):
     check_seed = CHECK_SEED
     for round_number in range(1, ROUNDS + 1):
         # Changed endpoints
-        stimulus = Stimulus(seeds, VECTORS)
+        stimulus = Stimulus(seeds, VECTORS, leaf_keys)
         mask = stimulus.mask
         base_values = simulate(base, stimulus)
         eco_values = simulate(eco, stimulus)
@@ -1091,7 +1162,7 @@ def main(arguments):
             chosen.append(min(candidates[signature], key=rank))
 
         # Check on fresh vectors
-        check = Stimulus([check_seed], VECTORS)
+        check = Stimulus([check_seed], VECTORS, leaf_keys)
         eco_check = simulate(eco, check)
         final_check = simulate(final, check)
         input_values = [final_check[net] for net in chosen]
@@ -1187,8 +1258,9 @@ def main(arguments):
         "Vectors",
         f"  {VECTORS} a seed, seeds {', '.join(map(str, seeds))} to find the changes and the patch "
         f"({len(seeds) * VECTORS} vectors), seed {check_seed} to check it, in {round_number} rounds",
-        f"  in blocks of {BLOCK}: the first two with leaf ones at 1/2, each later one with a chance of 1/16, "
-        "1/4, 1/2, 3/4 or 15/16 drawn for every leaf",
+        f"  in blocks of {BLOCK}: the first two with leaf ones at 1/2, the next {BIASED_BLOCKS} with a chance of "
+        "1/16, 1/4, 1/2, 3/4 or 15/16 drawn for every leaf,",
+        f"  the last {WORD_BLOCKS} with each word's bits drawn together ({', '.join(WORD_PATTERNS)})",
         f"  nets with fewer than {MINIMUM_COUNT} ones or zeros are rebuilt, never matched",
         "",
         "Check",

@@ -57,6 +57,25 @@ else
     status=1
 fi
 
+# The final netlist has (a & d) only ORed with a 16-bit zero compare, which even and biased random bits
+# almost never reach: the patch must build a & d afresh, never take that net
+rm -rf "$out/rare"
+if python3 "$script" "$cases/eco_patch_rare_base.v" "$cases/eco_patch_rare_eco.v" "$cases/eco_patch_rare_final.v" \
+    "$liberty" "$out/rare" > "$out/rare.log" 2>&1; then
+    before=$status
+    expect_line rare patch.tsv "$(printf 'input\tin0\ta.q')"
+    expect_line rare patch.tsv "$(printf 'input\tin1\td.q')"
+    expect_line rare report.txt '  sg13g2_and2_1            1'
+    if grep -q "$(printf '\teither$')" "$out/rare/patch.tsv"; then
+        echo "rare: FAIL (the patch takes the net either, which differs when the count is 0)"
+        status=1
+    fi
+    test $status -ne $before || echo "rare: done"
+else
+    echo "rare: FAIL (see $out/rare.log)"
+    status=1
+fi
+
 # Bad inputs must stop the script with the reason
 bad_run() {
     name=$1
