@@ -81,21 +81,42 @@ $(ECO_PATCH)/mapped.v: $(ECO_PATCH)/patch.tsv $(ECO_PATCH)/budget.sdc flow/eco_f
 # ECO_PASSES passes trade spares between gates of one cell where that shortens the patch's wires: at 8.51 ns that took
 # the command crossing's path from -0.23 to +0.44 ns (run eco1-01).
 ECO_PASSES := 4
-$(RESULTS)/6_1_fill.odb: $(ECO_PATCH)/mapped.v flow/eco_connect.tcl
+# Then up to ECO_TIMING_PASSES passes trade spares (within ECO_TRADE_RADIUS um of a gate) where that shortens the
+# patch's estimated slowest paths: the model's figures are in eco_connect.tcl
+ECO_TIMING := ECO_TIMING_PASSES=4 ECO_TRADE_RADIUS=800 ECO_GATE_DELAY=0.2 ECO_WIRE_DELAY=0.0016 ECO_INPUT_WIRE_DELAY=0.0008 \
+  ECO_SLACK_TARGET=1.0
+$(RESULTS)/6_1_fill.odb: $(ECO_PATCH)/mapped.v $(ECO_PATCH)/budget.sdc flow/eco_connect.tcl
 	@mkdir -p $(@D) $(LOGS)
 	DATABASE=$(ECO_START) PATCH_PORTS=$(ECO_PATCH)/patch.tsv MAPPED=$(ECO_PATCH)/mapped.v OUT=$(ECO_PATCH)/eco OUTPUT=$@ \
+	  BUDGET=$(ECO_PATCH)/budget.sdc $(ECO_TIMING) \
 	  ECO_LAYERS=$(ECO_LAYERS) ECO_PASSES=$(ECO_PASSES) $(shell sed -n 's/^export \(MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\) = \(.*\)/\1="\2"/p' flow/config.mk) \
 	  $(LAYOUT) -log $(ECO_PATCH)/eco.log flow/eco_connect.tcl > /dev/null || { tail -20 $(ECO_PATCH)/eco.log; false; }
-	@grep -h "FLW-024[015]\]" $(ECO_PATCH)/eco.log
+	@grep -h "FLW-024[0158]\]" $(ECO_PATCH)/eco.log
 	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/6_1_fill.sdc $(RESULTS)/
 
-# The final database and GDS as the base's, with the base's fill keep-out nets, so that the fill beside every
-# other net stays as it was
-$(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb $(SEAL_RING)
+# The patch proven before anything else is made of it: the ECO's netlist, with the scan outputs tied low as
+# in the RTL, against the patched RTL. Random vectors alone once let a wrong patch through (run eco1-01).
+ECO_EQUIVALENCE := $(ECO_PATCH)/equivalence
+$(ECO_EQUIVALENCE)/pass: NETLIST := $(ECO_NETLIST)
+$(ECO_EQUIVALENCE)/pass: $(RESULTS)/6_1_fill.odb flow/eco_unscanned.tcl $(ECO_DESIGN)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@DATABASE=$< OUTPUT=$(ECO_PATCH)/$(TOP).unscanned.v $(LAYOUT) -log $(ECO_PATCH)/unscanned.log flow/eco_unscanned.tcl \
+	  > /dev/null || { tail -3 $(ECO_PATCH)/unscanned.log; false; }
+	@echo "eco: equivalence of the patched netlist with the patched RTL"
+	@$(call equivalence,$(TOP),$(@D),$(abspath $(ECO_RTL)),$(ECO_PATCH)/$(TOP).unscanned.v)
+	@touch $@
+
+# The final database and GDS as the base's. The fill keeps back from the base's keep-out nets and from the
+# ECO's own (the patch's nets among them), and the frozen layers take the base's fill unchanged.
+ECO_FROZEN_FILL := Metal5 TopMetal1 TopMetal2
+$(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb $(ECO_EQUIVALENCE)/pass $(SEAL_RING) flow/eco_fill_layers.py
 	$(ORFS) SEAL_GDS=$(abspath $(SEAL_RING)) do-6_final.sdc do-6_report do-gds
 	$(kit_fill)
-	cp $(BASE_RESULTS)/6_fill_keepout.nets $(FILL_KEEPOUT).nets
+	@$(critical_nets)
+	sort -u $(FILL_KEEPOUT).nets $(BASE_RESULTS)/6_fill_keepout.nets -o $(FILL_KEEPOUT).nets
 	$(call own_fill,$(FILL_KEEPOUT).nets)
+	$(PYTHON_EXE) flow/eco_fill_layers.py $(RESULTS)/6_final.gds $(BASE_RESULTS)/6_final.gds $(ECO_FROZEN_FILL)
 endif
 
 # A patch that no longer applies to the frozen sources must stop the copy

@@ -359,6 +359,126 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
 utl::info FLW 245 [format "ECO: patch wires %.0f um before the spares were traded, %.0f um after %d passes." \
   [expr {$before / 1000.0}] [expr {[gates_length [dict keys $spare_of]] / 1000.0}] $pass]
 
+# Then trades that shorten the patch's slowest paths. A gate's delay is estimated as ECO_GATE_DELAY plus
+# ECO_WIRE_DELAY for each um of its output wire's half perimeter (a spare of drive 1 took about 1 ns into
+# 500 um of wire in run eco1-02), and a base net that feeds the patch gets ECO_INPUT_WIRE_DELAY for each um.
+# Paths run from the budget's input arrivals to its outputs' required times, and the cost is the sum of
+# each output's shortfall under ECO_SLACK_TARGET.
+set arrival_in [dict create]
+set required_out [dict create]
+set channel [open $::env(BUDGET)]
+foreach line [split [read -nonewline $channel] \n] {
+  if {[regexp {^create_clock .*-period ([0-9.]+)} $line -> budget_period]} {
+    continue
+  }
+  if {[regexp {^set_input_delay ([-0-9.]+) .*get_ports (\S+)\]} $line -> delay port]} {
+    dict set arrival_in $port $delay
+  } elseif {[regexp {^set_output_delay ([-0-9.]+) .*get_ports (\S+)\]} $line -> delay port]} {
+    dict set required_out $port [expr {$budget_period - $delay}]
+  } elseif {$line != "" && ![string match #* $line]} {
+    utl::error FLW 246 "ECO: unread line in $::env(BUDGET): $line"
+  }
+}
+close $channel
+if {[dict size $required_out] != [dict size $outputs]} {
+  utl::error FLW 247 "ECO: the budget times [dict size $required_out] outputs, the patch has [dict size $outputs]."
+}
+proc patch_cost {} {
+  upvar 1 ordered ordered output_pins output_pins aliases aliases arrival_in arrival_in required_out required_out \
+    wire_gates wire_gates fixed_points fixed_points place_of place_of
+  set arrival [dict create]
+  dict for {port time} $arrival_in {
+    set length [expr {[dict exists $wire_gates $port] ? [wire_length $port] / 1000.0 : 0.0}]
+    dict set arrival $port [expr {$time + $::env(ECO_INPUT_WIRE_DELAY) * $length}]
+  }
+  foreach gate $ordered {
+    lassign $gate cell name pins
+    set latest 0.0
+    set out {}
+    dict for {pin wire} $pins {
+      set wire [resolve $wire]
+      if {$pin in $output_pins} {
+        set out $wire
+      } elseif {[dict exists $arrival $wire]} {
+        set latest [expr {max($latest, [dict get $arrival $wire])}]
+      }
+    }
+    dict set arrival $out [expr {$latest + $::env(ECO_GATE_DELAY) + $::env(ECO_WIRE_DELAY) * [wire_length $out] / 1000.0}]
+  }
+  set cost 0.0
+  set worst Inf
+  dict for {port required} $required_out {
+    set wire [resolve $port]
+    if {![dict exists $arrival $wire]} {
+      continue
+    }
+    set slack [expr {$required - [dict get $arrival $wire]}]
+    set worst [expr {min($worst, $slack)}]
+    set cost [expr {$cost + max(0.0, $::env(ECO_SLACK_TARGET) - $slack)}]
+  }
+  return [list $cost $worst]
+}
+lassign [patch_cost] cost_before worst_before
+set length_before [gates_length [dict keys $spare_of]]
+for {set pass 0} {$pass < $::env(ECO_TIMING_PASSES)} {incr pass} {
+  set gain 0.0
+  foreach gate $ordered {
+    lassign $gate cell name pins
+    set mine [dict get $spare_of $name]
+    lassign [$mine getLocation] mine_x mine_y
+    set options {}
+    foreach entry [dict get $free $cell] {
+      lassign [[lindex $entry 1] getLocation] x y
+      if {abs($x - $mine_x) + abs($y - $mine_y) <= $::env(ECO_TRADE_RADIUS) * 1000} {
+        lappend options [lindex $entry 1]
+      }
+    }
+    dict for {other spare} $spare_of {
+      if {$other != $name && [dict get $cell_of $other] == $cell} {
+        lappend options $spare
+      }
+    }
+    set current [lindex [patch_cost] 0]
+    foreach option $options {
+      set mine [dict get $spare_of $name]
+      set holder {}
+      dict for {other spare} $spare_of {
+        if {$spare == $option} {
+          set holder $other
+        }
+      }
+      dict set place_of $name [$option getLocation]
+      if {$holder != {}} {
+        dict set place_of $holder [$mine getLocation]
+      }
+      set new [lindex [patch_cost] 0]
+      if {$new < $current - 0.001} {
+        dict set spare_of $name $option
+        if {$holder != {}} {
+          dict set spare_of $holder $mine
+        } else {
+          set entries [dict get $free $cell]
+          set index [lsearch -index 1 $entries $option]
+          dict set free $cell [lreplace $entries $index $index [list 0 $mine]]
+        }
+        set gain [expr {$gain + $current - $new}]
+        set current $new
+      } else {
+        dict set place_of $name [$mine getLocation]
+        if {$holder != {}} {
+          dict set place_of $holder [$option getLocation]
+        }
+      }
+    }
+  }
+  if {$gain == 0.0} {
+    break
+  }
+}
+lassign [patch_cost] cost_after worst_after
+utl::info FLW 248 [format "ECO: estimated patch shortfall %.2f ns (worst slack %.2f ns) before timing trades, %.2f ns (%.2f ns) after %d passes; wires %.0f um, then %.0f um." \
+  $cost_before $worst_before $cost_after $worst_after $pass [expr {$length_before / 1000.0}] [expr {[gates_length [dict keys $spare_of]] / 1000.0}]]
+
 # The wiring
 foreach gate $ordered {
   lassign $gate cell name pins
