@@ -116,11 +116,12 @@ export CLOCK_SRAM_READ_LEAD = 0.15
 # before the core balance. With the port nets extracted as sign-off sees them, the 7.5 ns tree came out
 # 0.3 ns shorter and 1.55 ns put the strobe group 1.233 ns from the mean in shift, over the 1.2 ns port
 # skew bar (flow-18); the ECO's trim of the flash_dq hold chains gives back the setup that 0.25 ns less
-# costs.
+# costs. With the spares in, the 7.5 ns grade's falling-edge capture of flash_dq[7] missed shift setup by
+# 0.006 ns at sign-off (signoff-11), so that grade's strobe group stands 1.40 ns late.
 export CLOCK_PORT_BUFFER = sg13g2_buf_4
 export CLOCK_STROBE_LEAD = 0.0
 export CLOCK_TEST_LAG = 0.3
-export CLOCK_STROBE_SHIFT_LATE = 1.30
+export CLOCK_STROBE_SHIFT_LATE = $(if $(filter 7.5,$(CORE_PERIOD)),1.40,1.30)
 
 # Repair behind the tree: the stock repair is skipped for our own, which reads the constraints
 # again with the tree built. Hold into the SRAMs needs margin at the slow corner.
