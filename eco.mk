@@ -85,13 +85,16 @@ ECO_PASSES := 4
 # patch's estimated slowest paths: the model's figures are in eco_connect.tcl
 ECO_TIMING := ECO_TIMING_PASSES=4 ECO_TRADE_RADIUS=800 ECO_GATE_DELAY=0.2 ECO_WIRE_DELAY=0.0016 ECO_INPUT_WIRE_DELAY=0.0008 \
   ECO_SLACK_TARGET=1.0
+# and ECO_STA_ROUNDS rounds of trades weighted by the func constraints' slack on placement estimates
+ECO_STA := ECO_STA_ROUNDS=3 ECO_CRITICAL_WEIGHT=4 ECO_MAX_FANOUT=8 SDC=$(dir $(FLOW_SDC))func.sdc LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(KIT_DIR) \
+  RC_CAPACITANCE_SCALE=$(RC_CAPACITANCE_SCALE)
 $(RESULTS)/6_1_fill.odb: $(ECO_PATCH)/mapped.v $(ECO_PATCH)/budget.sdc flow/eco_connect.tcl
 	@mkdir -p $(@D) $(LOGS)
 	DATABASE=$(ECO_START) PATCH_PORTS=$(ECO_PATCH)/patch.tsv MAPPED=$(ECO_PATCH)/mapped.v OUT=$(ECO_PATCH)/eco OUTPUT=$@ \
-	  BUDGET=$(ECO_PATCH)/budget.sdc $(ECO_TIMING) \
+	  BUDGET=$(ECO_PATCH)/budget.sdc $(ECO_TIMING) $(ECO_STA) \
 	  ECO_LAYERS=$(ECO_LAYERS) ECO_PASSES=$(ECO_PASSES) $(shell sed -n 's/^export \(MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\) = \(.*\)/\1="\2"/p' flow/config.mk) \
 	  $(LAYOUT) -log $(ECO_PATCH)/eco.log flow/eco_connect.tcl > /dev/null || { tail -20 $(ECO_PATCH)/eco.log; false; }
-	@grep -h "FLW-024[0158]\]" $(ECO_PATCH)/eco.log
+	@grep -hE "FLW-02(4[01589]|52)\]" $(ECO_PATCH)/eco.log
 	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/6_1_fill.sdc $(RESULTS)/
 
 # The patch proven before anything else is made of it: the ECO's netlist, with the scan outputs tied low as

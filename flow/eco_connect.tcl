@@ -304,58 +304,75 @@ proc gates_length {gates} {
   }
   return $total
 }
+# The same with each wire counted by its weight (1 unless the timing rounds below have set one)
+set wire_weight [dict create]
+proc weighted_length {gates} {
+  upvar 1 wire_gates wire_gates fixed_points fixed_points place_of place_of gate_wires gate_wires wire_weight wire_weight
+  set total 0.0
+  foreach wire [lsort -unique [concat {*}[lmap gate $gates {dict get $gate_wires $gate}]]] {
+    set weight [expr {[dict exists $wire_weight $wire] ? [dict get $wire_weight $wire] : 1.0}]
+    set total [expr {$total + $weight * [wire_length $wire]}]
+  }
+  return $total
+}
 set cell_of [dict create]
 foreach gate $ordered {
   dict set cell_of [lindex $gate 1] [lindex $gate 0]
 }
-set before [gates_length [dict keys $spare_of]]
-for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
-  set gain 0
-  foreach gate $ordered {
-    lassign $gate cell name pins
-    set options [lmap entry [dict get $free $cell] {lindex $entry 1}]
-    dict for {other spare} $spare_of {
-      if {$other != $name && [dict get $cell_of $other] == $cell} {
-        lappend options $spare
-      }
-    }
-    foreach option $options {
-      set mine [dict get $spare_of $name]
-      set holder {}
+proc trade_spares {passes} {
+  upvar 1 ordered ordered free free spare_of spare_of cell_of cell_of place_of place_of wire_gates wire_gates \
+    fixed_points fixed_points gate_wires gate_wires wire_weight wire_weight
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set gain 0.0
+    foreach gate $ordered {
+      lassign $gate cell name pins
+      set options [lmap entry [dict get $free $cell] {lindex $entry 1}]
       dict for {other spare} $spare_of {
-        if {$spare == $option} {
-          set holder $other
+        if {$other != $name && [dict get $cell_of $other] == $cell} {
+          lappend options $spare
         }
       }
-      set affected [concat [list $name] $holder]
-      set old [gates_length $affected]
-      dict set place_of $name [$option getLocation]
-      if {$holder != {}} {
-        dict set place_of $holder [$mine getLocation]
-      }
-      set new [gates_length $affected]
-      if {$new < $old} {
-        dict set spare_of $name $option
+      foreach option $options {
+        set mine [dict get $spare_of $name]
+        set holder {}
+        dict for {other spare} $spare_of {
+          if {$spare == $option} {
+            set holder $other
+          }
+        }
+        set affected [concat [list $name] $holder]
+        set old [weighted_length $affected]
+        dict set place_of $name [$option getLocation]
         if {$holder != {}} {
-          dict set spare_of $holder $mine
+          dict set place_of $holder [$mine getLocation]
+        }
+        set new [weighted_length $affected]
+        if {$new < $old} {
+          dict set spare_of $name $option
+          if {$holder != {}} {
+            dict set spare_of $holder $mine
+          } else {
+            set entries [dict get $free $cell]
+            set index [lsearch -index 1 $entries $option]
+            dict set free $cell [lreplace $entries $index $index [list 0 $mine]]
+          }
+          set gain [expr {$gain + $old - $new}]
         } else {
-          set entries [dict get $free $cell]
-          set index [lsearch -index 1 $entries $option]
-          dict set free $cell [lreplace $entries $index $index [list 0 $mine]]
-        }
-        incr gain [expr {$old - $new}]
-      } else {
-        dict set place_of $name [$mine getLocation]
-        if {$holder != {}} {
-          dict set place_of $holder [$option getLocation]
+          dict set place_of $name [$mine getLocation]
+          if {$holder != {}} {
+            dict set place_of $holder [$option getLocation]
+          }
         }
       }
     }
+    if {$gain == 0.0} {
+      break
+    }
   }
-  if {$gain == 0} {
-    break
-  }
+  return $pass
 }
+set before [gates_length [dict keys $spare_of]]
+set pass [trade_spares $::env(ECO_PASSES)]
 utl::info FLW 245 [format "ECO: patch wires %.0f um before the spares were traded, %.0f um after %d passes." \
   [expr {$before / 1000.0}] [expr {[gates_length [dict keys $spare_of]] / 1000.0}] $pass]
 
@@ -532,6 +549,226 @@ dict for {port iterms} $outputs {
     lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {$old == "NULL" ? "-" : [$old getName]}] -> [[$iterm getNet] getName]"
   }
 }
+
+# Rounds of trades by the constraints themselves: with the patch wired, placement estimates give each
+# patch wire its driver's slack, and wires under ECO_SLACK_TARGET weigh ECO_CRITICAL_WEIGHT more for each
+# ns short in the next trades. A trade swaps the two spares' pin connections, so a spare left free keeps
+# its tie nets. The model above takes every output as due at its earliest required time, which for the
+# host clock's paths is the command crossing's, so it cannot tell which paths are short (run eco1-02).
+proc swap_spares {a b} {
+  upvar 1 touched touched
+  foreach ia [$a getITerms] {
+    if {[$ia isInputSignal] || [$ia isOutputSignal]} {
+      set ib [$b findITerm [[$ia getMTerm] getName]]
+      set na [$ia getNet]
+      set nb [$ib getNet]
+      if {$na == $nb} {
+        continue
+      }
+      foreach iterm [list $ia $ib] net [list $na $nb] {
+        if {$net != "NULL"} {
+          dict set touched [$net getName] $net
+          $iterm disconnect
+        }
+      }
+      if {$nb != "NULL"} {
+        $ia connect $nb
+      }
+      if {$na != "NULL"} {
+        $ib connect $na
+      }
+    }
+  }
+}
+proc wire_slack {wire} {
+  upvar 1 inputs inputs nets nets
+  set net [expr {[dict exists $inputs $wire] ? [dict get $inputs $wire] : [dict exists $nets $wire] ? [dict get $nets $wire] : "NULL"}]
+  if {$net == "NULL"} {
+    return Inf
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+      return [expr {[string is double -strict $slack] ? $slack : Inf}]
+    }
+  }
+  return Inf
+}
+proc changed_slack {} {
+  upvar 1 outputs outputs
+  set worst Inf
+  dict for {port iterms} $outputs {
+    foreach iterm $iterms {
+      set slack [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+if {$::env(ECO_STA_ROUNDS) > 0} {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  source [file join [file dirname [info script]] slow_corner_rc.tcl]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && [string match spare_*_low* [$net getName]] && [$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          lappend held_nets $net
+        }
+      }
+    }
+  }
+  set wired_of $spare_of
+  for {set round 0} {$round <= $::env(ECO_STA_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set worst [changed_slack]
+    utl::info FLW 249 [format "ECO: timing round %d, worst slack at the changed pins %.3f ns (placement estimate), wires %.0f um." \
+      $round $worst [expr {[gates_length [dict keys $spare_of]] / 1000.0}]]
+    if {$round == $::env(ECO_STA_ROUNDS)} {
+      break
+    }
+    set wire_weight [dict create]
+    foreach wire [dict keys $wire_gates] {
+      set short [expr {$::env(ECO_SLACK_TARGET) - [wire_slack $wire]}]
+      if {$short > 0} {
+        dict set wire_weight $wire [expr {1.0 + $::env(ECO_CRITICAL_WEIGHT) * $short}]
+      }
+    }
+    trade_spares $::env(ECO_PASSES)
+    foreach gate $ordered {
+      set name [lindex $gate 1]
+      set from [dict get $wired_of $name]
+      set to [dict get $spare_of $name]
+      if {$from == $to} {
+        continue
+      }
+      swap_spares $from $to
+      dict for {other spare} $wired_of {
+        if {$spare == $to} {
+          dict set wired_of $other $from
+        }
+      }
+      dict set wired_of $name $to
+    }
+  }
+  # every spare and tie net is kept from repair again below
+  set held_cells [lsort -unique [concat $held_cells [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]]]
+  set used [lmap entry $used {lassign $entry name cell; list $name $cell [[dict get $spare_of $name] getName]}]
+}
+
+# The kit's fanout limit: a touched net with more loads than ECO_MAX_FANOUT keeps its base loads where it
+# can and passes the rest on through spare and2 or or2 gates with both inputs on it, each taking up to
+# ECO_MAX_FANOUT loads nearest it. Patch loads on base nets had taken drivers to 15 loads (run eco1-02).
+set buffer_cells {sg13g2_and2_1 sg13g2_or2_1}
+set patch_spares [dict create]
+dict for {name spare} $spare_of {
+  dict set patch_spares [$spare getName] 1
+}
+set buffered 0
+foreach {name net} $touched {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set limit $::env(ECO_MAX_FANOUT)
+  if {[llength $loads] <= $limit || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set patch_loads {}
+  set base_loads {}
+  foreach iterm $loads {
+    lappend [expr {[dict exists $patch_spares [[$iterm getInst] getName]] ? "patch_loads" : "base_loads"}] $iterm
+  }
+  for {set count 1} {1} {incr count} {
+    set kept [expr {min([llength $base_loads], $limit - $count)}]
+    if {$kept < 0} {
+      utl::error FLW 250 "ECO: net $name has [llength $loads] loads, too many to split."
+    }
+    if {([llength $loads] - $kept + $limit - 1) / $limit <= $count} {
+      break
+    }
+  }
+  # the loads that move: the patch's, then the base loads nearest the patch's
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $patch_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre [expr {[llength $patch_loads] ? [list [expr {$sum_x / [llength $patch_loads]}] [expr {$sum_y / [llength $patch_loads]}]] : [list $anchor_x $anchor_y]}]
+  set ranked {}
+  foreach iterm $base_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ranked [list [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}] $iterm]
+  }
+  set moving $patch_loads
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 end-$kept] {
+    lappend moving [lindex $entry 1]
+  }
+  set moving [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $moving]
+  for {set start 0} {$start < [llength $moving]} {incr start $limit} {
+    set group [lrange $moving $start [expr {$start + $limit - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set target_x [expr {$sum_x / [llength $group]}]
+    set target_y [expr {$sum_y / [llength $group]}]
+    set best {}
+    foreach cell $buffer_cells {
+      if {![dict exists $free $cell]} {
+        continue
+      }
+      foreach entry [dict get $free $cell] {
+        lassign [[lindex $entry 1] getLocation] x y
+        set distance [expr {hypot($x - $target_x, $y - $target_y)}]
+        if {$best == {} || $distance < [lindex $best 0]} {
+          set best [list $distance [lindex $entry 1] $cell]
+        }
+      }
+    }
+    if {$best == {}} {
+      utl::error FLW 251 "ECO: no free spare and2 or or2 left to buffer net $name."
+    }
+    lassign $best distance spare cell
+    set entries [dict get $free $cell]
+    dict set free $cell [lreplace $entries [lsearch -index 1 $entries $spare] [lsearch -index 1 $entries $spare]]
+    $spare setDoNotTouch 0
+    lappend held_cells $spare
+    set copy [odb::dbNet_create $block eco1_fanout_${buffered}]
+    foreach pin {A B} {
+      set iterm [$spare findITerm $pin]
+      set tie [$iterm getNet]
+      if {$tie != "NULL"} {
+        if {[$tie isDoNotTouch]} {
+          $tie setDoNotTouch 0
+          lappend held_nets $tie
+        }
+        dict set touched [$tie getName] $tie
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    [$spare findITerm X] connect $copy
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    dict set touched [$copy getName] $copy
+    lappend used [list fanout_$buffered $cell [$spare getName]]
+    incr buffered
+  }
+}
+utl::info FLW 252 "ECO: $buffered spare gates buffer nets past the fanout limit."
 
 # Every touched net loses its wires; nets left without pins go
 set report [open $out.connect.txt w]
