@@ -665,9 +665,10 @@ if {$::env(ECO_STA_ROUNDS) > 0} {
 }
 
 # The kit's fanout limit: a touched net with more loads than ECO_MAX_FANOUT keeps its base loads where it
-# can and passes the rest on through spare and2 or or2 gates with both inputs on it, each taking up to
-# ECO_MAX_FANOUT loads nearest it. Patch loads on base nets had taken drivers to 15 loads (run eco1-02).
-set buffer_cells {sg13g2_and2_1 sg13g2_or2_1}
+# can and passes the rest on through spare gates, each taking up to ECO_MAX_FANOUT loads nearest it: an or2
+# with its second input left on its tie-low, or else an and2 with both inputs on the net. Each buffer is
+# counted as two loads on the net. Patch loads on base nets had taken drivers to 15 loads (run eco1-03).
+set buffer_cells {sg13g2_or2_1 sg13g2_and2_1}
 set patch_spares [dict create]
 dict for {name spare} $spare_of {
   dict set patch_spares [$spare getName] 1
@@ -685,7 +686,7 @@ foreach {name net} $touched {
     lappend [expr {[dict exists $patch_spares [[$iterm getInst] getName]] ? "patch_loads" : "base_loads"}] $iterm
   }
   for {set count 1} {1} {incr count} {
-    set kept [expr {min([llength $base_loads], $limit - $count)}]
+    set kept [expr {min([llength $base_loads], $limit - 2 * $count)}]
     if {$kept < 0} {
       utl::error FLW 250 "ECO: net $name has [llength $loads] loads, too many to split."
     }
@@ -725,7 +726,7 @@ foreach {name net} $touched {
     set target_y [expr {$sum_y / [llength $group]}]
     set best {}
     foreach cell $buffer_cells {
-      if {![dict exists $free $cell]} {
+      if {![dict exists $free $cell] || $best != {}} {
         continue
       }
       foreach entry [dict get $free $cell] {
@@ -745,7 +746,7 @@ foreach {name net} $touched {
     $spare setDoNotTouch 0
     lappend held_cells $spare
     set copy [odb::dbNet_create $block eco1_fanout_${buffered}]
-    foreach pin {A B} {
+    foreach pin [expr {$cell == "sg13g2_or2_1" ? {A} : {A B}}] {
       set iterm [$spare findITerm $pin]
       set tie [$iterm getNet]
       if {$tie != "NULL"} {
