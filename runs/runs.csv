@@ -41,3 +41,7 @@ eco1-01,6f91b5a,ECO route,-0.233,-0.233,0.392,0,,,ECO 1 at 8.51 ns: 58-cell patc
 eco1-01-133,6f91b5a,ECO route,-2.577,,0.402,0,,,ECO 1 at 7.5 ns: func -2.577 at remaining[9] against the 7.0 ns crossing bound and -1.373 on host_clk; shift +0.008
 signoff-10,6f91b5a,sign-off,0.017,0.000,0.144,0,0,735042,117.5 MHz base with spares: make signoff-revision FLOW_VARIANT=base SIGNOFF_FLAGS=--record: SIGNOFF PASS 29 passed (func +0.179 shift +0.017 fast hold 0.144 port skew 0.837 drop 0.52%); storm power and ir pass; own checks pass (with fill func +0.224 shift +0.126 fast hold 0.141) but views (SPEF read-back counted 875 spare outputs; passes after 312a108 on the same build)
 eco1-02,682e6d1,ECO route,0.179,0.000,0.392,0,,,ECO 1 at 8.51 ns with spares traded for shorter wires (26.0 to 23.9 mm): own timing closed in every mode (crossing +0.44 host +0.89); with fill func -0.430; signoff --only frozen,equiv,structure,goals: frozen pass (0 cells added, 164 nets rerouted), equiv FAIL 5 registers (remaining[2,3,4,11,12]); gate BIST and four-state fail on the dictionary read; 7.5 ns func -0.568
+signoff-11,624a95f,sign-off,-0.006,-0.006,0.143,0,0,738570,133 MHz base with spares: make signoff-revision GRADE=133 FLOW_VARIANT=base SIGNOFF_FLAGS=--record: SIGNOFF FAIL 27 passed; slack (shift -0.006 at flash_dq[7] falling-edge capture) and parasitics (tool: tie net spare_021_low2 read as open; LVS passes); stopped before the own checks
+flow-21-133,e2d422b,route,0.080,0.000,0.319,0,,,133 MHz base with the strobe registers 1.40 ns late in shift: own func +0.162 shift +0.080; insertion 2.822 skew 0.483; signoff --only parasitics slack clocks electrical: slack electrical clocks pass (setup +0.071 hold 0.140); parasitics the same tool fault
+eco1-03,c1a0737,ECO route,0.179,0.000,0.392,0,,,ECO 1 at 8.51 ns with word-wise vectors (patch proven EQUIVALENT in the flow): 73 patch gates and 4 fanout buffers on spares in 7 groups; 168 nets rerouted; own func +0.179 host_clk +0.739 shift +0.022 as on the base; b5aebcf's version passed equiv and frozen at sign-off but failed electrical (fanout 15 at base drivers)
+eco1-03-133,c1a0737,ECO route,-1.525,,0.319,0,,,ECO 1 at 7.5 ns: third attempt (trades by the constraints' slack with fanout buffers) -1.525 on the command crossing; second (delay-model trades) -0.736 on host_clk; left open

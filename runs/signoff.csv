@@ -24,16 +24,16 @@ cld_chip_133,bench_cycles,2048
 cld_chip_133,bench_hit_words_per_kcycle,1000
 cld_chip_133,bench_storm_end_ns,149312
 cld_chip_133,bench_storm_start_ns,124752
-cld_chip_133,cell_area_um2,727139
+cld_chip_133,cell_area_um2,738573
 cld_chip_133,core_area_um2,4.07709e+06
 cld_chip_133,die_area_um2,7.5076e+06
 cld_chip_133,excepted_endpoints,918
 cld_chip_133,exceptions,18
-cld_chip_133,hold_slack_ns,0.147333
+cld_chip_133,hold_slack_ns,0.143356
 cld_chip_133,max_delays_ns,23
 cld_chip_133,period_ns,7.5
-cld_chip_133,power_mw,110.66
-cld_chip_133,setup_slack_ns,0.059806
+cld_chip_133,power_mw,111.566
+cld_chip_133,setup_slack_ns,-0.006242
 cld_chip_133,synth_cells,34493
 cld_chip_133,timed_endpoints,48843
-cld_chip_133,wire_length_um,3.80807e+06
+cld_chip_133,wire_length_um,3.81005e+06
