@@ -26,47 +26,55 @@ figures from [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pi
 
 Release 1.4 puts spare cells into both grades' base layouts and makes ECO 1 on them. **It is not signed off.** The
 signed-off release is still 1.3 (9e64d8f, below), and the hand-off views and the pinout that integration takes are
-release 1.3's, of the base revision. The base's figures in this section come from the flow inputs of 6f91b5a
-([runs/flow-20.rst](runs/flow-20.rst)), and ECO 1's from those of 682e6d1 ([runs/eco1-01.rst](runs/eco1-01.rst)).
+release 1.3's, of the base revision. The figures in this section come from the runs named in each row; the scripts of
+a13617a rebuild the 117.5 MHz base exactly as signoff-10 built it (the same final DEF from an empty build folder).
 
 - Spares: 35 groups of 29 cells in each grade (1,015 cells, 2.5% of the logic), of a mix taken from the cells that
   synthesis gives control logic, spread over the detailed placement with more for the control units, every input tied
   low, fixed and kept from repair; 60 to 61 spare flops on the core clock's tree, 6 to 8 on the host clock's and 2 to
   3 on the strobe's. `make check-spares` holds them to the plan at placement and at the end of the flow, and sign-off's
   structure and equivalence checks pass with them.
-- The flash port's output registers now stand beside their pads. With the spares in, the output enable's port path,
-  1.4 mm from the sequencer, had missed by 0.42 ns at 117.5 MHz.
+- The flash port's output registers stand beside their pads. With the spares in, the output enable's port path, 1.4 mm
+  from the sequencer, had missed by 0.42 ns at 117.5 MHz. At 133 MHz the strobe registers stand 1.40 ns late in
+  `shift` (1.30 ns before), since sign-off found the falling-edge capture of `flash_dq[7]` 0.006 ns short.
 - ECO 1: the RTL and bench patches in `eco/`, applied by make to a copy; the patched bench fails on the base's RTL and
   netlist with the dummy-count message, and the base's bench on ECO 1's. The patch is computed from the changed cones
-  (58 cells for `u_flash_seq.remaining[2..12]`), mapped within the base's timing budget onto 71 spare gates within
-  400 um, and only its 156 nets are routed, on Metal2 to Metal4 (164 nets rerouted in sign-off's count).
+  (58 cells for `u_flash_seq.remaining[2..12]`) on vectors that also draw each register as one word, proven equal to
+  the patched RTL in the flow, mapped within the base's timing budget onto spare gates, placed by trades on the
+  constraints' slack, kept within the fanout limit by spare gates used as buffers, and only its nets are routed, on
+  Metal2 to Metal4 ([runs/eco1-03.rst](runs/eco1-03.rst)).
 
-The 117.5 MHz base with its spares gave **SIGNOFF PASS** `cld_chip` (run signoff-10, 29 passed, from `make signoff-revision
-FLOW_VARIANT=base SIGNOFF_FLAGS=--record` on the flow inputs of 6f91b5a): setup +0.017 ns (`shift`), `func` +0.179 ns,
-hold +0.144 ns (fast corner), port skew 0.837 ns in `shift`, drop 0.52%, DRC 0 and LVS 26 of 26. The storm configuration passed its power and drop checks, and
-every own check passed (scan, four-state and gate BIST on the final netlist, drop 0.65% and current density at 1.25
-times power, spares, utilization, timing with fill: setup +0.224 ns `func`, +0.126 ns `shift`, hold +0.141 ns fast,
-pinout, I/O supply, each check's bad inputs, the latency benches) but the hand-off views: their SPEF read-back counted the
-875 spare outputs, which drive nothing, as unannotated drivers. With that read-back fixed (312a108), `make views` and
-`make check-views-cases` passed on the same build; `make signoff` has not been run again since. It is not
-yet a release: the 133 MHz base has no sign-off run, and ECO 1 is open at both grades.
-
-| grade, revision | setup (own, slow, extracted) | hold | core clock insertion, skew | state |
+| grade, revision | setup (own, slow, extracted) | hold | with fill (own bound) | state |
 |---|---|---|---|---|
-| 117.5 MHz, base | +0.179 ns `func`, +0.022 ns `shift` | +0.392 ns | 2.827, 0.423 ns | SIGNOFF PASS (signoff-10) |
-| 117.5 MHz, ECO 1 | +0.179 ns `func` (the patch's own paths +0.44 ns at the command crossing's 8.0 ns bound), +0.022 ns `shift`; with fill -0.430 ns `func` | +0.392 ns | 2.827, 0.423 ns (the tree is the base's) | open: sign-off's `equiv` fails on 5 bits, `frozen` passes; `signoff/pending` |
-| 133 MHz, base | +0.126 ns `func`, +0.007 ns `shift` | +0.402 ns | 2.873, 0.516 ns | own timing closed; sign-off not run |
-| 133 MHz, ECO 1 | -0.568 ns `func` on `host_clk` (`remaining[4]`), +0.008 ns `shift` | +0.402 ns | 2.873, 0.516 ns | open, `signoff/pending` |
+| 117.5 MHz, base | +0.179 ns `func`, +0.022 ns `shift` | +0.392 ns | +0.224 ns `func`, +0.126 ns `shift` | **SIGNOFF PASS** (signoff-10) |
+| 117.5 MHz, ECO 1 | +0.179 ns `func` (the base's path; `host_clk` +0.739 ns), +0.022 ns `shift` | +0.392 ns | -0.078 ns `func` (`host_clk`), +0.126 ns `shift` | **SIGNOFF PASS** (signoff-12); fill bound open |
+| 133 MHz, base | +0.162 ns `func`, +0.080 ns `shift` | +0.319 ns | not run | signoff-11 failed on the layout before the `shift` fix; on the fixed one (e2d422b) sign-off's slack, clocks and electrical checks pass and parasitics fails on a fault of the command (`tool:` row); no whole run |
+| 133 MHz, ECO 1 | -1.525 ns `func` (best attempt -0.736 ns) | +0.319 ns | not run | open after three attempts, `signoff/pending` |
 
-Open in release 1.4 ([runs/eco1-01.rst](runs/eco1-01.rst)): ECO 1 at 117.5 MHz is metal-only as planned (sign-off's
-`frozen` check passed, with no cell added, moved, resized or removed and 164 nets rerouted against the plan's 200), but
-sign-off's equivalence proof finds 5 of the read counter's 11 changed bits wrong, as do the gate-level BIST bench and the
-four-state run on the dictionary's read (4,096 edges in place of 4,124): the patch computation matched base nets on
-random vectors, which almost never give a count with its low 12 bits 0; its timing with fill misses by 0.430 ns, because the fill keep-out has none of the patch's nets; at 133 MHz ECO 1 misses setup by 0.568 ns;
-no whole sign-off run of an ECO configuration was made; the 133 MHz base is not signed off; the `shift` window on
-`flash_dq` is thinner than in release 1.3 (+0.017 ns in signoff-10 against +0.058 ns in signoff-08), and its cause was
-not traced; the patch computation cannot add a register, so the spare flops serve only a patch written by hand. CI (`make ci`) on 312a108 passed 28 checks, with no failure and no listed miss, in 9 minutes from a fresh clone
-with an empty `HOME`.
+ECO 1 at 117.5 MHz gave **SIGNOFF PASS** `cld_chip_eco1` (run signoff-12, 30 passed, from `make signoff-revision
+FLOW_VARIANT=eco1 SIGNOFF_FLAGS=--record` at a13617a, [runs/signoff-12.rst](runs/signoff-12.rst)): sign-off's `[frozen]`
+check found no change to the ports, base layers, clock tree, pins, outline, Metal5 or the top metals and their vias,
+with no cell added, removed, resized or moved and 177 nets rerouted against the plan's 200; equivalence with the patched
+RTL, setup +0.017 ns, hold +0.147 ns, DRC and LVS pass. Our own scan, four-state and gate BIST runs on its final
+netlist pass; its timing with fill does not (-0.078 ns), and the rest of its own checks had not finished at this
+commit.
+
+The 117.5 MHz base with its spares gave **SIGNOFF PASS** `cld_chip` (run signoff-10, 29 passed, from `make
+signoff-revision FLOW_VARIANT=base SIGNOFF_FLAGS=--record` on the flow inputs of 6f91b5a): setup +0.017 ns (`shift`),
+`func` +0.179 ns, hold +0.144 ns (fast corner), port skew 0.837 ns in `shift`, drop 0.52%, DRC 0 and LVS 26 of 26. Its
+storm configuration passed, and every own check passed but the hand-off views, whose SPEF read-back counted the 875
+spare outputs (fixed in 312a108; `make views` and `make check-views-cases` then passed on the same build).
+
+Open in release 1.4 (`signoff/pending`): ECO 1 at 133 MHz misses setup after three attempts, because its proven patch
+takes 80 to 84 single-strength spare gates from about six groups against a 7.0 ns crossing bound, and the base's
+core-active control reaches it at about 9 ns of 10 ([runs/eco1-03.rst](runs/eco1-03.rst)); ECO 1 at 117.5 MHz misses the
+timing with fill by 0.078 ns, on a path with 0.739 ns unfilled that the 0.6 ns keep-out does not cover; sign-off's
+extraction reads one spare tie net of the 133 MHz base as open, while LVS passes and our extraction has it whole
+([runs/signoff-11.rst](runs/signoff-11.rst)); the 133 MHz base has had no whole sign-off run since its fix; no grade has
+been built from one fresh clone with `--record` and `--release`. Also noted: the `shift` window on `flash_dq` at 117.5
+MHz is thinner than in release 1.3 (+0.017 ns against +0.058 ns); the patch computation cannot add a register, so the
+spare flops serve only a patch written by hand. CI (`make ci`) on a13617a passed 28 checks, with no failure and no
+listed miss, in 16 minutes from a fresh clone with an empty `HOME`, beside other runs on the machine.
 
 ## Release 1.3
 
