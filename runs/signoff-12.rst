@@ -49,5 +49,8 @@ Two earlier sign-off runs of the ECO were stopped once they had shown a fault, w
 Own checks on a13617a's ECO build, run beside the sign-off: scan shift through 8 chains, the four-state run and BIST on
 the final netlist from four start states pass (``make netlist-checks FLOW_VARIANT=eco1``); the timing with fill
 misses by 0.078 ns in ``func`` and ``bist`` (``make fill-timing FLOW_VARIANT=eco1``, listed in ``signoff/pending``).
-The rest of ``make signoff-revision``'s own checks (storm power and drop, current density, utilization, views, pinout,
-I/O supply, bad-input cases, latency benches) had not finished when this record was written, and are not claimed.
+In the same ``make signoff-revision`` run, the storm configuration passed its power and drop checks, and our own
+drop and current-density check passed: 0.651% VDD and 0.522% VSS at 1.25 times the memory BIST's power, 0.521% and
+0.399% at 1.25 times the miss storm's, TopMetal1 the densest top layer at 17.4% of its limit. The rest of its own checks
+(utilization, views, pinout, I/O supply, bad-input cases, latency benches) had not finished when this record was
+written, and are not claimed.

@@ -56,7 +56,8 @@ FLOW_VARIANT=eco1 SIGNOFF_FLAGS=--record` at a13617a, [runs/signoff-12.rst](runs
 check found no change to the ports, base layers, clock tree, pins, outline, Metal5 or the top metals and their vias,
 with no cell added, removed, resized or moved and 177 nets rerouted against the plan's 200; equivalence with the patched
 RTL, setup +0.017 ns, hold +0.147 ns, DRC and LVS pass. Our own scan, four-state and gate BIST runs on its final
-netlist pass; its timing with fill does not (-0.078 ns), and the rest of its own checks had not finished at this
+netlist pass, as do the storm configuration's power and drop and our drop and current-density check (0.65% at 1.25
+times power); its timing with fill does not (-0.078 ns), and the rest of its own checks had not finished at this
 commit.
 
 The 117.5 MHz base with its spares gave **SIGNOFF PASS** `cld_chip` (run signoff-10, 29 passed, from `make
@@ -73,8 +74,9 @@ extraction reads one spare tie net of the 133 MHz base as open, while LVS passes
 ([runs/signoff-11.rst](runs/signoff-11.rst)); the 133 MHz base has had no whole sign-off run since its fix; no grade has
 been built from one fresh clone with `--record` and `--release`. Also noted: the `shift` window on `flash_dq` at 117.5
 MHz is thinner than in release 1.3 (+0.017 ns against +0.058 ns); the patch computation cannot add a register, so the
-spare flops serve only a patch written by hand. CI (`make ci`) on a13617a passed 28 checks, with no failure and no
-listed miss, in 16 minutes from a fresh clone with an empty `HOME`, beside other runs on the machine.
+spare flops serve only a patch written by hand. CI (`make ci`) on c690760 passed 28 checks, with no failure and no
+listed miss, in 20 minutes from a fresh clone with an empty `HOME`, beside a sign-off run on the machine (16 minutes on
+a13617a).
 
 ## Release 1.3
 
