@@ -110,14 +110,17 @@ $(ECO_EQUIVALENCE)/pass: $(RESULTS)/6_1_fill.odb flow/eco_unscanned.tcl $(ECO_DE
 	@$(call equivalence,$(TOP),$(@D),$(abspath $(ECO_RTL)),$(ECO_PATCH)/$(TOP).unscanned.v)
 	@touch $@
 
-# The final database and GDS as the base's. The fill keeps back from the base's keep-out nets and from the
-# ECO's own (the patch's nets among them), and the frozen layers take the base's fill unchanged.
+# The final database and GDS as the base's. The fill keeps back from the base's keep-out nets, from the
+# ECO's own critical nets and from every net of the patch, and the frozen layers take the base's fill unchanged.
+# The patch's nets are long wires on single-strength spares: on one host_clk path with 0.86 ns to spare unfilled,
+# fill beside them took 0.69 ns of the 0.94 ns that the fill cost (run eco1-03).
 ECO_FROZEN_FILL := Metal5 TopMetal1 TopMetal2
-$(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb $(ECO_EQUIVALENCE)/pass $(SEAL_RING) flow/eco_fill_layers.py
+$(eval $(call stage_sum,eco_fill,$(FINAL_FILL_INPUTS) flow/eco_fill_layers.py eco.mk,$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
+$(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb $(ECO_EQUIVALENCE)/pass $(SEAL_RING) $(STAMPS)/eco_fill.sum
 	$(ORFS) SEAL_GDS=$(abspath $(SEAL_RING)) do-6_final.sdc do-6_report do-gds
 	$(kit_fill)
 	@$(critical_nets)
-	sort -u $(FILL_KEEPOUT).nets $(BASE_RESULTS)/6_fill_keepout.nets -o $(FILL_KEEPOUT).nets
+	sort -u $(FILL_KEEPOUT).nets $(BASE_RESULTS)/6_fill_keepout.nets $(ECO_PATCH)/eco.nets -o $(FILL_KEEPOUT).nets
 	$(call own_fill,$(FILL_KEEPOUT).nets)
 	$(PYTHON_EXE) flow/eco_fill_layers.py $(RESULTS)/6_final.gds $(BASE_RESULTS)/6_final.gds $(ECO_FROZEN_FILL)
 endif
