@@ -434,11 +434,25 @@ CHECKS_OUT := build/checks$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 # out of memory. Each command run holds this lock, so two make signoff runs of either grade or checkout may
 # overlap in their flows and checks but take turns in the command.
 SIGNOFF_LOCK ?= /tmp/chafer-cld-signoff.lock
-# Both revisions of the grade, the base first, since ECO 1 starts from its routed database
+# Both revisions of the grade. ECO 1 starts from the base's routed database, so the base's layout is made first;
+# the two revisions then go on side by side, each with its output in its own log, and their command runs take
+# turns on the lock. ECO 1's layout is thus made while the base's sign-off runs.
+SIGNOFF_LOGS := build/signoff_logs
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-revision FLOW_VARIANT=base || failed="$$failed base"; \
-	$(MAKE) --no-print-directory signoff-revision FLOW_VARIANT=eco1 || failed="$$failed eco1"; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory final FLOW_VARIANT=base; \
+	failed=""; \
+	for revision in base eco1; do \
+	  echo "make signoff: $$revision in $(SIGNOFF_LOGS)/$(TOP)$(GRADE_SUFFIX)_$$revision.log"; \
+	  $(MAKE) --no-print-directory signoff-revision FLOW_VARIANT=$$revision \
+	    > $(SIGNOFF_LOGS)/$(TOP)$(GRADE_SUFFIX)_$$revision.log 2>&1 & \
+	  eval pid_$$revision=$$!; \
+	done; \
+	wait $$pid_base || failed="$$failed base"; \
+	wait $$pid_eco1 || failed="$$failed eco1"; \
+	for revision in base eco1; do \
+	  grep -h "^SIGNOFF \|make signoff failed" $(SIGNOFF_LOGS)/$(TOP)$(GRADE_SUFFIX)_$$revision.log; \
+	done; \
 	test -z "$$failed" || { echo "make signoff failed in:$$failed"; false; }
 
 # One revision: ECO 1's placement is the base's, so its utilization is read from the base's placed database
