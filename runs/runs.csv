@@ -46,3 +46,4 @@ flow-21-133,e2d422b,route,0.080,0.000,0.319,0,,,133 MHz base with the strobe reg
 eco1-03,c1a0737,ECO route,0.179,0.000,0.392,0,,,ECO 1 at 8.51 ns with word-wise vectors (patch proven EQUIVALENT in the flow): 73 patch gates and 4 fanout buffers on spares in 7 groups; 168 nets rerouted; own func +0.179 host_clk +0.739 shift +0.022 as on the base; b5aebcf's version passed equiv and frozen at sign-off but failed electrical (fanout 15 at base drivers)
 eco1-03-133,c1a0737,ECO route,-1.525,,0.319,0,,,ECO 1 at 7.5 ns: third attempt (trades by the constraints' slack with fanout buffers) -1.525 on the command crossing; second (delay-model trades) -0.736 on host_clk; left open
 signoff-12,a13617a,sign-off,0.017,0.000,0.147,0,0,735042,ECO 1 at 117.5 MHz: make signoff-revision FLOW_VARIANT=eco1 SIGNOFF_FLAGS=--record: SIGNOFF PASS cld_chip_eco1 30 passed; frozen 0 changes (0 cells added/removed/resized/moved; 177 nets rerouted of 200); equiv electrical slack drc lvs pass; own netlist checks pass; fill bound func -0.078
+eco1-04,d777b83,ECO fill,0.179,0.000,0.392,0,,,ECO 1 at 8.51 ns with every patch net in the fill keep-out (360 nets): own timing with fill func +0.224 (was -0.078) shift +0.126 fast hold 0.147; remaining[3] +0.542 filled; Metal2-4 windows 27.2/26.8/30.2% at least
