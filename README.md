@@ -220,8 +220,11 @@ Each speed grade signs off on its own, the base and then ECO 1 on it. `make sign
 `build/flow` and its ECO 1 under `build/eco1`, and `make signoff GRADE=133` the 133 MHz one under `build/flow_133` and
 `build/eco1_133`; each revision is signed off under its own configuration (`signoff/cld_chip.toml`, then
 `signoff/cld_chip_eco1.toml`) with every own check, and `make signoff-revision FLOW_VARIANT=base` (or `eco1`) runs one
-of them. `make final FLOW_VARIANT=eco1` builds ECO 1's final database alone, from the base's. Both may be started together, and their sign-off
-command runs then take turns, since two at once need more memory than the machine has. The sign-off, outside CI,
+of them. `make signoff` makes the base's layout first, since ECO 1 starts from its routed database, and then runs both
+revisions side by side, each with its output in `build/signoff_logs/`, so that ECO 1's layout is made while the base's
+sign-off command runs. `make final FLOW_VARIANT=eco1` builds ECO 1's final database alone, from the base's. Two grades
+may also be started together. Sign-off command runs always take turns under one lock, since two at once need more
+memory than the machine has. The sign-off, outside CI,
 rebuilds every stage from the committed files to the filled GDS, runs `signoff run signoff/cld_chip.toml` (or
 `cld_chip_133.toml`) on it, whose `[power]` judges the memory BIST, and the same configuration's miss storm
 (`signoff/cld_chip_storm.toml` or `cld_chip_133_storm.toml`, `--only power,ir`), and then our own checks (scan shift,
@@ -233,9 +236,11 @@ under `build/`. `SIGNOFF_FLAGS=--record` renews the grade's rows of `runs/signof
 power page's tables are renewed from a finished run by name:
 
     make signoff SIGNOFF_FLAGS=--record
+    signoff run signoff/cld_chip.toml --release --out build/signoff_release/cld_chip
+    signoff run signoff/cld_chip_eco1.toml --release --out build/signoff_release/cld_chip_eco1
     make signoff GRADE=133 SIGNOFF_FLAGS=--record
-    signoff run signoff/cld_chip.toml --release --out build/signoff_release
-    signoff run signoff/cld_chip_133.toml --release --out build/signoff_release_133
+    signoff run signoff/cld_chip_133.toml --release --out build/signoff_release/cld_chip_133
+    signoff run signoff/cld_chip_133_eco1.toml --release --out build/signoff_release/cld_chip_133_eco1
     make power-report CHECK_SIGNOFF=build/signoff/cld_chip POWER_RUN=signoff-08
     make power-report GRADE=133 CHECK_SIGNOFF=build/signoff/cld_chip_133 POWER_RUN=signoff-09
     make pinout
