@@ -76,7 +76,9 @@ read_liberty = $(call read_back,$(2),LIBERTY=$(1) NETLIST=$(VIEW_NETLIST) TOP=$(
 	CONSTANT_PORTS="$(MODEL_CONSTANT_PORTS)" $(TIMER) flow/views/read_liberty.tcl)
 # more: the corner's capacitance scale
 read_spef = $(call read_back,$(2),LEFS="$(ALL_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$(FINAL_DEF) SPEF=$(1) SCALE=$(3) \
-	$(OPENROAD) flow/views/read_spef.tcl)
+	DISCONNECTED=$(VIEW_DISCONNECTED) $(OPENROAD) flow/views/read_spef.tcl)
+# ECO 1's pin moves, whose old drivers are left without a load
+VIEW_DISCONNECTED ?= $(if $(REVISION_SUFFIX),$(BUILD)/patch/eco.connect.txt)
 # more: the mode. The written constraints must time the netlist view exactly as the mode's own files do.
 sdc_figures = $(call read_back,$(2),LIBS="$(SLOW_LIBS)" NETLIST=$(VIEW_NETLIST) TOP=$(TOP) SDC=$(1) FIGURES=$(3) \
 	$(TIMER) flow/views/sdc_figures.tcl)
@@ -120,7 +122,7 @@ $(VIEW_LEF): $(FINAL_DATABASE) $(VIEW_NETLIST) flow/views/abstract.tcl flow/view
 # Parasitics: one extraction at nominal RC with the kit's rules, and sign-off's minimum by the
 # capacitance unit, as the flow's final step does. The slow corner's maximum is extracted with the metal
 # fill as a grounded net, the bound that make signoff times, so the slow views describe the filled layout.
-$(VIEW_SPEF) &: $(FINAL_DATABASE) $(FILL_LIST) flow/views/extract.tcl flow/views/read_spef.tcl flow/fill_parasitics.tcl \
+$(VIEW_SPEF) &: $(FINAL_DATABASE) $(FILL_LIST) $(VIEW_DISCONNECTED) flow/views/extract.tcl flow/views/read_spef.tcl flow/fill_parasitics.tcl \
   $(VIEW_EXTRACTION_HOOK)
 	@mkdir -p $(VIEW_LOGS); start=$$(date +%s); \
 	nominal=$(VIEWS)/$(TOP).nominal.spef; \
@@ -204,6 +206,7 @@ check-views-cases: $(VIEW_NETLIST)
 	$(call expect_failure,views-read-spef VIEW_READ=tests/cases/views_spef_nominal_as_max.spef,FAIL  \*C_UNIT 1 PF); \
 	$(call expect_failure,views-read-spef VIEW_READ=tests/cases/views_spef_one_net.spef,drivers unannotated); \
 	$(call expect_failure,views-read-spef VIEW_READ=tests/cases/views_spef_unknown_net.spef,not found); \
+	$(call expect_failure,views-read-spef VIEW_DISCONNECTED=tests/cases/views_eco_connect_unread.txt,unread line); \
 	$(call expect_failure,views-read-sdc VIEW_READ=tests/cases/views_sdc_unknown_pin.sdc,not found); \
 	$(call expect_failure,views-read-sdc VIEW_READ=tests/cases/views_sdc_period.sdc,times the netlist otherwise); \
 	test $$failed = 0

@@ -71,8 +71,27 @@ dict for {driver pins} $missing {
 }
 set partial [expr {$partial - $bond_pad_only}]
 
+# A metal-only ECO cannot remove a cell, so the base drivers of the pins that it moved to the patch stay in
+# place and drive nothing. Their nets are the old nets of the ECO's pin lines (pin PIN OLD_NET -> NEW_NET).
+set disconnected [dict create]
+if {[info exists ::env(DISCONNECTED)] && $::env(DISCONNECTED) != {}} {
+  set channel [open $::env(DISCONNECTED)]
+  foreach line [split [read -nonewline $channel] \n] {
+    if {[regexp {^pin \S+ (\S+) -> \S+$} $line -> net_name]} {
+      dict set disconnected [string map {\\ {}} $net_name] 1
+    } elseif {![regexp {^gate } $line]} {
+      fail "$::env(DISCONNECTED): unread line: $line"
+    }
+  }
+  close $channel
+  if {[dict size $disconnected] == 0} {
+    fail "$::env(DISCONNECTED) moves no pin"
+  }
+}
+
 # A spare cell's output drives nothing until a metal fix uses it, so it has no wire to annotate
 set spare_outputs 0
+set eco_outputs 0
 set listing 0
 foreach line [split $annotation \n] {
   if {[regexp {Found \d+ unannotated drivers} $line]} {
@@ -84,12 +103,21 @@ foreach line [split $annotation \n] {
     if {[$iterm getNet] == "NULL" || [llength [[$iterm getNet] getITerms]] == 1} {
       incr spare_outputs
     }
+  } elseif {$listing && [regexp {^ (\S+)/([^/\s]+)$} $line -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net != "NULL" && [dict exists $disconnected [$net getName]] && [llength [$net getITerms]] == 1} {
+      incr eco_outputs
+    }
   }
 }
-set unannotated [expr {$unannotated - $spare_outputs}]
+set unannotated [expr {$unannotated - $spare_outputs - $eco_outputs}]
 if {$unannotated > 0 || $partial > 0} {
   puts $annotation
   fail "$::env(SPEF) leaves $unannotated drivers unannotated and $partial in part"
 }
 puts "SPEF $::env(SPEF): *C_UNIT $scale PF, every driver annotated, $bond_pad_only of them on port nets without their bond pads,\
-  $spare_outputs spare outputs without a load left out"
+  $spare_outputs spare outputs without a load and $eco_outputs base outputs that the ECO left without a load left out"
