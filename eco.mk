@@ -125,6 +125,12 @@ $(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb $(ECO_EQUIVALENCE)/pass $(SEAL_R
 	$(PYTHON_EXE) flow/eco_fill_layers.py $(RESULTS)/6_final.gds $(BASE_RESULTS)/6_final.gds $(ECO_FROZEN_FILL)
 endif
 
+# The changed area of each mask layer against the base, fill included, for the ECO's run record (about 20 minutes)
+.PHONY: mask-changes
+mask-changes: $(RESULTS)/6_final.def
+	@test -n "$(REVISION_SUFFIX)" || { echo "mask-changes: FLOW_VARIANT=eco1 only"; false; }
+	$(PYTHON_EXE) scripts/mask_changes.py $(BASE_RESULTS)/6_final.gds $(RESULTS)/6_final.gds $(BUILD)/mask_changes.txt
+
 # A patch that no longer applies to the frozen sources must stop the copy
 .PHONY: eco-patch-case
 eco-patch-case:
