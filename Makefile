@@ -455,7 +455,7 @@ signoff:
 	done; \
 	test -z "$$failed" || { echo "make signoff failed in:$$failed"; false; }
 
-# One revision: ECO 1's placement is the base's, so its utilization is read from the base's placed database
+# One revision
 signoff-revision:
 	@failed=""; \
 	$(MAKE) --no-print-directory final || failed="$$failed final"; \
@@ -468,9 +468,7 @@ signoff-revision:
 	  || failed="$$failed check-power"; \
 	$(if $(REVISION_SUFFIX),,$(MAKE) --no-print-directory check-spares SPARE_DATABASE=$(RESULTS)/6_final.odb \
 	  SPARE_PLACES_REFERENCE=$(SPARE_PLACES) || failed="$$failed check-spares";) \
-	$(MAKE) --no-print-directory check-utilization \
-	  $(if $(REVISION_SUFFIX),CHECK_PLACED=$(BASE_RESULTS)/3_place.odb CHECK_SYNTH_NETLIST=$(ECO_NETLIST)) \
-	  || failed="$$failed check-utilization"; \
+	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory check-views-cases || failed="$$failed check-views-cases"; \
 	$(MAKE) --no-print-directory fill-timing || failed="$$failed fill-timing"; \

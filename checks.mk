@@ -49,9 +49,10 @@ CHECK_POWER_LAYOUT ?= $(CHECK_SIGNOFF)/layout/final.odb
 CHECK_CURRENTS ?= $(CHECK_SIGNOFF)/ir/VDD.current.csv $(CHECK_SIGNOFF)/ir/VSS.current.csv
 
 # The placed database (6_final.odb or 6_final.def for the final one) and the synthesized netlist; an empty
-# UTILIZATION_LIMIT (percent) takes the bar that PLACE_DENSITY gives
-CHECK_PLACED ?= $(CHECK_FLOW)/results/ihp-sg13g2/cld_chip/base/3_place.odb
-CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/synth/cld_chip.v
+# UTILIZATION_LIMIT (percent) takes the bar that PLACE_DENSITY gives. ECO 1's placement is the base's, and
+# its netlist the patched RTL's.
+CHECK_PLACED ?= $(if $(REVISION_SUFFIX),$(BASE_RESULTS)/3_place.odb,$(CHECK_FLOW)/results/ihp-sg13g2/cld_chip/base/3_place.odb)
+CHECK_SYNTH_NETLIST ?= $(if $(REVISION_SUFFIX),$(ECO_NETLIST),$(CHECK_FLOW)/synth/cld_chip.v)
 UTILIZATION_LIMIT ?=
 
 .PHONY: check-power check-power-run check-utilization check-cases
