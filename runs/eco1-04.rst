@@ -15,10 +15,10 @@ FLOW_VARIANT=eco1`` on that build put the loss on the patch's own nets. Of the 0
     _56239_/Y           nand2_1    0.044 -> 0.054 pF   0.777 -> 0.900 ns
     spare_011_o21ai_2/Y o21ai_1    0.041 -> 0.052 pF   0.556 -> 0.676 ns
 
-The patch runs on single-strength spares over long wires, so a few femtofarads of fill beside them cost far more
-than on the base's repaired nets, and the path's 0.86 ns unfilled (in this check's own extraction; 0.739 ns in the final report's) lay above the 0.6 ns below which the fill keeps
-back. The fill of ECO 1 now keeps back from every net of the patch as well (``eco.mk``, d777b83): 360 nets in the
-keep-out, 188 of them the base's.
+The patch runs on single-strength spares over long wires, so a few femtofarads of fill beside them cost far more than
+on the base's repaired nets, and the path's 0.86 ns unfilled (in this check's own extraction; 0.739 ns in the final
+report's) lay above the 0.6 ns below which the fill keeps back. The fill of ECO 1 now keeps back from every net of the
+patch as well (``eco.mk``, d777b83): 360 nets in the keep-out, 188 of them the base's.
 
 .. list-table:: 8.51 ns, ECO 1, own timing with fill (grounded), slow corner unless named
    :header-rows: 1

@@ -47,3 +47,7 @@ eco1-03,c1a0737,ECO route,0.179,0.000,0.392,0,,,ECO 1 at 8.51 ns with word-wise 
 eco1-03-133,c1a0737,ECO route,-1.525,,0.319,0,,,ECO 1 at 7.5 ns: third attempt (trades by the constraints' slack with fanout buffers) -1.525 on the command crossing; second (delay-model trades) -0.736 on host_clk; left open
 signoff-12,a13617a,sign-off,0.017,0.000,0.147,0,0,735042,ECO 1 at 117.5 MHz: make signoff-revision FLOW_VARIANT=eco1 SIGNOFF_FLAGS=--record: SIGNOFF PASS cld_chip_eco1 30 passed; frozen 0 changes (0 cells added/removed/resized/moved; 177 nets rerouted of 200); equiv electrical slack drc lvs pass; own netlist checks pass; fill bound func -0.078
 eco1-04,d777b83,ECO fill,0.179,0.000,0.392,0,,,ECO 1 at 8.51 ns with every patch net in the fill keep-out (360 nets): own timing with fill func +0.224 (was -0.078) shift +0.126 fast hold 0.147; remaining[3] +0.542 filled; Metal2-4 windows 27.2/26.8/30.2% at least
+signoff-13,6ee4d9c,sign-off,0.017,0.000,0.144,0,0,735042,117.5 MHz base from one fresh clone: make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS cld_chip 29 passed (final DEF equal to signoff-10's; 19 figures unchanged); storm power and ir pass; every own check passes (with fill func +0.224 shift +0.126 fast hold 0.141)
+signoff-14,6ee4d9c,sign-off,0.017,0.000,0.147,0,0,735042,ECO 1 at 117.5 MHz from the same make signoff: SIGNOFF PASS cld_chip_eco1 30 passed (frozen 0 changes; 0 cells added; 177 nets rerouted of 200); storm pass; own checks pass (with fill func +0.224 shift +0.126 fast hold 0.147) but views (SPEF read-back: 11 base drivers left without a load; fixed dd3dcc2) and check-cases (missing ECO placement; fixed 9b9b0b0)
+release-1.4,6ee4d9c,sign-off,0.017,0.000,0.144,0,0,735042,signoff run signoff/cld_chip.toml --release on signoff-13's build: SIGNOFF PASS cld_chip 30 passed (lock 3 of 3; record 21 of 21)
+release-1.4-eco1,6ee4d9c,sign-off,0.017,0.000,0.147,0,0,735042,signoff run signoff/cld_chip_eco1.toml --release on signoff-14's build: SIGNOFF PASS cld_chip_eco1 31 passed (lock frozen goals record pass)

@@ -1,12 +1,12 @@
 # Chafer-CLD
 
 Chafer-CLD is the compressed-code line decompressor at the core of a code-memory bridge for automotive VLIW engine
-controllers. A host fetches 32-byte lines of a 4 MB code image by word address at 100 MHz, and the chip returns the eight
-words of each line, critical word first. Lines come from a 16 KB two-way line cache, or on a miss from an octal xSPI flash
-in which each line is compressed on its own against a 4 KB preset dictionary, decoded at one token a core cycle. The chip
-is one flat layout, `cld_chip`, in IHP SG13G2 at a 117.5 MHz core clock: an 89-pad ring, about 30,000 cells and nine
-SRAMs. The same design is also laid out as a 133 MHz speed grade, `cld_chip_133`, with every other clock, port and pad
-unchanged.
+controllers. A host fetches 32-byte lines of a 4 MB code image by word address at 100 MHz, and the chip returns the
+eight words of each line, critical word first. Lines come from a 16 KB two-way line cache, or on a miss from an octal
+xSPI flash in which each line is compressed on its own against a 4 KB preset dictionary, decoded at one token a core
+cycle. The chip is one flat layout, `cld_chip`, in IHP SG13G2 at a 117.5 MHz core clock: an 89-pad ring, about 30,000
+cells and nine SRAMs. The same design is also laid out as a 133 MHz speed grade, `cld_chip_133`, with every other
+clock, port and pad unchanged.
 
 The chip has two revisions. The base waits 8 dummy `flash_sck` cycles in every flash read. ECO 1 waits 10, for octal
 flashes whose read latency is set higher at 50 MHz, and is otherwise the same chip: it is made with metal and vias
@@ -24,12 +24,13 @@ figures from [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pi
 
 ## Release 1.4, in progress
 
-Release 1.4 puts spare cells into both grades' base layouts and makes ECO 1 on them. **It is not signed off.** The
-signed-off release is still 1.3 (9e64d8f, below), and the hand-off views and the pinout that integration takes are
-release 1.3's, of the base revision. The figures in this section come from the runs named in each row; the scripts of
-a13617a rebuild the 117.5 MHz base exactly as signoff-10 built it (the same final DEF from an empty build folder).
+Release 1.4 puts spare cells into both grades' base layouts and makes ECO 1 on them. **It is not signed off**: the
+117.5 MHz grade gives SIGNOFF PASS at both revisions from one fresh clone, where two of ECO 1's own checks failed
+(fixed since, not run again through `make signoff`), and the 133 MHz grade is open. The
+signed-off release is still 1.3 (9e64d8f, below). The figures in this section come from the runs named in each row;
+the record is [runs/release-1.4.rst](runs/release-1.4.rst).
 
-- Spares: 35 groups of 29 cells in each grade (1,015 cells, 2.5% of the logic), of a mix taken from the cells that
+- Spares: 35 groups of 29 cells in each grade (1,015 cells, 2.4% of the logic), of a mix taken from the cells that
   synthesis gives control logic, spread over the detailed placement with more for the control units, every input tied
   low, fixed and kept from repair; 60 to 61 spare flops on the core clock's tree, 6 to 8 on the host clock's and 2 to
   3 on the strobe's. `make check-spares` holds them to the plan at placement and at the end of the flow, and sign-off's
@@ -39,44 +40,42 @@ a13617a rebuild the 117.5 MHz base exactly as signoff-10 built it (the same fina
   `shift` (1.30 ns before), since sign-off found the falling-edge capture of `flash_dq[7]` 0.006 ns short.
 - ECO 1: the RTL and bench patches in `eco/`, applied by make to a copy; the patched bench fails on the base's RTL and
   netlist with the dummy-count message, and the base's bench on ECO 1's. The patch is computed from the changed cones
-  (58 cells for `u_flash_seq.remaining[2..12]`) on vectors that also draw each register as one word, proven equal to
-  the patched RTL in the flow, mapped within the base's timing budget onto spare gates, placed by trades on the
-  constraints' slack, kept within the fanout limit by spare gates used as buffers, and only its nets are routed, on
-  Metal2 to Metal4 ([runs/eco1-03.rst](runs/eco1-03.rst)).
+  (58 cells for `u_flash_seq.remaining[2..12]`), proven equal to the patched RTL in the flow, mapped within the base's
+  timing budget onto spare gates, placed by trades on the constraints' slack, kept within the fanout limit by spare
+  gates used as buffers, and only its nets are routed, on Metal2 to Metal4 ([runs/eco1-03.rst](runs/eco1-03.rst)). The
+  fill keeps back from every patch net ([runs/eco1-04.rst](runs/eco1-04.rst)).
 
-| grade, revision | setup (own, slow, extracted) | hold | with fill (own bound) | state |
-|---|---|---|---|---|
-| 117.5 MHz, base | +0.179 ns `func`, +0.022 ns `shift` | +0.392 ns | +0.224 ns `func`, +0.126 ns `shift` | **SIGNOFF PASS** (signoff-10) |
-| 117.5 MHz, ECO 1 | +0.179 ns `func` (the base's path; `host_clk` +0.739 ns), +0.022 ns `shift` | +0.392 ns | -0.078 ns `func` (`host_clk`), +0.126 ns `shift` | **SIGNOFF PASS** (signoff-12); fill bound open |
-| 133 MHz, base | +0.162 ns `func`, +0.080 ns `shift` | +0.319 ns | not run | signoff-11 failed on the layout before the `shift` fix; on the fixed one (e2d422b) sign-off's slack, clocks and electrical checks pass and parasitics fails on a fault of the command (`tool:` row); no whole run |
-| 133 MHz, ECO 1 | -1.525 ns `func` (best attempt -0.736 ns) | +0.319 ns | not run | open after three attempts, `signoff/pending` |
+| grade, revision | sign-off | setup (sign-off, worst mode; `func`) | hold (sign-off) | with fill (own bound: `func`, `shift`, fast hold) | ECO |
+|---|---|---|---|---|---|
+| 117.5 MHz, base | **SIGNOFF PASS** 29 passed (signoff-13, `--record`), **SIGNOFF PASS** 30 passed (release-1.4, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.144 ns | +0.224, +0.126, +0.141 ns | |
+| 117.5 MHz, ECO 1 | **SIGNOFF PASS** 30 passed (signoff-14, `--record`), **SIGNOFF PASS** 31 passed (release-1.4-eco1, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.147 ns | +0.224, +0.126, +0.147 ns | 0 cells added, 177 nets rerouted (plan 200), masks of Metal1 to Metal4 and Via1 to Via3 |
+| 133 MHz, base | open: no run of this release; signoff-11 failed on the layout before the `shift` fix, and on the fixed one `parasitics` fails on a fault of the command (`tool:` row) | +0.071 ns (`--only slack`, e2d422b); own +0.162 ns | +0.140 ns | not run | |
+| 133 MHz, ECO 1 | open after three attempts | -0.736 ns own, best attempt | | not run | |
 
-ECO 1 at 117.5 MHz gave **SIGNOFF PASS** `cld_chip_eco1` (run signoff-12, 30 passed, from `make signoff-revision
-FLOW_VARIANT=eco1 SIGNOFF_FLAGS=--record` at a13617a, [runs/signoff-12.rst](runs/signoff-12.rst)): sign-off's `[frozen]`
-check found no change to the ports, base layers, clock tree, pins, outline, Metal5 or the top metals and their vias,
-with no cell added, removed, resized or moved and 177 nets rerouted against the plan's 200; equivalence with the patched
-RTL, setup +0.017 ns, hold +0.147 ns, DRC and LVS pass. Our own scan, four-state and gate BIST runs on its final
-netlist pass, as do the storm configuration's power and drop and our drop and current-density check (0.65% at 1.25
-times power); its timing with fill does not (-0.078 ns), and the rest of its own checks had not finished at this
-commit.
-
-The 117.5 MHz base with its spares gave **SIGNOFF PASS** `cld_chip` (run signoff-10, 29 passed, from `make
-signoff-revision FLOW_VARIANT=base SIGNOFF_FLAGS=--record` on the flow inputs of 6f91b5a): setup +0.017 ns (`shift`),
-`func` +0.179 ns, hold +0.144 ns (fast corner), port skew 0.837 ns in `shift`, drop 0.52%, DRC 0 and LVS 26 of 26. Its
-storm configuration passed, and every own check passed but the hand-off views, whose SPEF read-back counted the 875
-spare outputs (fixed in 312a108; `make views` and `make check-views-cases` then passed on the same build).
+The 117.5 MHz runs were made on one fresh clone of 6ee4d9c with an empty build folder: `make signoff
+SIGNOFF_FLAGS=--record` (signoff-13 and signoff-14, every own check passed but ECO 1's hand-off views and bad-input
+cases, below), then `signoff run --release` for each revision. The base's final DEF equals that of signoff-10, and its
+19 recorded figures are unchanged; ECO 1's are those of signoff-12. Every figure of the 117.5 MHz tables further down
+that comes from signoff-08 has a 1.4 counterpart in the record's before-and-after table.
 
 Open in release 1.4 (`signoff/pending`): ECO 1 at 133 MHz misses setup after three attempts, because its proven patch
 takes 80 to 84 single-strength spare gates from about six groups against a 7.0 ns crossing bound, and the base's
-core-active control reaches it at about 9 ns of 10 ([runs/eco1-03.rst](runs/eco1-03.rst)); ECO 1 at 117.5 MHz misses the
-timing with fill by 0.078 ns, on a path with 0.739 ns unfilled that the 0.6 ns keep-out does not cover; sign-off's
-extraction reads one spare tie net of the 133 MHz base as open, while LVS passes and our extraction has it whole
-([runs/signoff-11.rst](runs/signoff-11.rst)); the 133 MHz base has had no whole sign-off run since its fix; no grade has
-been built from one fresh clone with `--record` and `--release`. Also noted: the `shift` window on `flash_dq` at 117.5
-MHz is thinner than in release 1.3 (+0.017 ns against +0.058 ns); the patch computation cannot add a register, so the
-spare flops serve only a patch written by hand. CI (`make ci`) on c690760 passed 28 checks, with no failure and no
-listed miss, in 20 minutes from a fresh clone with an empty `HOME`, beside a sign-off run on the machine (16 minutes on
-a13617a).
+core-active control reaches it at about 9 ns of 10 ([runs/eco1-03.rst](runs/eco1-03.rst)); sign-off's extraction reads
+one spare tie net of the 133 MHz base as open, while LVS passes and our extraction has it whole
+([runs/signoff-11.rst](runs/signoff-11.rst); tried again with sign-off 1.6d, the same); the 133 MHz grade has had no
+whole sign-off run since its fix. In signoff-14, ECO 1's hand-off views failed their SPEF read-back on the 11 base
+gates that the ECO leaves without a load, and its bad-input cases on a missing database; both are fixed (dd3dcc2,
+9b9b0b0), each seen to work by hand on the same build, and not yet run again through `make signoff`. Also noted: the
+`shift` window on `flash_dq` at 117.5 MHz is thinner than in release 1.3 (+0.017 ns against +0.058 ns); the patch
+computation cannot add a register, so the spare flops serve only a patch written by hand. CI (`make ci`) on dd3dcc2
+passed 28 checks, with no failure and no listed miss, in 18 minutes from a fresh clone with an empty `HOME`, beside a
+sign-off run.
+
+Hand-off: the views and the pinout that integration takes are release 1.3's, of the base revision, until release 1.4
+is signed off. `make signoff` builds the views of both 117.5 MHz revisions (`build/views` and `build/views_eco1`),
+since integration needs the one that matches its flash ([doc/integration.rst](doc/integration.rst), "Revisions and
+ECO 1"). The pinout is the same at both revisions: the tables read from both final DEFs of the fresh clone equal
+the committed one of release 1.3 line for line, but for the line that names the DEF.
 
 ## Release 1.3
 
@@ -103,8 +102,9 @@ above and below every net of a setup path with less than 0.6 ns, found by query 
 bound is positive at both grades (rows "setup and hold with metal fill" below).
 
 The records are [runs/release-1.3.rst](runs/release-1.3.rst) and [runs/flow-19.rst](runs/flow-19.rst), and every
-figure below comes from signoff-08 or signoff-09 unless named otherwise. `signoff/pending` was empty at release 1.3. CI (`make ci`) on
-b0274ac passed 22 checks, with no failure and no listed miss, in 9 minutes from a fresh clone with an empty `HOME`.
+figure below comes from signoff-08 or signoff-09 unless named otherwise. `signoff/pending` was empty at release 1.3.
+CI (`make ci`) on b0274ac passed 22 checks, with no failure and no listed miss, in 9 minutes from a fresh clone with
+an empty `HOME`.
 
 | release | build inputs | what changed |
 |---|---|---|
@@ -205,16 +205,16 @@ The test command, which CI runs (`.ci/run` installs what it needs first):
 
     make ci
 
-It runs the reference model's self-check, the image check, the unit benches, sign-off's source checks
-(`signoff run signoff/cld_chip.toml --only lock,design,bench,coverage,mutants`), the 133 MHz grade's description and
-bench (`signoff run signoff/cld_chip_133.toml --only lock,design,bench`, every run at a 7.5 ns core period), the bench
-at `MISS_SLOTS` 2 and 6, the flow through placement with its checks, placed timing in every mode, equivalence of the
-placed netlist, sign-off's early run on the placed layout, the floorplan check and the scan-shift and four-state checks
-on the placed netlist, then the 133 MHz grade's flow through placement, its placed timing and its early run, and ends
-with a count of passed and failed checks. For ECO 1 it checks that the patches apply to the frozen sources and that a
-stale one is refused, runs the patched bench on the patched RTL (`signoff run signoff/cld_chip_eco1.toml --only
-lock,design,bench`) and the patch computation's unit cases, and at both grades it holds the placed spares to the plan. An own check that is known to fail is a listed miss when `signoff/pending`
-names it under a key without a colon.
+It runs the reference model's self-check, the image check, the unit benches, sign-off's source checks (`signoff run
+signoff/cld_chip.toml --only lock,design,bench,coverage,mutants`), the 133 MHz grade's description and bench (`signoff
+run signoff/cld_chip_133.toml --only lock,design,bench`, every run at a 7.5 ns core period), the bench at `MISS_SLOTS`
+2 and 6, the flow through placement with its checks, placed timing in every mode, equivalence of the placed netlist,
+sign-off's early run on the placed layout, the floorplan check and the scan-shift and four-state checks on the placed
+netlist, then the 133 MHz grade's flow through placement, its placed timing and its early run, and ends with a count
+of passed and failed checks. For ECO 1 it checks that the patches apply to the frozen sources and that a stale one is
+refused, runs the patched bench on the patched RTL (`signoff run signoff/cld_chip_eco1.toml --only lock,design,bench`)
+and the patch computation's unit cases, and at both grades it holds the placed spares to the plan. An own check that
+is known to fail is a listed miss when `signoff/pending` names it under a key without a colon.
 
 Each speed grade signs off on its own, the base and then ECO 1 on it. `make signoff` builds the 117.5 MHz chip under
 `build/flow` and its ECO 1 under `build/eco1`, and `make signoff GRADE=133` the 133 MHz one under `build/flow_133` and
@@ -231,9 +231,9 @@ rebuilds every stage from the committed files to the filled GDS, runs `signoff r
 four-state reset and BIST on the final netlist at the grade's period, IR at 1.25 times each scenario's power with
 current density, utilization, the unit benches with the two latency assertions and each check's bad inputs), the
 hand-off views with their read-backs, the timing with metal fill (which fails `make signoff` where setup at the slow
-corner, or hold at the slow or the fast corner, is below 0 in any mode), the pinout and the I/O supply estimate, all written
-under `build/`. `SIGNOFF_FLAGS=--record` renews the grade's rows of `runs/signoff.csv`. The committed pinout and the
-power page's tables are renewed from a finished run by name:
+corner, or hold at the slow or the fast corner, is below 0 in any mode), the pinout and the I/O supply estimate, all
+written under `build/`. `SIGNOFF_FLAGS=--record` renews the grade's rows of `runs/signoff.csv`. The committed pinout
+and the power page's tables are renewed from a finished run by name:
 
     make signoff SIGNOFF_FLAGS=--record
     signoff run signoff/cld_chip.toml --release --out build/signoff_release/cld_chip
@@ -252,7 +252,8 @@ Other targets (each takes `GRADE=133`): `make synth`, `make floorplan`, `make pl
 `make fill-timing`, `make picture`, `make io-supply`, `make netlist-checks`, `make check-power`,
 `make check-utilization`, `make check-pad-inputs`, `make check-cases` (each own check on its bad inputs),
 `make latency` (a miss's critical-word latency at both core periods, on the RTL; `make latency-eco` on ECO 1's
-patched copy), `make check-spares`, `make eco-sources` (ECO 1's patched copy of the RTL and bench), `make design-grade` (writes
+patched copy), `make check-spares`, `make eco-sources` (ECO 1's patched copy of the RTL and bench), `make
+design-grade` (writes
 `design_133.json` from `design.json`) and `make model` (the protocol models, outside CI).
 
 `build/` holds every result; it may be a link to a cache folder.
