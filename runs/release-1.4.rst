@@ -6,8 +6,10 @@ reads in place of eight) on them as a metal-only change. The 117.5 MHz grade was
 6ee4d9c with an empty build folder and went through ``make signoff SIGNOFF_FLAGS=--record``, which made the base's
 layout, then ECO 1's on it while the base's sign-off ran, and signed off each revision under its own configuration
 with every own check. ``signoff run --release`` then ran on that build for each revision. The 133 MHz grade was not
-run this way, so **release 1.4 is not signed off**. The commits after 6ee4d9c change no flow input of the two
-layouts; dd3dcc2 changes the hand-off views' SPEF read-back (below).
+run this way, so **release 1.4 is not signed off**. The commits after 6ee4d9c change no step that makes the two
+layouts. dd3dcc2 changes the hand-off views' SPEF read-back and 9b9b0b0 the utilization check's defaults (below);
+9a758d5 adds a target to ``eco.mk``, whose sum then makes ECO 1's fill stage run again, with a result that was not
+compared.
 
 Verdicts
 --------
@@ -44,7 +46,7 @@ Verdicts
 
 signoff-13 wrote the same 19 figures to ``runs/signoff.csv`` as signoff-10, and signoff-14 the same as signoff-12:
 the base's final DEF from the empty folder equals signoff-10's (sha256 df2c9822...), and ECO 1's routed database equals
-signoff-12's, whose GDS differs only in the fill of Metal1 to Metal4 (eco1-04), which sign-off's extraction does not
+signoff-12's (``6_1_fill.odb``, sha256 1d734b35...), whose GDS differs only in the fill of Metal1 to Metal4 (eco1-04), which sign-off's extraction does not
 read.
 
 .. code-block:: text

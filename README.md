@@ -252,7 +252,8 @@ Other targets (each takes `GRADE=133`): `make synth`, `make floorplan`, `make pl
 `make fill-timing`, `make picture`, `make io-supply`, `make netlist-checks`, `make check-power`,
 `make check-utilization`, `make check-pad-inputs`, `make check-cases` (each own check on its bad inputs),
 `make latency` (a miss's critical-word latency at both core periods, on the RTL; `make latency-eco` on ECO 1's
-patched copy), `make check-spares`, `make eco-sources` (ECO 1's patched copy of the RTL and bench), `make
+patched copy), `make check-spares`, `make mask-changes FLOW_VARIANT=eco1` (each mask layer of ECO 1's GDS against the base's),
+`make eco-sources` (ECO 1's patched copy of the RTL and bench), `make
 design-grade` (writes
 `design_133.json` from `design.json`) and `make model` (the protocol models, outside CI).
 
