@@ -245,17 +245,16 @@ and the power page's tables are renewed from a finished run by name:
     make power-report GRADE=133 CHECK_SIGNOFF=build/signoff/cld_chip_133 POWER_RUN=signoff-09
     make pinout
 
-Other targets (each takes `GRADE=133`): `make synth`, `make floorplan`, `make place`, `make place-timing`,
-`make equivalence`, `make early`, `make check-floorplan`, `make cts`, `make grt`, `make route`, `make final` (GDS),
-`make views` (GDS, netlists, LEF, Liberty, SPEF and SDC at the grade's period in `build/views` or `build/views_133`),
-`make worst-paths` (the worst core-internal paths of a mode by unit and cause), `make pinout`, `make power-report`,
-`make fill-timing`, `make picture`, `make io-supply`, `make netlist-checks`, `make check-power`,
-`make check-utilization`, `make check-pad-inputs`, `make check-cases` (each own check on its bad inputs),
-`make latency` (a miss's critical-word latency at both core periods, on the RTL; `make latency-eco` on ECO 1's
-patched copy), `make check-spares`, `make mask-changes FLOW_VARIANT=eco1` (each mask layer of ECO 1's GDS against the base's),
-`make eco-sources` (ECO 1's patched copy of the RTL and bench), `make
-design-grade` (writes
-`design_133.json` from `design.json`) and `make model` (the protocol models, outside CI).
+Other targets (each takes `GRADE=133`): `make synth`, `make floorplan`, `make place`, `make place-timing`, `make
+equivalence`, `make early`, `make check-floorplan`, `make cts`, `make grt`, `make route`, `make final` (GDS), `make
+views` (GDS, netlists, LEF, Liberty, SPEF and SDC at the grade's period in `build/views` or `build/views_133`), `make
+worst-paths` (the worst core-internal paths of a mode by unit and cause), `make pinout`, `make power-report`, `make
+fill-timing`, `make picture`, `make io-supply`, `make netlist-checks`, `make check-power`, `make check-utilization`,
+`make check-pad-inputs`, `make check-cases` (each own check on its bad inputs), `make latency` (a miss's critical-word
+latency at both core periods, on the RTL; `make latency-eco` on ECO 1's patched copy), `make check-spares`, `make
+mask-changes FLOW_VARIANT=eco1` (each mask layer of ECO 1's GDS against the base's), `make eco-sources` (ECO 1's
+patched copy of the RTL and bench), `make design-grade` (writes `design_133.json` from `design.json`) and `make model`
+(the protocol models, outside CI).
 
 `build/` holds every result; it may be a link to a cache folder.
 
