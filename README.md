@@ -67,9 +67,8 @@ whole sign-off run since its fix. In signoff-14, ECO 1's hand-off views failed t
 gates that the ECO leaves without a load, and its bad-input cases on a missing database; both are fixed (dd3dcc2,
 9b9b0b0), each seen to work by hand on the same build, and not yet run again through `make signoff`. Also noted: the
 `shift` window on `flash_dq` at 117.5 MHz is thinner than in release 1.3 (+0.017 ns against +0.058 ns); the patch
-computation cannot add a register, so the spare flops serve only a patch written by hand. CI (`make ci`) on dd3dcc2
-passed 28 checks, with no failure and no listed miss, in 18 minutes from a fresh clone with an empty `HOME`, beside a
-sign-off run.
+computation cannot add a register, so the spare flops serve only a patch written by hand. CI (`make ci`) on 3f86ef8 passed 28 checks, with no failure and no listed miss,
+in 16 minutes from a fresh clone with an empty `HOME` (18 minutes on dd3dcc2, beside a sign-off run).
 
 Hand-off: the views and the pinout that integration takes are release 1.3's, of the base revision, until release 1.4
 is signed off. `make signoff` builds the views of both 117.5 MHz revisions (`build/views` and `build/views_eco1`),
