@@ -176,7 +176,7 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
        spare flops serve only a patch written by hand.
      - *planned*: an ECO unit case with a constant 1
    * - 24
-     - At 10 dummy cycles a 10-byte line's read and gap take 42 host cycles, more than the 40 of one miss and four hits in
+     - At 10 dummy cycles a 10-byte line's read and gap take 43 host cycles, more than the 40 of one miss and four hits in
        the miss storm, so in ECO 1 the flash sets the storm's pace and its power can differ.
      - minor
      - The storm's power and drop are measured again on ECO 1's layout.

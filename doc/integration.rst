@@ -110,6 +110,9 @@ Board loads and inputs
    * - every input, clocks included
      - 1 ns transition
      - the timing of every mode assumes it
+   * - ``flash_dqs``
+     - pulled low
+     - so that it is low whenever ``flash_cs_n`` falls, also after a reset ends a read
 
 A heavier load or a slower input edge is outside what was timed. The ``shift`` window on ``flash_dq`` in particular
 rests on the 1 ns transition (see `Weaknesses and open items`_). Inside the chip every output and bidirectional pad is

@@ -130,8 +130,8 @@ The flash holds three regions. Addresses are byte addresses of 24 bits.
 
 An index record is read as one 128-bit little-endian number. Bits [23:0] are the flash address of line 0 of the group, and
 bits [24+6k+5:24+6k] are the compressed length of line ``k`` of the group, for ``k`` from 0 to 15. Bits [127:120] are
-ignored. Line ``k`` starts at the base plus the lengths of lines 0 to ``k-1``, modulo 2\ :sup:`24`. A length is 1 to 63 bytes,
-and 0 marks the line corrupt.
+ignored. Line ``k`` starts at the base plus the lengths of lines 0 to ``k-1``, modulo 2\ :sup:`24`. In a valid image every
+line lies in the compressed-line region, so the sum never wraps. A length is 1 to 63 bytes, and 0 marks the line corrupt.
 
 Token format
 ~~~~~~~~~~~~
@@ -172,7 +172,7 @@ A line is corrupt when:
 - the compressed bytes end before 32 bytes are made.
 
 Bytes that follow the token which makes byte 31 are ignored. A corrupt line is never cached, so each later fetch of it reads
-the flash again and is marked again.
+the flash again (a line of length 0 needs no line read) and is marked again.
 
 Host port
 ---------
@@ -247,7 +247,8 @@ for flashes whose read latency is set higher at 50 MHz.
    * - dummy
      - 8
      - 10
-     - not driven by the chip
+     - the last address byte stays driven until half a ``flash_sck`` phase after the first dummy edge, then not driven by
+       the chip
    * - data
      - count / 2 + 1
      - count / 2 + 1
@@ -255,7 +256,7 @@ for flashes whose read latency is set higher at 50 MHz.
    * - whole read
      - count / 2 + 12
      - count / 2 + 14
-     - ``flash_cs_n`` low for twice as many ``host_clk`` cycles as ``flash_sck`` cycles
+     - ``flash_cs_n`` low for count + 25 ``host_clk`` cycles in the base and count + 29 in ECO 1
 
 The flash must give its first data byte on the first ``flash_sck`` edge after the dummy phase, so its dummy cycle setting must
 equal the revision's count exactly. A flash set for fewer cycles gives its data early and the chip takes the wrong bytes, and one
@@ -265,8 +266,9 @@ command and address phases and every latency in core cycles are the same in both
 The chip changes command and address bytes and ``flash_cs_n`` no earlier than 0 ns after a ``flash_sck`` edge at its pins,
 and holds them stable from 4.0 ns before the next edge; they change about half an SCK phase after each edge. This relies on
 a ``host_clk`` duty cycle of 50%.
-During data, byte 0 is launched by the flash on the first rising edge of ``flash_dqs`` and byte ``n`` on edge ``n``. Data may
-change up to 4.5 ns after each strobe edge, so the chip captures byte ``n`` on strobe edge ``n+1``. The chip runs one
+During data, byte 0 is launched by the flash on the first rising edge of ``flash_dqs`` and byte ``n`` on edge ``n``. Each
+``flash_dqs`` edge may follow its ``flash_sck`` edge by 0 to 10 ns at the pins. Data may change up to 4.5 ns after each
+strobe edge, so the chip captures byte ``n`` on strobe edge ``n+1``. The chip runs one
 ``flash_sck`` cycle more than its data needs so that the last byte has an edge, then raises ``flash_cs_n`` for at least two
 ``flash_sck`` cycles.
 
@@ -287,7 +289,7 @@ cycles, with both clocks running; ``flash_dqs`` need not run. The two may be ass
    * -
      - ``host_rst_n`` alone
      - ``core_rst_n`` alone
-   * - requests accepted before
+   * - requests accepted before, or captured while it is asserted
      - dropped, no answer
      - dropped, no answer
    * - responses under way
@@ -319,6 +321,9 @@ a March C- test on all nine SRAMs at once, at the core clock (about 5,200 core c
 answers every fetch with a status line: eight words, each equal to the status word below, with ``host_rerr`` low. When
 ``bist_en`` falls, ``host_ready`` falls, the cache and index entries are invalidated and the dictionary is loaded again before
 ``host_ready`` rises.
+
+A host reset while ``bist_en`` is high leaves the test and its status as they were. After a core reset, ``host_ready``
+stays low until ``bist_en`` falls, and the chip then becomes ready as after a core reset.
 
 The tester must keep ``bist_en`` high until ``host_ready`` has risen with the status lines, and lower it only once every
 status fetch has been answered. A pulse that ends earlier, or a status line still owed when ``bist_en`` falls, gives no
@@ -372,7 +377,7 @@ responses keep request order. What differs is only when the data come and how of
    * - a fetch to a set whose two ways are both owed to earlier fetches
      - it waits until one of them is served
    * - two index misses to one entry with different group tags
-     - each line is located with its own group's record; the entry ends with the later record, and how often a record is read is free
+     - each line is located with its own group's record; the entry ends with the record that arrives last, and how often a record is read is free
    * - a fetch after an index miss, to another line
      - it is looked up at once but answered after the index-miss line
    * - a fetch during the dictionary load, the BIST or a reset

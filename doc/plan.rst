@@ -389,15 +389,18 @@ of the sequencer's own steps:
    * - data and the extra cycle, count / 2 + 1 ``flash_sck`` cycles
      - count + 2
      - count + 2
+   * - ``flash_cs_n`` low half a cycle before the first edge and half a cycle past the last edge's cycle
+     - 1
+     - 1
    * - gap with ``flash_cs_n`` high
      - 4
      - 4
    * - a 16-byte line's read, gap included
-     - 44
-     - 48
+     - 45
+     - 49
 
-So each read takes 4 host cycles (40 ns) longer in ECO 1, and the flash serves reads 9% slower for 16-byte lines (3% for
-63-byte lines). A miss on an index hit makes one read and a miss on an index miss two, the record's and the line's. The
+So each read takes 4 host cycles (40 ns) longer in ECO 1, and the flash serves reads 9% slower for 16-byte lines (4% for
+63-byte lines, 97 against 93 host cycles). A miss on an index hit makes one read and a miss on an index miss two, the record's and the line's. The
 latencies in core cycles, the miss and decode paths and the two-cycle add do not change. The latency bench measures the
 critical word's latency at the host pins on an idle chip, over 80 fetches of the test image (``make latency`` and
 ``make latency-eco``, on the RTL):
