@@ -21,26 +21,32 @@ $(error GRADE is empty or 133, not $(GRADE))
 endif
 export CORE_PERIOD
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-# Revisions: FLOW_VARIANT base builds the base layout, eco1 makes ECO 1 on the base's routed database
-# (eco.mk). The variant also names the stock flow's result folders.
+# Revisions: FLOW_VARIANT base builds the base layout, eco1 makes ECO 1 on the base's routed database and
+# eco2 makes ECO 2 on ECO 1's (eco.mk). The variant also names the stock flow's result folders.
+# ECO_CHAIN lists the ECOs that the revision holds, in order.
 FLOW_VARIANT ?= base
 ifeq ($(FLOW_VARIANT),base)
 REVISION_SUFFIX :=
+ECO_CHAIN :=
 else ifeq ($(FLOW_VARIANT),eco1)
 REVISION_SUFFIX := _eco1
+ECO_CHAIN := eco1
+else ifeq ($(FLOW_VARIANT),eco2)
+REVISION_SUFFIX := _eco2
+ECO_CHAIN := eco1 eco2
 else
-$(error FLOW_VARIANT is base or eco1, not $(FLOW_VARIANT))
+$(error FLOW_VARIANT is base, eco1 or eco2, not $(FLOW_VARIANT))
 endif
 # The grade's description for the bench, whose first clock is the core clock; the ECO's points into its
 # patched sources
 GRADE_DESIGN_FILE := design$(GRADE_SUFFIX).json
-DESIGN_FILE := $(if $(REVISION_SUFFIX),build/eco1$(GRADE_SUFFIX)/design.json,$(GRADE_DESIGN_FILE))
+DESIGN_FILE := $(if $(REVISION_SUFFIX),build/$(FLOW_VARIANT)$(GRADE_SUFFIX)/design.json,$(GRADE_DESIGN_FILE))
 # The slow corner's maximum RC: wire capacitance 12% above the platform's values, for the
 # flow's repairs and checks alike
 RC_CAPACITANCE_SCALE := 1.12
 TOP := cld_chip
 NAME := $(TOP)$(GRADE_SUFFIX)$(REVISION_SUFFIX)
-BUILD ?= build/$(if $(REVISION_SUFFIX),eco1,flow)$(GRADE_SUFFIX)
+BUILD ?= build/$(if $(REVISION_SUFFIX),$(FLOW_VARIANT),flow)$(GRADE_SUFFIX)
 STAMPS := $(BUILD)/stamps
 
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
@@ -434,23 +440,30 @@ CHECKS_OUT := build/checks$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 # out of memory. Each command run holds this lock, so two make signoff runs of either grade or checkout may
 # overlap in their flows and checks but take turns in the command.
 SIGNOFF_LOCK ?= /tmp/chafer-cld-signoff.lock
-# Both revisions of the grade. ECO 1 starts from the base's routed database, so the base's layout is made first;
-# the two revisions then go on side by side, each with its output in its own log, and their command runs take
-# turns on the lock. ECO 1's layout is thus made while the base's sign-off runs.
+# Every revision of the grade. Each ECO starts from the routed database of the revision before it, so the base's
+# layout is made first and ECO 1's next; the revisions then go on side by side, each with its output in its own
+# log, and their command runs take turns on the lock. ECO 1's layout is thus made while the base's sign-off runs,
+# and ECO 2's while the base's or ECO 1's does.
 SIGNOFF_LOGS := build/signoff_logs
+REVISIONS := base eco1 eco2
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory final FLOW_VARIANT=base; \
-	failed=""; \
-	for revision in base eco1; do \
-	  echo "make signoff: $$revision in $(SIGNOFF_LOGS)/$(TOP)$(GRADE_SUFFIX)_$$revision.log"; \
-	  $(MAKE) --no-print-directory signoff-revision FLOW_VARIANT=$$revision \
-	    > $(SIGNOFF_LOGS)/$(TOP)$(GRADE_SUFFIX)_$$revision.log 2>&1 & \
-	  eval pid_$$revision=$$!; \
+	@failed=""; \
+	run() { \
+	  echo "make signoff: $$1 in $(SIGNOFF_LOGS)/$(TOP)$(GRADE_SUFFIX)_$$1.log"; \
+	  $(MAKE) --no-print-directory signoff-revision FLOW_VARIANT=$$1 > $(SIGNOFF_LOGS)/$(TOP)$(GRADE_SUFFIX)_$$1.log 2>&1 & \
+	  eval pid_$$1=$$!; \
+	}; \
+	$(MAKE) --no-print-directory final FLOW_VARIANT=base || failed="$$failed base-layout"; \
+	run base; \
+	$(MAKE) --no-print-directory final FLOW_VARIANT=eco1 > $(SIGNOFF_LOGS)/$(TOP)$(GRADE_SUFFIX)_eco1_layout.log 2>&1 \
+	  || failed="$$failed eco1-layout"; \
+	run eco1; \
+	run eco2; \
+	for revision in $(REVISIONS); do \
+	  eval wait \$$pid_$$revision || failed="$$failed $$revision"; \
 	done; \
-	wait $$pid_base || failed="$$failed base"; \
-	wait $$pid_eco1 || failed="$$failed eco1"; \
-	for revision in base eco1; do \
+	for revision in $(REVISIONS); do \
 	  grep -h "^SIGNOFF \|make signoff failed" $(SIGNOFF_LOGS)/$(TOP)$(GRADE_SUFFIX)_$$revision.log; \
 	done; \
 	test -z "$$failed" || { echo "make signoff failed in:$$failed"; false; }
@@ -495,7 +508,7 @@ picture:
 # Hand-off views
 include views.mk
 
-# ECO 1 on the base database
+# ECOs on the routed databases
 include eco.mk
 
 # Simultaneous switching at the I/O supplies: pad currents, the ring's drop and the package inductance, an
@@ -538,6 +551,6 @@ worst-paths:
 latency:
 	OUT_DIR=build/latency tests/latency/run.sh
 
-# The same on ECO 1's patched sources
+# The same on an ECO's patched sources (ECO 1's where FLOW_VARIANT is base)
 latency-eco: $(ECO_DESIGN)
-	SOURCE_DIR=$(ECO_SOURCES) OUT_DIR=build/latency_eco1 tests/latency/run.sh
+	SOURCE_DIR=$(ECO_SOURCES) OUT_DIR=build/latency_$(ECO_REVISION) tests/latency/run.sh

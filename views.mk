@@ -76,9 +76,9 @@ read_liberty = $(call read_back,$(2),LIBERTY=$(1) NETLIST=$(VIEW_NETLIST) TOP=$(
 	CONSTANT_PORTS="$(MODEL_CONSTANT_PORTS)" $(TIMER) flow/views/read_liberty.tcl)
 # more: the corner's capacitance scale
 read_spef = $(call read_back,$(2),LEFS="$(ALL_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$(FINAL_DEF) SPEF=$(1) SCALE=$(3) \
-	DISCONNECTED=$(VIEW_DISCONNECTED) $(OPENROAD) flow/views/read_spef.tcl)
-# ECO 1's pin moves, whose old drivers are left without a load
-VIEW_DISCONNECTED ?= $(if $(REVISION_SUFFIX),$(BUILD)/patch/eco.connect.txt)
+	DISCONNECTED="$(VIEW_DISCONNECTED)" $(OPENROAD) flow/views/read_spef.tcl)
+# The ECOs' pin moves, whose old drivers are left without a load
+VIEW_DISCONNECTED ?= $(foreach revision,$(ECO_CHAIN),build/$(revision)$(GRADE_SUFFIX)/patch/eco.connect.txt)
 # more: the mode. The written constraints must time the netlist view exactly as the mode's own files do.
 sdc_figures = $(call read_back,$(2),LIBS="$(SLOW_LIBS)" NETLIST=$(VIEW_NETLIST) TOP=$(TOP) SDC=$(1) FIGURES=$(3) \
 	$(TIMER) flow/views/sdc_figures.tcl)

@@ -9,6 +9,8 @@ read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set out $::env(OUT)
+# new nets take the revision's name, apart from those of earlier ECOs
+set prefix $::env(ECO_NET_PREFIX)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
@@ -134,13 +136,13 @@ dict for {cell spares} $free {
 set nets [dict create]
 set touched [dict create]
 proc wire_net {wire} {
-  upvar 1 inputs inputs nets nets block block touched touched
+  upvar 1 inputs inputs nets nets block block touched touched prefix prefix
   if {[dict exists $inputs $wire]} {
     set net [dict get $inputs $wire]
   } elseif {[dict exists $nets $wire]} {
     set net [dict get $nets $wire]
   } else {
-    set net [odb::dbNet_create $block eco1_[string map {\\ {} [ _ ] {} . _} $wire]]
+    set net [odb::dbNet_create $block ${prefix}[string map {\\ {} [ _ ] {} . _} $wire]]
     dict set nets $wire $net
   }
   dict set touched [$net getName] $net
@@ -150,20 +152,20 @@ proc wire_net {wire} {
 # A constant 1: the output net of the nearest spare tie-high, made at its first use
 set high_net NULL
 proc tie_high {} {
-  upvar 1 free free high_net high_net block block inputs inputs
+  upvar 1 free free high_net high_net block block inputs inputs prefix prefix
   if {$high_net == "NULL"} {
     if {![dict exists $free sg13g2_tiehi] || [llength [dict get $free sg13g2_tiehi]] == 0} {
       utl::error FLW 238 "ECO: the patch needs a constant 1, and no spare tie-high is free."
     }
     set tie [lindex [dict get $free sg13g2_tiehi] 0 1]
     dict set free sg13g2_tiehi [lrange [dict get $free sg13g2_tiehi] 1 end]
-    set high_net [odb::dbNet_create $block eco1_tie_hi]
+    set high_net [odb::dbNet_create $block ${prefix}tie_hi]
     $tie setDoNotTouch 0
     [$tie findITerm L_HI] connect $high_net
     $tie setDoNotTouch 1
   }
-  dict set inputs eco1_tie_hi $high_net
-  return eco1_tie_hi
+  dict set inputs ${prefix}tie_hi $high_net
+  return ${prefix}tie_hi
 }
 
 # Gates in the order of their inputs, so that each gate's inputs are placed before it
@@ -745,7 +747,7 @@ foreach {name net} $touched {
     dict set free $cell [lreplace $entries [lsearch -index 1 $entries $spare] [lsearch -index 1 $entries $spare]]
     $spare setDoNotTouch 0
     lappend held_cells $spare
-    set copy [odb::dbNet_create $block eco1_fanout_${buffered}]
+    set copy [odb::dbNet_create $block ${prefix}fanout_${buffered}]
     foreach pin [expr {$cell == "sg13g2_or2_1" ? {A} : {A B}}] {
       set iterm [$spare findITerm $pin]
       set tie [$iterm getNet]

@@ -6,9 +6,9 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 6:
-        sys.exit("usage: eco_fit.py LOCATIONS PATCH_PORTS MAPPED RADIUS_UM 'KIND CELL ...'")
-    locations_path, ports_path, mapped_path, radius, group = sys.argv[1:]
+    if len(sys.argv) != 7:
+        sys.exit("usage: eco_fit.py LOCATIONS FREE_SPARES PATCH_PORTS MAPPED RADIUS_UM 'KIND CELL ...'")
+    locations_path, free_path, ports_path, mapped_path, radius, group = sys.argv[1:]
     radius = float(radius)
     words = group.split()
     if not words or len(words) % 2:
@@ -23,6 +23,10 @@ def main():
             if len(fields) != 3:
                 sys.exit(f"eco_fit: {locations_path} line {number}: expected instance, x and y")
             places[fields[0]] = (float(fields[1]), float(fields[2]))
+
+    # spares that an earlier ECO left free
+    with open(free_path) as file:
+        free = set(file.read().split())
 
     # the changed pins' centre
     points = []
@@ -42,7 +46,7 @@ def main():
     supply = {}
     for name, (x, y) in places.items():
         match = re.match(r"spare_[0-9]+_(.+)$", name)
-        if match and match.group(1) in cell_of_kind and math.hypot(x - centre[0], y - centre[1]) <= radius:
+        if match and name in free and match.group(1) in cell_of_kind and math.hypot(x - centre[0], y - centre[1]) <= radius:
             cell = cell_of_kind[match.group(1)]
             supply[cell] = supply.get(cell, 0) + 1
 

@@ -74,18 +74,23 @@ set partial [expr {$partial - $bond_pad_only}]
 # A metal-only ECO cannot remove a cell, so the base drivers of the pins that it moved to the patch stay in
 # place and drive nothing. Their nets are the old nets of the ECO's pin lines (pin PIN OLD_NET -> NEW_NET).
 set disconnected [dict create]
-if {[info exists ::env(DISCONNECTED)] && $::env(DISCONNECTED) != {}} {
-  set channel [open $::env(DISCONNECTED)]
-  foreach line [split [read -nonewline $channel] \n] {
-    if {[regexp {^pin \S+ (\S+) -> \S+$} $line -> net_name]} {
-      dict set disconnected [string map {\\ {}} $net_name] 1
-    } elseif {![regexp {^gate } $line]} {
-      fail "$::env(DISCONNECTED): unread line: $line"
+# DISCONNECTED lists one such report for each ECO of the revision.
+if {[info exists ::env(DISCONNECTED)]} {
+  foreach report $::env(DISCONNECTED) {
+    set moved 0
+    set channel [open $report]
+    foreach line [split [read -nonewline $channel] \n] {
+      if {[regexp {^pin \S+ (\S+) -> \S+$} $line -> net_name]} {
+        dict set disconnected [string map {\\ {}} $net_name] 1
+        incr moved
+      } elseif {![regexp {^gate } $line]} {
+        fail "$report: unread line: $line"
+      }
     }
-  }
-  close $channel
-  if {[dict size $disconnected] == 0} {
-    fail "$::env(DISCONNECTED) moves no pin"
+    close $channel
+    if {$moved == 0} {
+      fail "$report moves no pin"
+    }
   }
 }
 
