@@ -3,8 +3,8 @@
 #   eco2  the dictionary reload after the BIST kept under resets (eco/eco2/*.patch), on ECO 1
 ECO_PATCHES_eco1 := $(sort $(wildcard eco/*.patch))
 ECO_PATCHES_eco2 := $(sort $(wildcard eco/eco2/*.patch))
-# ECO 2's bench patch adds these runs
-ECO_TESTS_eco2 := '+test=bist_resets +seed=1' '+test=bist_resets +seed=2' '+test=bist_resets +seed=3'
+# ECO 2's bench patch adds the resets around the BIST to the core reset's run, since the bench may have no more runs
+ECO_RUNS_eco2 := '+test=reset_core' '+test=reset_core +then=bist_resets'
 
 # The frozen RTL and bench with the revision's patches applied, in each grade's ECO folder. Targets that only
 # need the sources (eco-sources, signoff-ci-eco, latency-eco) take ECO 1 when the variant is base.
@@ -25,7 +25,7 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard tb/*) $(GRADE_DESIGN_FIL
 	  || { cat $(ECO_SOURCES)/$$(echo $$patch | tr / _).log; echo "eco: $$patch does not apply to the frozen sources"; exit 1; }; \
 	  echo "eco: $$patch applied"; \
 	done
-	@tclsh scripts/eco_design.tcl $(GRADE_DESIGN_FILE) $(ECO_SOURCES) $@ $(foreach revision,$(or $(ECO_CHAIN),eco1),$(ECO_TESTS_$(revision)))
+	@tclsh scripts/eco_design.tcl $(GRADE_DESIGN_FILE) $(ECO_SOURCES) $@ $(foreach revision,$(or $(ECO_CHAIN),eco1),$(ECO_RUNS_$(revision)))
 
 # The patched RTL synthesised as the base was, for the patch's cones and for equivalence
 ECO_NETLIST := $(ECO_BUILD)/resynthesis/$(TOP).v

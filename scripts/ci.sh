@@ -53,6 +53,7 @@ check eco_patches make eco-sources
 check eco_patch_case make eco-patch-case
 check unit_eco_patch tests/unit/eco_patch/run.sh
 check signoff_function_eco1 make signoff-ci-eco
+check signoff_function_eco2 make signoff-ci-eco FLOW_VARIANT=eco2
 check bench_slots tests/slots/run.sh
 check flow_place make place
 check placement_timing make place-timing

@@ -1,10 +1,10 @@
 # Writes an ECO's design description: a grade's design.json with the RTL and bench taken from the ECO's
-# patched copy of the sources, and the bench runs that the ECO's bench patch adds
-# usage: tclsh scripts/eco_design.tcl INPUT SOURCE_FOLDER OUTPUT [PLUSARGS ...]
+# patched copy of the sources, and each bench run named in a pair OLD NEW given the plusargs NEW
+# usage: tclsh scripts/eco_design.tcl INPUT SOURCE_FOLDER OUTPUT [OLD NEW ...]
 
-set extra_runs [lassign $argv input folder output]
-if {[llength $argv] < 3} {
-  puts stderr "usage: tclsh scripts/eco_design.tcl INPUT SOURCE_FOLDER OUTPUT \[PLUSARGS ...\]"
+set run_changes [lassign $argv input folder output]
+if {[llength $argv] < 3 || [llength $run_changes] % 2} {
+  puts stderr "usage: tclsh scripts/eco_design.tcl INPUT SOURCE_FOLDER OUTPUT \[OLD NEW ...\]"
   exit 1
 }
 
@@ -19,18 +19,12 @@ if {$count < 3} {
   exit 1
 }
 
-# Added runs go at the end of the bench's plusargs list
-if {[llength $extra_runs]} {
-  if {![regexp -indices {"plusargs": \[[^\]]*"(\n\s*)\]} $text -> indent]} {
-    puts stderr "eco_design: no bench plusargs list in $input"
+# Changed bench runs
+foreach {old new} $run_changes {
+  if {[regsub "\"[string map {+ \\+ . \\.} $old]\"" $text "\"$new\"" text] != 1} {
+    puts stderr "eco_design: no bench run \"$old\" in $input"
     exit 1
   }
-  set end [lindex $indent 0]
-  set added ""
-  foreach run $extra_runs {
-    append added ",\n      \"$run\""
-  }
-  set text "[string range $text 0 $end-1]$added[string range $text $end end]"
 }
 
 file mkdir [file dirname $output]
