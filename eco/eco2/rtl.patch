@@ -1,59 +1,57 @@
 --- a/rtl/cld_core.v
 +++ b/rtl/cld_core.v
-@@ -552,6 +552,7 @@
-         .reset_n         (core_reset_n),
-         .flush           (host_flush),
-         .reload          (reinitialize),
-+        .bist_busy       (bist_busy),
-         .enable          (~host_flush & ~bist_mode & ~bist_busy),
-         .loaded          (dict_loaded),
-         .loading         (dict_loading),
+@@ -166,16 +166,18 @@
+     wire [8:0]   collar_fail;
+ 
+     wire         core_idle;
++    wire         dict_loading;
+     reg  [5:0]   quiet_cycles;
+     reg          bist_start;
+     reg          reinitialize_pending;
+     wire         reinitialize;
+ 
+-    // start the test once nothing has been owed for 32 cycles, so late requests inside the credit window are answered
++    // start the test once nothing has been owed for 32 cycles, so late requests inside the credit window are answered,
++    // and never during a dictionary load, whose bytes the test would lose
+     always @(posedge core_clk or negedge core_reset_n) begin
+         if (!core_reset_n)
+             quiet_cycles <= 6'd0;
+-        else if (!bist_mode || !core_idle)
++        else if (!bist_mode || !core_idle || dict_loading)
+             quiet_cycles <= 6'd0;
+         else if (!quiet_cycles[5])
+             quiet_cycles <= quiet_cycles + 6'd1;
+@@ -528,7 +530,6 @@
+ 
+     // dictionary banks: loader writes, decoder reads
+     wire         dict_loaded;
+-    wire         dict_loading;
+     wire         dict_command_push;
+     wire [23:0]  dict_command_address;
+     wire [12:0]  dict_command_count;
 --- a/rtl/cld_dict_load.v
 +++ b/rtl/cld_dict_load.v
-@@ -1,12 +1,14 @@
+@@ -1,7 +1,8 @@
  // Dictionary load from flash into the two dictionary banks.
  // After a core reset, and on reload after BIST, the loader queues one 4096-byte read at flash address 0 and writes each
  // doubleword into the even or odd bank as its fourth pair arrives. A host flush during the load drops it, and the load
 -// starts again from the beginning once enable returns.
-+// starts again from the beginning once enable returns. A read that is queued or under way is always received to its end:
-+// the reload leaves it alone, and if the BIST overwrites the banks during it, its data is received and the read repeated.
++// starts again from the beginning once enable returns. A reload only clears loaded, so a read already queued is taken
++// to its end; the BIST waits for a load to finish, so no read that the BIST overwrites can set loaded.
  module cld_dict_load (
      input  wire        clock,
      input  wire        reset_n,
-     input  wire        flush,
-     input  wire        reload,
-+    input  wire        bist_busy,
-     input  wire        enable,
-     output reg         loaded,
-     output wire        loading,
-@@ -25,13 +27,14 @@
-     localparam [1:0] IDLE    = 2'd0;
-     localparam [1:0] REQUEST = 2'd1;
-     localparam [1:0] RECEIVE = 2'd2;
-+    localparam [1:0] DISCARD = 2'd3;
- 
-     reg  [1:0]  state;
-     reg  [10:0] pair_count;
-     wire        last_pair;
-     wire        doubleword_done;
- 
--    assign loading         = (state == RECEIVE);
-+    assign loading         = state[1];
-     assign command_push    = (state == REQUEST) & enable & ~command_full;
-     assign command_address = 24'h000000;
-     assign command_count   = 13'd4096;
-@@ -39,16 +42,23 @@
+@@ -39,16 +40,22 @@
      assign last_pair       = (pair_count == 11'd2047);
      assign doubleword_done = (pair_count[1:0] == 2'd3);
  
-+    // dictionary state
-+    // The reload wins over a flush, which would otherwise drop it. Only a read that met no BIST sets loaded.
++    // dictionary state; the reload wins over a flush, which would otherwise drop it
 +    always @(posedge clock or negedge reset_n) begin
 +        if (!reset_n)
 +            loaded <= 1'b0;
 +        else if (reload)
 +            loaded <= 1'b0;
-+        else if (state == RECEIVE && fdata_valid && last_pair && !flush)
++        else if (loading && fdata_valid && last_pair && !flush)
 +            loaded <= 1'b1;
 +    end
 +
@@ -71,7 +69,7 @@
          end else begin
              case (state)
                  IDLE: begin
-@@ -60,10 +70,14 @@
+@@ -60,10 +67,8 @@
                          state <= RECEIVE;
                  end
                  RECEIVE: begin
@@ -81,21 +79,6 @@
 -                    end
 +                    if (fdata_valid && last_pair)
 +                        state <= IDLE;
-+                    else if (bist_busy)
-+                        state <= DISCARD;
-+                end
-+                DISCARD: begin
-+                    if (fdata_valid && last_pair)
-+                        state <= IDLE;
                  end
                  default: begin
                      state <= IDLE;
-@@ -75,7 +89,7 @@
-     always @(posedge clock or negedge reset_n) begin
-         if (!reset_n)
-             pair_count <= 11'd0;
--        else if (state != RECEIVE)
-+        else if (!loading)
-             pair_count <= 11'd0;
-         else if (fdata_valid)
-             pair_count <= pair_count + 11'd1;
