@@ -5,6 +5,10 @@ ECO_PATCHES_eco1 := $(sort $(wildcard eco/*.patch))
 ECO_PATCHES_eco2 := $(sort $(wildcard eco/eco2/*.patch))
 # ECO 2's bench patch adds the resets around the BIST to the core reset's run, since the bench may have no more runs
 ECO_RUNS_eco2 := '+test=reset_core' '+test=reset_core +then=bist_resets'
+# Registers whose change the patch computation's random vectors cannot see: ECO 2's BIST quiet count now also waits
+# for the dictionary load, which differs only when the whole core is idle, and the equivalence proof had found the
+# patch without it wrong (run eco2-01)
+ECO_CHANGED_eco2 := u_core.quiet_cycles*/D
 
 # The frozen RTL and bench with the revision's patches applied, in each grade's ECO folder. Targets that only
 # need the sources (eco-sources, signoff-ci-eco, latency-eco) take ECO 1 when the variant is base.
@@ -61,6 +65,7 @@ $(ECO_PATCH)/patch.tsv: $(ECO_NETLIST) $(ECO_START) flow/eco_patch.py flow/eco_l
 	DATABASE=$(ECO_START) OUTPUT=$(@D)/locations.tsv FREE_OUTPUT=$(@D)/free_spares.txt $(LAYOUT) -log $(@D)/locations.log \
 	  flow/eco_locations.tcl > /dev/null
 	$(PYTHON_EXE) flow/eco_patch.py $(addprefix --black-box-liberty ,$(SRAM_SLOW_LIBS) $(PAD_SLOW_LIB)) \
+	  $(foreach pattern,$(ECO_CHANGED_$(FLOW_VARIANT)),--changed '$(pattern)') \
 	  $(ECO_BEFORE_NETLIST) $(ECO_NETLIST) $(ECO_BEFORE_RESULTS)/6_final.v $(CELL_SLOW_LIB) $(@D)/locations.tsv $(@D)
 
 # Mapped onto the spares' gates within that budget, and mapped again without each cell that the spares within ECO_RADIUS um of the

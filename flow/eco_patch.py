@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Netlist patch of a metal-only ECO, from the base, patched and final netlists."""
 
+import fnmatch
 import os
 import random
 import re
 import sys
 import time
 
-USAGE = "usage: eco_patch.py [--black-box-liberty FILE]... BASE_SYNTH ECO_SYNTH FINAL LIBERTY [LOCATIONS] OUT"
+USAGE = ("usage: eco_patch.py [--black-box-liberty FILE]... [--changed PATTERN]... BASE_SYNTH ECO_SYNTH FINAL LIBERTY "
+         "[LOCATIONS] OUT")
 
 # Functional mode
 HELD_PORTS = {"scan_en": 0, "test_mode": 0}
@@ -1059,8 +1061,11 @@ def read_locations(path):
 
 def main(arguments):
     box_paths = []
-    while arguments and arguments[0] == "--black-box-liberty" and len(arguments) > 1:
-        box_paths.append(arguments[1])
+    # Endpoints that the RTL patch changes only on vectors too rare for the simulation, given by name: their cones
+    # are rebuilt all the same
+    changed_patterns = []
+    while arguments and arguments[0] in ("--black-box-liberty", "--changed") and len(arguments) > 1:
+        (box_paths if arguments[0] == "--black-box-liberty" else changed_patterns).append(arguments[1])
         arguments = arguments[2:]
     if len(arguments) not in (5, 6) or any(argument.startswith("-") for argument in arguments):
         fail(USAGE)
@@ -1099,6 +1104,12 @@ def main(arguments):
         fail(f"final netlist lacks {len(missing)} endpoints: {', '.join(missing[:10])}")
     base_only = sorted(set(base.endpoints) - set(eco.endpoints))
     eco_only = sorted(set(eco.endpoints) - set(base.endpoints))
+    named = set()
+    for pattern in changed_patterns:
+        matches = [key for key in eco.endpoints if fnmatch.fnmatchcase(key, pattern)]
+        if not matches:
+            fail(f"--changed {pattern} matches no endpoint of the patched netlist")
+        named.update(matches)
 
     # A check that fails on rare vectors gives its vectors to the next round, up to ROUNDS rounds
     seeds = [PATCH_SEED]
@@ -1111,7 +1122,7 @@ def main(arguments):
         eco_values = simulate(eco, stimulus)
         final_values = simulate(final, stimulus)
         changed = sorted(key for key, net in eco.endpoints.items()
-                         if key not in base.endpoints or base_values[base.endpoints[key]] != eco_values[net])
+                         if key in named or key not in base.endpoints or base_values[base.endpoints[key]] != eco_values[net])
 
         # Final nets that a patch may take
         spare_nets = {net for net, instance in final.driver_instance.items() if instance.startswith(SPARE_PREFIX)}
@@ -1236,6 +1247,7 @@ def main(arguments):
         f"macros and pads   {', '.join(box_paths) or 'none'}",
         f"locations         {locations_path or 'none (register outputs, ports and short names first)'}",
         f"held ports        {', '.join(f'{port}={value}' for port, value in HELD_PORTS.items())}",
+        f"named as changed  {', '.join(changed_patterns) or 'none'}",
         "",
         f"Changed endpoints ({len(changed)})",
     ]

@@ -76,6 +76,31 @@ else
     status=1
 fi
 
+# An endpoint named as changed joins the patch although its function is the same
+rm -rf "$out/named"
+if python3 "$script" --changed 'r0*/D' "$cases/eco_patch_base.v" "$cases/eco_patch_eco.v" "$cases/eco_patch_final.v" \
+    "$liberty" "$out/named" > "$out/named.log" 2>&1; then
+    expect_line named report.txt 'Changed endpoints (2)'
+    expect_line named report.txt '  r0$_DFF_PN0_/D'
+    echo "named: done"
+else
+    echo "named: FAIL (see $out/named.log)"
+    status=1
+fi
+
+# A name that matches no endpoint is refused
+rm -rf "$out/named_none"
+if python3 "$script" --changed 'r9*' "$cases/eco_patch_base.v" "$cases/eco_patch_eco.v" "$cases/eco_patch_final.v" \
+    "$liberty" "$out/named_none" > "$out/named_none.log" 2>&1; then
+    echo "named_none: FAIL (accepted)"
+    status=1
+elif ! grep -qF -- '--changed r9* matches no endpoint' "$out/named_none.log"; then
+    echo "named_none: FAIL (another error, see $out/named_none.log)"
+    status=1
+else
+    echo "named_none: done (refused)"
+fi
+
 # Bad inputs must stop the script with the reason
 bad_run() {
     name=$1
