@@ -51,8 +51,11 @@ ECO_BEFORE_NETLIST := $(ECO_BEFORE_BUILD)/$(if $(filter base,$(ECO_BEFORE)),synt
 # The spare groups' gates, from the flow's settings
 SPARE_GROUP := $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' flow/config.mk | sed -n 's/^export SPARE_GROUP = //p')
 SPARE_GATE_CELLS := $(sort $(filter-out sg13g2_dfrbp% sg13g2_tie%,$(filter sg13g2_%,$(SPARE_GROUP))))
-# The change is routed on Metal2 to Metal4, so Metal5 and the top metals stay as they are (the plan)
+# The change is routed on Metal2 to Metal4, so Metal5 and the top metals stay as they are (the plan). A net with wires
+# on those layers is rebuilt from its fan-in rather than taken as a patch input, since its wires would be routed again
+# (run eco2-01).
 ECO_LAYERS := Metal2-Metal4
+ECO_FROZEN_LAYERS := Metal5 TopMetal1 TopMetal2
 ECO_PATCH := $(BUILD)/patch
 ECO_START := $(ECO_BEFORE_RESULTS)/6_final.odb
 
@@ -62,10 +65,11 @@ $(ECO_PATCH)/patch.tsv: $(ECO_NETLIST) $(ECO_START) flow/eco_patch.py flow/eco_l
 	@test -s $(ECO_START) -a -s $(ECO_BEFORE_NETLIST) || \
 	  { echo "eco: no database $(ECO_START) or netlist $(ECO_BEFORE_NETLIST); make $(ECO_BEFORE) first"; false; }
 	@mkdir -p $(@D)
-	DATABASE=$(ECO_START) OUTPUT=$(@D)/locations.tsv FREE_OUTPUT=$(@D)/free_spares.txt $(LAYOUT) -log $(@D)/locations.log \
+	DATABASE=$(ECO_START) OUTPUT=$(@D)/locations.tsv FREE_OUTPUT=$(@D)/free_spares.txt \
+	  FROZEN_OUTPUT=$(@D)/frozen_nets.txt FROZEN_LAYERS="$(ECO_FROZEN_LAYERS)" $(LAYOUT) -log $(@D)/locations.log \
 	  flow/eco_locations.tcl > /dev/null
 	$(PYTHON_EXE) flow/eco_patch.py $(addprefix --black-box-liberty ,$(SRAM_SLOW_LIBS) $(PAD_SLOW_LIB)) \
-	  $(foreach pattern,$(ECO_CHANGED_$(FLOW_VARIANT)),--changed '$(pattern)') \
+	  $(foreach pattern,$(ECO_CHANGED_$(FLOW_VARIANT)),--changed '$(pattern)') --avoid $(@D)/frozen_nets.txt \
 	  $(ECO_BEFORE_NETLIST) $(ECO_NETLIST) $(ECO_BEFORE_RESULTS)/6_final.v $(CELL_SLOW_LIB) $(@D)/locations.tsv $(@D)
 
 # Mapped onto the spares' gates within that budget, and mapped again without each cell that the spares within ECO_RADIUS um of the
@@ -137,7 +141,7 @@ $(ECO_EQUIVALENCE)/pass: $(RESULTS)/6_1_fill.odb flow/eco_unscanned.tcl $(ECO_DE
 # frozen layers take the previous revision's fill unchanged.
 # The patch's nets are long wires on single-strength spares: on one host_clk path with 0.86 ns to spare unfilled,
 # fill beside them took 0.69 ns of the 0.94 ns that the fill cost (run eco1-03).
-ECO_FROZEN_FILL := Metal5 TopMetal1 TopMetal2
+ECO_FROZEN_FILL := $(ECO_FROZEN_LAYERS)
 $(eval $(call stage_sum,eco_fill,$(FINAL_FILL_INPUTS) flow/eco_fill_layers.py eco.mk,$(FLOW_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb $(ECO_EQUIVALENCE)/pass $(SEAL_RING) $(STAMPS)/eco_fill.sum
 	$(ORFS) SEAL_GDS=$(abspath $(SEAL_RING)) do-6_final.sdc do-6_report do-gds

@@ -8,8 +8,8 @@ import re
 import sys
 import time
 
-USAGE = ("usage: eco_patch.py [--black-box-liberty FILE]... [--changed PATTERN]... BASE_SYNTH ECO_SYNTH FINAL LIBERTY "
-         "[LOCATIONS] OUT")
+USAGE = ("usage: eco_patch.py [--black-box-liberty FILE]... [--changed PATTERN]... [--avoid FILE] BASE_SYNTH ECO_SYNTH "
+         "FINAL LIBERTY [LOCATIONS] OUT")
 
 # Functional mode
 HELD_PORTS = {"scan_en": 0, "test_mode": 0}
@@ -957,10 +957,11 @@ def ones(value):
 # Patch
 
 class Patch:
-    def __init__(self, eco, eco_values, final_candidates, inverter, mask):
+    def __init__(self, eco, eco_values, final_candidates, inverter, mask, fallbacks):
         self.eco = eco
         self.values = eco_values
         self.candidates = final_candidates
+        self.fallbacks = fallbacks
         self.inverter = inverter.name
         self.inverter_input = inverter.inputs[0]
         self.inverter_output = next(iter(inverter.outputs))
@@ -1000,6 +1001,8 @@ class Patch:
                 self.cells.append((self.inverter, self.inverter_output,
                                    {self.inverter_input: ("input", index)}, None))
             source = ("cell", self.inverted[index])
+        elif self.matchable(signature) and signature in self.fallbacks and net not in self.eco.producer:
+            source = self.input(signature, net)
         else:
             node = self.eco.producer.get(net)
             if node is None:
@@ -1064,15 +1067,19 @@ def main(arguments):
     # Endpoints that the RTL patch changes only on vectors too rare for the simulation, given by name: their cones
     # are rebuilt all the same
     changed_patterns = []
-    while arguments and arguments[0] in ("--black-box-liberty", "--changed") and len(arguments) > 1:
-        (box_paths if arguments[0] == "--black-box-liberty" else changed_patterns).append(arguments[1])
+    # Final nets that the patch takes as inputs only where it cannot rebuild them: rerouting them would change
+    # layers that the ECO must keep
+    avoid_paths = []
+    options = {"--black-box-liberty": box_paths, "--changed": changed_patterns, "--avoid": avoid_paths}
+    while arguments and arguments[0] in options and len(arguments) > 1:
+        options[arguments[0]].append(arguments[1])
         arguments = arguments[2:]
     if len(arguments) not in (5, 6) or any(argument.startswith("-") for argument in arguments):
         fail(USAGE)
     base_path, eco_path, final_path, liberty_path = arguments[:4]
     locations_path = arguments[4] if len(arguments) == 6 else None
     out = arguments[-1]
-    for path in arguments[:-1] + box_paths:
+    for path in arguments[:-1] + box_paths + avoid_paths:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
     started = time.time()
@@ -1086,6 +1093,10 @@ def main(arguments):
     eco = Design(eco_path, cells, boxes, "patched")
     final = Design(final_path, cells, boxes, "final")
     locations = read_locations(locations_path) if locations_path else None
+    avoided = set()
+    for path in avoid_paths:
+        with open(path) as file:
+            avoided.update(file.read().split())
     leaf_keys = base.leaf_keys | eco.leaf_keys | final.leaf_keys
 
     # Registers and endpoints across netlists
@@ -1127,15 +1138,16 @@ def main(arguments):
         # Final nets that a patch may take
         spare_nets = {net for net, instance in final.driver_instance.items() if instance.startswith(SPARE_PREFIX)}
         candidates = {}
+        fallbacks = {}
         for net, value in final_values.items():
             if net in spare_nets or not final.support.get(net):
                 continue
             if not MINIMUM_COUNT <= ones(value) <= stimulus.mask.bit_length() - MINIMUM_COUNT:
                 continue
-            candidates.setdefault(value, []).append(net)
+            (fallbacks if net in avoided else candidates).setdefault(value, []).append(net)
 
         # Walk back from each changed endpoint
-        patch = Patch(eco, eco_values, candidates, cells[INVERTER], mask)
+        patch = Patch(eco, eco_values, candidates, cells[INVERTER], mask, fallbacks)
         outputs = [(key, patch.resolve(eco.endpoints[key])) for key in changed]
 
         # Final net for each input
@@ -1170,7 +1182,7 @@ def main(arguments):
                         x, y = locations[instance]
                         distance = abs(x - centre[0]) + abs(y - centre[1])
                 return (distance, not leaf, len(net), net)
-            chosen.append(min(candidates[signature], key=rank))
+            chosen.append(min(candidates.get(signature) or fallbacks[signature], key=rank))
 
         # Check on fresh vectors
         check = Stimulus([check_seed], VECTORS, leaf_keys)
@@ -1248,6 +1260,7 @@ def main(arguments):
         f"locations         {locations_path or 'none (register outputs, ports and short names first)'}",
         f"held ports        {', '.join(f'{port}={value}' for port, value in HELD_PORTS.items())}",
         f"named as changed  {', '.join(changed_patterns) or 'none'}",
+        f"nets avoided      {len(avoided)}, from {', '.join(avoid_paths) or 'no list'}",
         "",
         f"Changed endpoints ({len(changed)})",
     ]

@@ -88,6 +88,23 @@ else
     status=1
 fi
 
+# With the OR's nets avoided (as if they had wires on a frozen layer), the patch rebuilds the OR from a and c
+rm -rf "$out/avoid"
+if python3 "$script" --avoid "$cases/eco_patch_avoid.txt" "$cases/eco_patch_base.v" "$cases/eco_patch_eco.v" \
+    "$cases/eco_patch_final.v" "$liberty" "$out/avoid" > "$out/avoid.log" 2>&1; then
+    expect_line avoid patch.tsv "$(printf 'input\tin0\ta')"
+    expect_line avoid patch.tsv "$(printf 'input\tin1\tc')"
+    expect_line avoid report.txt '  sg13g2_nor2_1            1'
+    if grep -q "$(printf '\teither')" "$out/avoid/patch.tsv"; then
+        echo "avoid: FAIL (the patch takes an avoided net)"
+        status=1
+    fi
+    echo "avoid: done"
+else
+    echo "avoid: FAIL (see $out/avoid.log)"
+    status=1
+fi
+
 # A name that matches no endpoint is refused
 rm -rf "$out/named_none"
 if python3 "$script" --changed 'r9*' "$cases/eco_patch_base.v" "$cases/eco_patch_eco.v" "$cases/eco_patch_final.v" \
