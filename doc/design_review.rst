@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by reading concrete cases through it and
 recomputing its budgets. A second review added the cases from 14 on, and a third, of ECO 1 and the spare cells, those from
-19 to 25; row 26 came from the ECO's own runs. Each row gives the failing case, its severity, the fix
+19 to 25; row 26 came from the ECO's own runs, and row 27 from a simulation at the pins of resets around the BIST. Each row gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. A cover marked *planned* does not exist yet. The bench
 runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
 
@@ -196,6 +196,16 @@ runs are those of ``tb/``, and the unit benches are under ``tests/unit/``.
      - Open: directed vectors (counts of 0, powers of two, all ones) and a proof of each reused net before the patch is
        mapped.
      - sign-off's ``equiv`` on the ECO; own gate-level BIST and four-state runs on the ECO's netlist (run eco1-01)
+   * - 27
+     - The dictionary reload at the fall of ``bist_en`` is lost when a host reset's flush meets it, so ``host_ready``
+       rises with the March pattern in the dictionary banks; after a core reset during the BIST the loader queues its
+       read as ``bist_en`` falls, the reload sends it back to its start, and it queues a second read, whose bytes
+       reach the miss slots.
+     - serious
+     - ECO 2: the reload only clears the loaded flag, a queued or running read always runs to its end, and the BIST
+       does not start during a dictionary read.
+     - bench ``test=reset_core +then=bist_resets`` on ECO 2, and the unmended sources planted as a fault in ECO 2's
+       sign-off (run eco2-01)
 
 The third review also worked through these cases without a fault. The longest read, the dictionary's 4,096 bytes, takes
 4,124 edges, within the 13-bit counter, and the shortest 30. The strobe capture's clear is still released one host cycle

@@ -412,10 +412,10 @@ of that bench whose bits change 8 ns after the rising edge. It gave the last col
 checks. The order of flops in each chain is in the flow's chain report, ``scan_chains.rpt``. No test patterns beyond the
 shift check have been generated.
 
-Revisions and ECO 1
--------------------
+Revisions
+---------
 
-The chip has two revisions, the base and ECO 1, which differ only in the dummy phase of a flash read: 8 ``flash_sck``
+The chip has three revisions. The base and ECO 1 differ only in the dummy phase of a flash read: 8 ``flash_sck``
 cycles in the base and 10 in ECO 1 (`interface.rst <interface.rst>`_, "Flash port"). ECO 1 is for octal flashes whose
 read latency at 50 MHz in octal DDR mode needs 10 dummy cycles. The flash's own dummy-cycle setting, held in its
 non-volatile configuration since the chip never writes it, must equal the revision's count exactly: a flash set for 10
@@ -426,6 +426,20 @@ and so are the latencies in core cycles. Each flash read takes 40 ns longer, so 
 chip and the dictionary load after a core reset or a BIST run about 40 ns longer, and the flash serves 16-byte lines about
 9% more slowly. ECO 1 is made with metal and vias alone, on the spare cells that the base layout carries, so a wafer
 held before metal can take either revision. The hand-off views of each revision come from its own final database.
+
+ECO 2 is ECO 1 with the dictionary reload after the BIST mended, made with metal and vias alone on ECO 1's layout and
+the spare cells that ECO 1 left free. In the base and ECO 1 that reload fails under a reset in two cases, and good lines
+then come back wrong with ``host_rerr`` low or marked corrupt:
+
+- a host reset under way when ``bist_en`` falls, or ``bist_en`` lowered in the first host cycle after its release: the
+  chip raises ``host_ready`` without reading the dictionary, and every dictionary copy returns the March test's last
+  pattern;
+- a core reset while ``bist_en`` is high, with the BIST run again before ``bist_en`` falls: the chip reads the
+  dictionary twice, and the second read's bytes enter the miss slots while lines are owed.
+
+A board that keeps both resets high from the rise of ``bist_en`` until ``host_ready`` rises after its fall meets neither
+case on those revisions. ECO 2 reads the dictionary exactly once after the BIST in every such case, and it is otherwise
+the same chip as ECO 1 at the pins, with the same flash setting.
 
 Hand-off views
 --------------

@@ -217,16 +217,17 @@ Throughput
 Back-to-back fetches of resident lines stream at one word per ``host_clk`` cycle, apart from the gap between responses; the
 specification's goal is at least 950 words per 1000 ``host_clk`` cycles. The first word of a miss follows the flash read,
 about 0.45 to 1.6 us after the request on an idle chip: the least for an early critical word of a line whose index entry is
-held, the most for the last word of a 63-byte line behind an index miss (``make latency``, on the RTL). ECO 1's longer
-dummy phase adds 40 ns to each flash read, so 40 ns to a miss on an index hit and 80 ns behind an index miss.
+held, the most for the last word of a 63-byte line behind an index miss (``make latency``, on the RTL). The longer
+dummy phase of ECO 1 and ECO 2 adds 40 ns to each flash read, so 40 ns to a miss on an index hit and 80 ns behind an index
+miss.
 
 Flash port
 ----------
 
 The flash is an octal xSPI device in octal DDR mode from power-up (8D-8D-8D). The chip issues only reads, one at a time, each
 as follows. ``flash_sck`` idles low and toggles only while ``flash_cs_n`` is low; the chip moves one byte on each of its edges.
-The two revisions of the chip differ only in the dummy phase: the base chip waits 8 ``flash_sck`` cycles, and ECO 1 waits 10,
-for flashes whose read latency is set higher at 50 MHz.
+The revisions of the chip differ here only in the dummy phase: the base chip waits 8 ``flash_sck`` cycles, and ECO 1 and
+ECO 2 wait 10, for flashes whose read latency is set higher at 50 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +235,7 @@ for flashes whose read latency is set higher at 50 MHz.
 
    * - phase
      - base, ``flash_sck`` cycles
-     - ECO 1, ``flash_sck`` cycles
+     - ECO 1 and 2, ``flash_sck`` cycles
      - ``flash_dq``
    * - command
      - 1
@@ -256,12 +257,12 @@ for flashes whose read latency is set higher at 50 MHz.
    * - whole read
      - count / 2 + 12
      - count / 2 + 14
-     - ``flash_cs_n`` low for count + 25 ``host_clk`` cycles in the base and count + 29 in ECO 1
+     - ``flash_cs_n`` low for count + 25 ``host_clk`` cycles in the base and count + 29 in ECO 1 and ECO 2
 
 The flash must give its first data byte on the first ``flash_sck`` edge after the dummy phase, so its dummy cycle setting must
 equal the revision's count exactly. A flash set for fewer cycles gives its data early and the chip takes the wrong bytes, and one
 set for more gives its data late and the chip ends the read before the last bytes. The gap between reads, the extra cycle, the
-command and address phases and every latency in core cycles are the same in both revisions.
+command and address phases and every latency in core cycles are the same in every revision.
 
 The chip changes command and address bytes and ``flash_cs_n`` no earlier than 0 ns after a ``flash_sck`` edge at its pins,
 and holds them stable from 4.0 ns before the next edge; they change about half an SCK phase after each edge. This relies on

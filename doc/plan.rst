@@ -368,7 +368,15 @@ Revisions
 The base chip and ECO 1 differ only in the dummy phase of a flash read, 8 ``flash_sck`` cycles in the base and 10 in
 ECO 1, for octal flashes whose read latency is set higher at 50 MHz. The change is one constant of the flash sequencer, the
 header of each read (from 24 to 28 ``flash_sck`` edges), and it is made as a metal-only ECO on the base's routed
-database with the spare cells. Every other figure in this plan holds for both revisions.
+database with the spare cells. Every other figure in this plan holds for every revision.
+
+ECO 2 mends the dictionary reload after the BIST in the loader, as a metal-only ECO on ECO 1's routed database with the
+spares that ECO 1 left free. In the base and ECO 1 the reload pulse sends the loader back to its start. A host flush in
+the same cycle took precedence and dropped the reload, and a reload just after the loader had queued its read made it
+queue a second one, whose bytes then reached the miss slots. In ECO 2 the reload only clears the loaded flag, even under a
+flush, and a read that is queued or under way always runs to its end. The BIST does not start while a dictionary read is
+under way, so no read that the March test overwrites can mark the dictionary loaded. The patch needs no register, and
+the loader's output that keeps flash bytes out of the miss slots keeps its function.
 
 A read's time in ``host_clk`` cycles of 10 ns, from the cycle in which the sequencer takes the command, to within a cycle
 of the sequencer's own steps:
