@@ -56,3 +56,22 @@ cld_chip_eco1,setup_slack_ns,0.016795
 cld_chip_eco1,synth_cells,34600
 cld_chip_eco1,timed_endpoints,48843
 cld_chip_eco1,wire_length_um,3.92109e+06
+cld_chip_eco2,bench_bist_end_ns,167422
+cld_chip_eco2,bench_bist_start_ns,123604
+cld_chip_eco2,bench_cycles,2048
+cld_chip_eco2,bench_hit_words_per_kcycle,1000
+cld_chip_eco2,bench_storm_end_ns,156442
+cld_chip_eco2,bench_storm_start_ns,130542
+cld_chip_eco2,cell_area_um2,735042
+cld_chip_eco2,core_area_um2,4.07709e+06
+cld_chip_eco2,die_area_um2,7.5076e+06
+cld_chip_eco2,excepted_endpoints,918
+cld_chip_eco2,exceptions,18
+cld_chip_eco2,hold_slack_ns,0.146806
+cld_chip_eco2,max_delays_ns,24
+cld_chip_eco2,period_ns,8.51
+cld_chip_eco2,power_mw,100.099
+cld_chip_eco2,setup_slack_ns,0.016795
+cld_chip_eco2,synth_cells,34581
+cld_chip_eco2,timed_endpoints,48843
+cld_chip_eco2,wire_length_um,3.93536e+06
