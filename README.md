@@ -8,10 +8,13 @@ cycle. The chip is one flat layout, `cld_chip`, in IHP SG13G2 at a 117.5 MHz cor
 cells and nine SRAMs. The same design is also laid out as a 133 MHz speed grade, `cld_chip_133`, with every other
 clock, port and pad unchanged.
 
-The chip has two revisions. The base waits 8 dummy `flash_sck` cycles in every flash read. ECO 1 waits 10, for octal
+The chip has three revisions. The base waits 8 dummy `flash_sck` cycles in every flash read. ECO 1 waits 10, for octal
 flashes whose read latency is set higher at 50 MHz, and is otherwise the same chip: it is made with metal and vias
 alone on the spare cells that the base layout carries, and the flash's own dummy-cycle setting must match the
-revision ([doc/interface.rst](doc/interface.rst), "Flash port").
+revision ([doc/interface.rst](doc/interface.rst), "Flash port"). ECO 2 is ECO 1 with the dictionary reload after the
+memory BIST mended, made with metal and vias alone on ECO 1's layout: in the base and ECO 1 a host reset at the fall of
+`bist_en` loses that reload, and a core reset during the BIST doubles it, and good lines then come back wrong
+([doc/integration.rst](doc/integration.rst), "Revisions").
 
 ![cld_chip, routed, filled and sealed (run signoff-08)](doc/layout.png)
 
@@ -24,11 +27,12 @@ figures from [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pi
 
 ## Release 1.4, in progress
 
-Release 1.4 puts spare cells into both grades' base layouts and makes ECO 1 on them. **It is not signed off**: the
-117.5 MHz grade gives SIGNOFF PASS at both revisions from one fresh clone, where two of ECO 1's own checks failed
-(fixed since, not run again through `make signoff`), and the 133 MHz grade is open. The
-signed-off release is still 1.3 (9e64d8f, below). The figures in this section come from the runs named in each row;
-the record is [runs/release-1.4.rst](runs/release-1.4.rst).
+Release 1.4 puts spare cells into both grades' base layouts and makes ECO 1 on them, and ECO 2 on ECO 1. **It is not
+signed off**: the 117.5 MHz grade gives SIGNOFF PASS at all three revisions, the base and ECO 1 from one fresh clone
+(where two of ECO 1's own checks failed, fixed since and not run again through `make signoff`) and ECO 2 on its own
+(`make signoff-revision`), and the 133 MHz grade is open. The signed-off release is still 1.3 (9e64d8f, below). The
+figures in this section come from the runs named in each row; the records are [runs/release-1.4.rst](runs/release-1.4.rst)
+and, for ECO 2, [runs/eco2-01.rst](runs/eco2-01.rst).
 
 - Spares: 35 groups of 29 cells in each grade (1,015 cells, 2.4% of the logic), of a mix taken from the cells that
   synthesis gives control logic, spread over the detailed placement with more for the control units, every input tied
@@ -44,13 +48,22 @@ the record is [runs/release-1.4.rst](runs/release-1.4.rst).
   timing budget onto spare gates, placed by trades on the constraints' slack, kept within the fanout limit by spare
   gates used as buffers, and only its nets are routed, on Metal2 to Metal4 ([runs/eco1-03.rst](runs/eco1-03.rst)). The
   fill keeps back from every patch net ([runs/eco1-04.rst](runs/eco1-04.rst)).
+- ECO 2: the patches in `eco/eco2/`, applied after ECO 1's. The dictionary reload after the BIST only clears the
+  loaded flag, even under a host flush, a queued dictionary read always runs to its end, and the BIST does not start
+  during one. The bench's new test `bist_resets` (run after `reset_core`) fails on ECO 1's sources and passes on ECO
+  2's, and ECO 2's sign-off plants the unmended sources as a fault that the bench catches. The patch (9 registers, 31
+  cells on 45 spare gates, 9 pins moved) is made on ECO 1's routed database with the spares that ECO 1 left free,
+  proven equal to ECO 2's RTL, and keeps Metal5 and the top metals: a net with wires there is rebuilt from its fan-in,
+  not rerouted ([runs/eco2-01.rst](runs/eco2-01.rst)).
 
 | grade, revision | sign-off | setup (sign-off, worst mode; `func`) | hold (sign-off) | with fill (own bound: `func`, `shift`, fast hold) | ECO |
 |---|---|---|---|---|---|
 | 117.5 MHz, base | **SIGNOFF PASS** 29 passed (signoff-13, `--record`), **SIGNOFF PASS** 30 passed (release-1.4, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.144 ns | +0.224, +0.126, +0.141 ns | |
 | 117.5 MHz, ECO 1 | **SIGNOFF PASS** 30 passed (signoff-14, `--record`), **SIGNOFF PASS** 31 passed (release-1.4-eco1, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.147 ns | +0.224, +0.126, +0.147 ns | 0 cells added, 177 nets rerouted (plan 200), masks of Metal1 to Metal4 and Via1 to Via3 |
+| 117.5 MHz, ECO 2 | **SIGNOFF PASS** 31 passed (signoff-15, `--record`, faults included) | +0.017 ns `shift`; +0.179 ns | +0.147 ns | +0.224, +0.126, +0.147 ns | on ECO 1: 0 cells added, 128 nets rerouted, masks of Metal1 to Metal4 and Via1 to Via3 |
 | 133 MHz, base | open: no run of this release; signoff-11 failed on the layout before the `shift` fix, and on the fixed one `parasitics` fails on a fault of the command (`tool:` row) | +0.071 ns (`--only slack`, e2d422b); own +0.162 ns | +0.140 ns | not run | |
 | 133 MHz, ECO 1 | open after three attempts | -0.736 ns own, best attempt | | not run | |
+| 133 MHz, ECO 2 | open after one attempt: the flow stops at the fill, no sign-off run | -1.567 ns own, unfilled | | not run | |
 
 The 117.5 MHz runs were made on one fresh clone of 6ee4d9c with an empty build folder: `make signoff
 SIGNOFF_FLAGS=--record` (signoff-13 and signoff-14, every own check passed but ECO 1's hand-off views and bad-input
@@ -58,23 +71,34 @@ cases, below), then `signoff run --release` for each revision. The base's final 
 19 recorded figures are unchanged; ECO 1's are those of signoff-12. Every figure of the 117.5 MHz tables further down
 that comes from signoff-08 has a 1.4 counterpart in the record's before-and-after table.
 
-Open in release 1.4 (`signoff/pending`): ECO 1 at 133 MHz misses setup after three attempts, because its proven patch
+ECO 2 at 117.5 MHz was signed off on the working build of 1ba0fdf with `make signoff-revision FLOW_VARIANT=eco2
+SIGNOFF_FLAGS=--record` (signoff-15): SIGNOFF PASS with its fault check, the storm's power and drop, and every own
+check passed. That build's base, ECO 1 and ECO 2 were compared with a fresh clone of 1ba0fdf with an empty build folder:
+the base's final DEF, ECO 1's routed database and ECO 2's routed database and final DEF are the same files, and the
+first two are those signed off above. ECO 2 has had no whole `make signoff` run of all three revisions.
+
+Open in release 1.4 (`signoff/pending`): ECO 2 at 133 MHz, made on ECO 1's 133 MHz layout, misses by 1.567 ns on the
+loader's state register, which the patch now also loads, and its fill cannot keep back from that many nets, so its flow
+stops before the final DEF (one attempt, [runs/eco2-01.rst](runs/eco2-01.rst)); ECO 1 at 133 MHz misses setup after three attempts, because its proven patch
 takes 80 to 84 single-strength spare gates from about six groups against a 7.0 ns crossing bound, and the base's
 core-active control reaches it at about 9 ns of 10 ([runs/eco1-03.rst](runs/eco1-03.rst)); sign-off's extraction reads
 one spare tie net of the 133 MHz base as open, while LVS passes and our extraction has it whole
 ([runs/signoff-11.rst](runs/signoff-11.rst); tried again with sign-off 1.6d, the same); the 133 MHz grade has had no
 whole sign-off run since its fix. In signoff-14, ECO 1's hand-off views failed their SPEF read-back on the 11 base
 gates that the ECO leaves without a load, and its bad-input cases on a missing database; both are fixed (dd3dcc2,
-9b9b0b0), each seen to work by hand on the same build, and not yet run again through `make signoff`. Also noted: the
+9b9b0b0), seen to work by hand on that build and passed in ECO 2's run (signoff-15), but not run again on ECO 1. Also noted: the
 `shift` window on `flash_dq` at 117.5 MHz is thinner than in release 1.3 (+0.017 ns against +0.058 ns); the patch
-computation cannot add a register, so the spare flops serve only a patch written by hand. CI (`make ci`) on 3f86ef8 passed 28 checks, with no failure and no listed miss,
-in 16 minutes from a fresh clone with an empty `HOME` (18 minutes on dd3dcc2, beside a sign-off run).
+computation cannot add a register, so the spare flops serve only a patch written by hand, and it finds a change only
+where random vectors show it, so ECO 2 names one register group as changed by hand. CI (`make ci`) on 1ba0fdf passed
+29 checks, with no failure and no listed miss, in 15 minutes from a fresh clone with an empty `HOME`, beside other
+runs.
 
 Hand-off: the views and the pinout that integration takes are release 1.3's, of the base revision, until release 1.4
-is signed off. `make signoff` builds the views of both 117.5 MHz revisions (`build/views` and `build/views_eco1`),
-since integration needs the one that matches its flash ([doc/integration.rst](doc/integration.rst), "Revisions and
-ECO 1"). The pinout is the same at both revisions: the tables read from both final DEFs of the fresh clone equal
-the committed one of release 1.3 line for line, but for the line that names the DEF.
+is signed off. `make signoff` builds the views of every 117.5 MHz revision (`build/views`, `build/views_eco1` and
+`build/views_eco2`), since integration needs the one that matches its flash and its use of the BIST
+([doc/integration.rst](doc/integration.rst), "Revisions"). The pinout is the same at every revision: the tables read
+from the base's and ECO 1's final DEFs of the fresh clone of 6ee4d9c and from ECO 2's of signoff-15 equal the committed
+one of release 1.3 line for line, but for the line that names the DEF.
 
 ## Release 1.3
 
@@ -211,17 +235,18 @@ run signoff/cld_chip_133.toml --only lock,design,bench`, every run at a 7.5 ns c
 sign-off's early run on the placed layout, the floorplan check and the scan-shift and four-state checks on the placed
 netlist, then the 133 MHz grade's flow through placement, its placed timing and its early run, and ends with a count
 of passed and failed checks. For ECO 1 it checks that the patches apply to the frozen sources and that a stale one is
-refused, runs the patched bench on the patched RTL (`signoff run signoff/cld_chip_eco1.toml --only lock,design,bench`)
-and the patch computation's unit cases, and at both grades it holds the placed spares to the plan. An own check that
+refused, runs the patched bench on the patched RTL (`signoff run signoff/cld_chip_eco1.toml --only lock,design,bench`,
+and the same for ECO 2) and the patch computation's unit cases, and at both grades it holds the placed spares to the plan. An own check that
 is known to fail is a listed miss when `signoff/pending` names it under a key without a colon.
 
-Each speed grade signs off on its own, the base and then ECO 1 on it. `make signoff` builds the 117.5 MHz chip under
-`build/flow` and its ECO 1 under `build/eco1`, and `make signoff GRADE=133` the 133 MHz one under `build/flow_133` and
-`build/eco1_133`; each revision is signed off under its own configuration (`signoff/cld_chip.toml`, then
-`signoff/cld_chip_eco1.toml`) with every own check, and `make signoff-revision FLOW_VARIANT=base` (or `eco1`) runs one
-of them. `make signoff` makes the base's layout first, since ECO 1 starts from its routed database, and then runs both
-revisions side by side, each with its output in `build/signoff_logs/`, so that ECO 1's layout is made while the base's
-sign-off command runs. `make final FLOW_VARIANT=eco1` builds ECO 1's final database alone, from the base's. Two grades
+Each speed grade signs off on its own, the base, ECO 1 on it and ECO 2 on ECO 1. `make signoff` builds the 117.5 MHz
+chip under `build/flow`, its ECO 1 under `build/eco1` and its ECO 2 under `build/eco2`, and `make signoff GRADE=133` the
+133 MHz one under `build/flow_133`, `build/eco1_133` and `build/eco2_133`; each revision is signed off under its own
+configuration (`signoff/cld_chip.toml`, `cld_chip_eco1.toml`, `cld_chip_eco2.toml`) with every own check, and `make
+signoff-revision FLOW_VARIANT=base` (or `eco1`, `eco2`) runs one of them. `make signoff` makes the base's layout first
+and then ECO 1's, since each ECO starts from the routed database before it, and then runs the three revisions side by
+side, each with its output in `build/signoff_logs/`. `make final FLOW_VARIANT=eco1` builds ECO 1's final database
+alone, from the base's, and `FLOW_VARIANT=eco2` ECO 2's from ECO 1's. Two grades
 may also be started together. Sign-off command runs always take turns under one lock, since two at once need more
 memory than the machine has. The sign-off, outside CI,
 rebuilds every stage from the committed files to the filled GDS, runs `signoff run signoff/cld_chip.toml` (or
@@ -237,9 +262,11 @@ and the power page's tables are renewed from a finished run by name:
     make signoff SIGNOFF_FLAGS=--record
     signoff run signoff/cld_chip.toml --release --out build/signoff_release/cld_chip
     signoff run signoff/cld_chip_eco1.toml --release --out build/signoff_release/cld_chip_eco1
+    signoff run signoff/cld_chip_eco2.toml --release --out build/signoff_release/cld_chip_eco2
     make signoff GRADE=133 SIGNOFF_FLAGS=--record
     signoff run signoff/cld_chip_133.toml --release --out build/signoff_release/cld_chip_133
     signoff run signoff/cld_chip_133_eco1.toml --release --out build/signoff_release/cld_chip_133_eco1
+    signoff run signoff/cld_chip_133_eco2.toml --release --out build/signoff_release/cld_chip_133_eco2
     make power-report CHECK_SIGNOFF=build/signoff/cld_chip POWER_RUN=signoff-08
     make power-report GRADE=133 CHECK_SIGNOFF=build/signoff/cld_chip_133 POWER_RUN=signoff-09
     make pinout
@@ -250,9 +277,10 @@ views` (GDS, netlists, LEF, Liberty, SPEF and SDC at the grade's period in `buil
 worst-paths` (the worst core-internal paths of a mode by unit and cause), `make pinout`, `make power-report`, `make
 fill-timing`, `make picture`, `make io-supply`, `make netlist-checks`, `make check-power`, `make check-utilization`,
 `make check-pad-inputs`, `make check-cases` (each own check on its bad inputs), `make latency` (a miss's critical-word
-latency at both core periods, on the RTL; `make latency-eco` on ECO 1's patched copy), `make check-spares`, `make
-mask-changes FLOW_VARIANT=eco1` (each mask layer of ECO 1's GDS against the base's), `make eco-sources` (ECO 1's
-patched copy of the RTL and bench), `make design-grade` (writes `design_133.json` from `design.json`) and `make model`
+latency at both core periods, on the RTL; `make latency-eco` on ECO 1's patched copy, with `FLOW_VARIANT=eco2` on
+ECO 2's), `make check-spares`, `make mask-changes FLOW_VARIANT=eco1` (each mask layer of an ECO's GDS against the
+revision before it; also `eco2`), `make eco-sources` (ECO 1's patched copy of the RTL and bench; `FLOW_VARIANT=eco2`
+for ECO 2's), `make design-grade` (writes `design_133.json` from `design.json`) and `make model`
 (the protocol models, outside CI).
 
 `build/` holds every result; it may be a link to a cache folder.
@@ -278,5 +306,5 @@ the flow binds, with their versions and the steps each runs, are described in [t
 | `signoff/` | sign-off configurations of both grades and their shared part, the specification's limits, open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, review, protocol models, integration notes, pinout, power integrity |
-| `eco/` | ECO 1's patches of the frozen RTL and bench |
+| `eco/` | ECO 1's patches of the frozen RTL and bench; ECO 2's in `eco/eco2/` |
 | `tools/` | tool bindings |
