@@ -54,3 +54,4 @@ release-1.4-eco1,6ee4d9c,sign-off,0.017,0.000,0.147,0,0,735042,signoff run signo
 eco2-01,0c81ee9,final,0.179,0.000,0.392,0,,735042,ECO 2 at 8.51 ns on ECO 1's routed database after two failed layout runs (a fourth loader state changed 245 to 475 miss-slot endpoints and stopped the patch computation; then the patch left out quiet_cycles and its proof failed); 9 registers named or found changed; 31 cells on 45 spare gates; 9 pins moved; proven equal; frozen Metal5 kept by rebuilding nets with Metal5 wires; own shift +0.022; insertion 2.828 skew 0.423
 eco2-01-133,0c81ee9,fill,-1.567,,,0,,,ECO 2 at 7.5 ns: 31 cells on 45 spares; proven equal; own func -1.567 unfilled from u_dict_load.state[0] to the miss-slot buffers; ECO 1 at 7.5 ns misses by -1.547; fill keep-out 6899 nets leaves a Metal2 window at 24.5%; flow stops before the final DEF
 signoff-15,1ba0fdf,sign-off,0.017,0.000,0.147,0,0,735042,ECO 2 at 117.5 MHz: make signoff-revision FLOW_VARIANT=eco2 SIGNOFF_FLAGS=--record: SIGNOFF PASS cld_chip_eco2 31 passed (frozen 12 of 12; 0 cells added; 128 nets rerouted; faults 1 of 1); storm pass; every own check passes (with fill func +0.224 shift +0.126 fast hold 0.147; BIST 87.6 mW; drop 0.651%)
+release-1.4-eco2,1ba0fdf,sign-off,0.017,0.000,0.147,0,0,735042,signoff run signoff/cld_chip_eco2.toml --release on signoff-15's build: SIGNOFF PASS cld_chip_eco2 32 passed (lock 2 of 2; frozen 12 of 12; faults 1 of 1; record 21 of 21)

@@ -60,7 +60,7 @@ and, for ECO 2, [runs/eco2-01.rst](runs/eco2-01.rst).
 |---|---|---|---|---|---|
 | 117.5 MHz, base | **SIGNOFF PASS** 29 passed (signoff-13, `--record`), **SIGNOFF PASS** 30 passed (release-1.4, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.144 ns | +0.224, +0.126, +0.141 ns | |
 | 117.5 MHz, ECO 1 | **SIGNOFF PASS** 30 passed (signoff-14, `--record`), **SIGNOFF PASS** 31 passed (release-1.4-eco1, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.147 ns | +0.224, +0.126, +0.147 ns | 0 cells added, 177 nets rerouted (plan 200), masks of Metal1 to Metal4 and Via1 to Via3 |
-| 117.5 MHz, ECO 2 | **SIGNOFF PASS** 31 passed (signoff-15, `--record`, faults included) | +0.017 ns `shift`; +0.179 ns | +0.147 ns | +0.224, +0.126, +0.147 ns | on ECO 1: 0 cells added, 128 nets rerouted, masks of Metal1 to Metal4 and Via1 to Via3 |
+| 117.5 MHz, ECO 2 | **SIGNOFF PASS** 31 passed (signoff-15, `--record`, faults included), **SIGNOFF PASS** 32 passed (release-1.4-eco2, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.147 ns | +0.224, +0.126, +0.147 ns | on ECO 1: 0 cells added, 128 nets rerouted, masks of Metal1 to Metal4 and Via1 to Via3 |
 | 133 MHz, base | open: no run of this release; signoff-11 failed on the layout before the `shift` fix, and on the fixed one `parasitics` fails on a fault of the command (`tool:` row) | +0.071 ns (`--only slack`, e2d422b); own +0.162 ns | +0.140 ns | not run | |
 | 133 MHz, ECO 1 | open after three attempts | -0.736 ns own, best attempt | | not run | |
 | 133 MHz, ECO 2 | open after one attempt: the flow stops at the fill, no sign-off run | -1.567 ns own, unfilled | | not run | |
@@ -73,7 +73,8 @@ that comes from signoff-08 has a 1.4 counterpart in the record's before-and-afte
 
 ECO 2 at 117.5 MHz was signed off on the working build of 1ba0fdf with `make signoff-revision FLOW_VARIANT=eco2
 SIGNOFF_FLAGS=--record` (signoff-15): SIGNOFF PASS with its fault check, the storm's power and drop, and every own
-check passed. That build's base, ECO 1 and ECO 2 were compared with a fresh clone of 1ba0fdf with an empty build folder:
+check passed; `signoff run signoff/cld_chip_eco2.toml --release` on that build then gave SIGNOFF PASS (lock and record
+compared). That build's base, ECO 1 and ECO 2 were compared with a fresh clone of 1ba0fdf with an empty build folder:
 the base's final DEF, ECO 1's routed database and ECO 2's routed database and final DEF are the same files, and the
 first two are those signed off above. ECO 2 has had no whole `make signoff` run of all three revisions.
 
@@ -89,7 +90,7 @@ gates that the ECO leaves without a load, and its bad-input cases on a missing d
 9b9b0b0), seen to work by hand on that build and passed in ECO 2's run (signoff-15), but not run again on ECO 1. Also noted: the
 `shift` window on `flash_dq` at 117.5 MHz is thinner than in release 1.3 (+0.017 ns against +0.058 ns); the patch
 computation cannot add a register, so the spare flops serve only a patch written by hand, and it finds a change only
-where random vectors show it, so ECO 2 names one register group as changed by hand. CI (`make ci`) on 1ba0fdf passed
+where random vectors show it, so ECO 2 names one register group as changed by hand. CI (`make ci`) on e80b9b1 passed
 29 checks, with no failure and no listed miss, in 15 minutes from a fresh clone with an empty `HOME`, beside other
 runs.
 
