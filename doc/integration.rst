@@ -438,8 +438,9 @@ then come back wrong with ``host_rerr`` low or marked corrupt:
   dictionary twice, and the second read's bytes enter the miss slots while lines are owed.
 
 A board that keeps both resets high from the rise of ``bist_en`` until ``host_ready`` rises after its fall meets neither
-case on those revisions. ECO 2 reads the dictionary exactly once after the BIST in every such case, and it is otherwise
-the same chip as ECO 1 at the pins, with the same flash setting.
+case on those revisions. ECO 2 reads the dictionary exactly once after the BIST in every such case, and a BIST asked for
+during a dictionary load starts once the load has ended, which can delay the status lines by up to the load's 42 us. It
+is otherwise the same chip as ECO 1 at the pins, with the same flash setting.
 
 Hand-off views
 --------------
