@@ -144,9 +144,33 @@ check-cases:
 	$(MAKE) --no-print-directory keepout-case > $(CHECKS_OUT)/keepout_case.log 2>&1 && grep -q "^0 wire rectangles of 0 nets" \
 	  $(CHECKS_OUT)/keepout_case.log && echo "passes as it should: keepout-case on an empty net list" \
 	  || { tail -5 $(CHECKS_OUT)/keepout_case.log; echo "FAIL  keepout-case on an empty net list"; failed=1; }; \
+	$(call expect_failure,topmetal2-case TOPMETAL2_CASE=bad,FAIL  TM2.bR: 1 markers); \
+	$(MAKE) --no-print-directory topmetal2-case TOPMETAL2_CASE=good > $(CHECKS_OUT)/topmetal2_good.log 2>&1 \
+	  && echo "passes as it should: topmetal2-case on wide lines that keep to the rule" \
+	  || { tail -5 $(CHECKS_OUT)/topmetal2_good.log; echo "FAIL  topmetal2-case on wide lines that keep to the rule"; failed=1; }; \
 	$(call expect_failure,io-supply IO_SUPPLY_FAST_LIB=tests/cases/io_supply_no_fall_transition.lib \
 	  IO_SUPPLY_OUT=$(CHECKS_OUT)/io_supply_case,no fall_transition); \
 	test $$failed = 0
+
+# TopMetal2 space beside wide lines, by our own rule deck, which sign-off also runs (decks.own), on the
+# final GDS or on a small case layout
+TOPMETAL2_GDS ?= $(RESULTS)/6_final.gds
+TOPMETAL2_TOP ?= $(TOP)
+TOPMETAL2_OUT ?= $(CHECKS_OUT)/topmetal2
+.PHONY: check-topmetal2 topmetal2-case
+check-topmetal2:
+	@mkdir -p $(TOPMETAL2_OUT)
+	@test -s $(TOPMETAL2_GDS) || { echo "FAIL  no GDS at $(TOPMETAL2_GDS)"; false; }
+	@rm -f $(TOPMETAL2_OUT)/$(TOPMETAL2_TOP).lyrdb
+	klayout -b -r signoff/rules/topmetal2.drc -rd input=$(abspath $(TOPMETAL2_GDS)) -rd top_cell=$(TOPMETAL2_TOP) \
+	  -rd report=$(abspath $(TOPMETAL2_OUT))/$(TOPMETAL2_TOP).lyrdb > $(TOPMETAL2_OUT)/$(TOPMETAL2_TOP).log 2>&1
+	$(PYTHON_EXE) scripts/drc_markers.py $(TOPMETAL2_OUT)/$(TOPMETAL2_TOP).lyrdb
+
+topmetal2-case:
+	@mkdir -p $(CHECKS_OUT)/topmetal2
+	$(PYTHON_EXE) tests/cases/topmetal2_wide.py $(TOPMETAL2_CASE) $(CHECKS_OUT)/topmetal2/$(TOPMETAL2_CASE).gds
+	$(MAKE) --no-print-directory check-topmetal2 TOPMETAL2_GDS=$(CHECKS_OUT)/topmetal2/$(TOPMETAL2_CASE).gds \
+	  TOPMETAL2_TOP=topmetal2_$(TOPMETAL2_CASE)
 
 # The fill keep-out of an empty net list, which is valid, on the final DEF, and the fill's reading of the
 # wires (it stops at the keep-out file, before the GDS is read)

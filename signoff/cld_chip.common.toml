@@ -12,6 +12,11 @@ gds = [
 ]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
+# Our own rule deck beside the kit's: the space beside wide TopMetal2 lines (TM2.bR), which the kit
+# counts among its recommended rules
+[decks]
+own = ["signoff/rules/topmetal2.drc"]
+
 # Pad timing at the core supply of each corner
 [[corner]]
 name = "slow_1p08V_125C"

@@ -304,7 +304,7 @@ the flow binds, with their versions and the steps each runs, are described in [t
 | `model/` | reference model in Tcl (compressor, decompressor, image builder) and the protocol models |
 | `constraints/` | SDC by clock and interface, one entry file per mode |
 | `flow/` | the layout flow's settings and hooks |
-| `signoff/` | sign-off configurations of both grades and their shared part, the specification's limits, open items |
+| `signoff/` | sign-off configurations of both grades and their shared part, our own rule deck that sign-off's DRC runs beside the kit's (`signoff/rules/`), the specification's limits, open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, review, protocol models, integration notes, pinout, power integrity |
 | `eco/` | ECO 1's patches of the frozen RTL and bench; ECO 2's in `eco/eco2/` |
