@@ -4,7 +4,8 @@ Power integrity
 The core of ``cld_chip`` runs from one supply pair, VDD and VSS, which enters through five VDD and five VSS pads, two
 pairs on the north edge and one on each other edge. Each supply pad feeds a core ring of 10 um TopMetal1 and TopMetal2
 in the 40 um between the pad cells and the core, and links on TopMetal2 join the ring to the core-side supply pins of
-the pad cells. Inside the ring, 4 um straps on TopMetal1 (vertical) and TopMetal2 (horizontal) form a mesh at a
+the pad cells. The ring's VDD and VSS lines stand 5 um apart, because the kit asks for that space beside a TopMetal2
+line wider than 5 um along a run of more than 50 um (TM2.bR). Inside the ring, 4 um straps on TopMetal1 (vertical) and TopMetal2 (horizontal) form a mesh at a
 60.48 um pitch, and via stacks take it down to the 0.44 um Metal1 rails of the cell rows. Over each SRAM, 2 um Metal5
 straps at a 40 um pitch cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and meet the TopMetal1
 straps above. The pads' own supplies, IOVDD and IOVSS, run in the pad ring and feed no core cell.

@@ -17,9 +17,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # The ring sits in the 40 um between the pad cells and the core; -connect_to_pads joins it
 # to the core-side pins of the five VDD and five VSS pads, the only pads that have them.
+# Its 10 um lines stand 5 um apart on TopMetal2, where a line over 5 um wide needs 5 um of space
+# along a run of more than 50 um (rule TM2.bR), and 3 um apart on TopMetal1, which has no such
+# rule: moving the TopMetal1 lines would move the via stacks down to the Metal1 rails as well,
+# and with them the placement and routing around the ring.
 # Mesh pitch 60.48 um: 126 sites across and 16 rows up, so straps keep one place on the cells.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {3.0 5.0} \
   -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.48 -offset 15.0 \
