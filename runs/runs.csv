@@ -55,3 +55,9 @@ eco2-01,0c81ee9,final,0.179,0.000,0.392,0,,735042,ECO 2 at 8.51 ns on ECO 1's ro
 eco2-01-133,0c81ee9,fill,-1.567,,,0,,,ECO 2 at 7.5 ns: 31 cells on 45 spares; proven equal; own func -1.567 unfilled from u_dict_load.state[0] to the miss-slot buffers; ECO 1 at 7.5 ns misses by -1.547; fill keep-out 6899 nets leaves a Metal2 window at 24.5%; flow stops before the final DEF
 signoff-15,1ba0fdf,sign-off,0.017,0.000,0.147,0,0,735042,ECO 2 at 117.5 MHz: make signoff-revision FLOW_VARIANT=eco2 SIGNOFF_FLAGS=--record: SIGNOFF PASS cld_chip_eco2 31 passed (frozen 12 of 12; 0 cells added; 128 nets rerouted; faults 1 of 1); storm pass; every own check passes (with fill func +0.224 shift +0.126 fast hold 0.147; BIST 87.6 mW; drop 0.651%)
 release-1.4-eco2,1ba0fdf,sign-off,0.017,0.000,0.147,0,0,735042,signoff run signoff/cld_chip_eco2.toml --release on signoff-15's build: SIGNOFF PASS cld_chip_eco2 32 passed (lock 2 of 2; frozen 12 of 12; faults 1 of 1; record 21 of 21)
+flow-21,39940c6,final,0.022,0.000,0.392,0,0,,117.5 MHz base with the core ring's TopMetal2 lines 5 um apart and TopMetal1 3 um: final DEF equal to b6a45da's outside SPECIALNETS; own TM2.bR deck 0 markers (b6a45da: 2); 5 um on both top metals had moved 39445 of 40439 instances in global placement; masks changed TopMetal1 TopVia2 TopMetal2
+flow-21-133,39940c6,final,0.080,0.000,0.319,0,0,,133 MHz base with the same ring: own func +0.162 shift +0.080; own TM2.bR deck 0 markers; signoff --only parasitics (1.6d): spare_021_low2 still read as open
+signoff-16,39940c6,sign-off,0.017,0.000,0.144,0,0,735042,117.5 MHz base in make signoff SIGNOFF_FLAGS=--release of all three revisions: SIGNOFF PASS cld_chip 30 passed (own/topmetal2 pass; record 21 of 21); storm pass; every own check passes (with fill func +0.224 shift +0.126 fast hold 0.141; BIST 87.6 mW; drop 0.651%)
+signoff-17,39940c6,sign-off,0.017,0.000,0.147,0,0,735042,ECO 1 in the same run: SIGNOFF PASS cld_chip_eco1 31 passed (frozen 12 of 12); storm pass; every own check passes with the hand-off views and bad-input cases (with fill func +0.224 shift +0.126 fast hold 0.147; drop 0.651%)
+signoff-18,39940c6,sign-off,0.017,0.000,0.147,0,0,735042,ECO 2 in the same run: SIGNOFF PASS cld_chip_eco2 32 passed (frozen 12 of 12; faults 1 of 1); storm pass; every own check passes (with fill func +0.224 shift +0.126 fast hold 0.147; drop 0.652%)
+flow-21-drc,b6a45da,sign-off,,,,,2,735042,signoff run --only drc on b6a45da's 117.5 MHz base with the own TM2.bR deck of 27f74a1: FAIL own/topmetal2/TM2.bR 2 markers at (1369.92 341.60) and (1369.92 2395.12); the kit's main and extra rules pass

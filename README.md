@@ -28,11 +28,11 @@ figures from [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pi
 ## Release 1.4, in progress
 
 Release 1.4 puts spare cells into both grades' base layouts and makes ECO 1 on them, and ECO 2 on ECO 1. **It is not
-signed off**: the 117.5 MHz grade gives SIGNOFF PASS at all three revisions, the base and ECO 1 from one fresh clone
-(where two of ECO 1's own checks failed, fixed since and not run again through `make signoff`) and ECO 2 on its own
-(`make signoff-revision`), and the 133 MHz grade is open. The signed-off release is still 1.3 (9e64d8f, below). The
-figures in this section come from the runs named in each row; the records are [runs/release-1.4.rst](runs/release-1.4.rst)
-and, for ECO 2, [runs/eco2-01.rst](runs/eco2-01.rst).
+signed off**: the 117.5 MHz grade gives SIGNOFF PASS at all three revisions in one whole `make signoff` with
+`--release`, on 39940c6, with every own check passed, and the 133 MHz grade is open. The signed-off release is still
+1.3 (9e64d8f, below). The figures in this section come from the runs named in each row; the records are
+[runs/release-1.4.rst](runs/release-1.4.rst), for ECO 2 [runs/eco2-01.rst](runs/eco2-01.rst), and for the core ring
+[runs/flow-21.rst](runs/flow-21.rst).
 
 - Spares: 35 groups of 29 cells in each grade (1,015 cells, 2.4% of the logic), of a mix taken from the cells that
   synthesis gives control logic, spread over the detailed placement with more for the control units, every input tied
@@ -55,28 +55,28 @@ and, for ECO 2, [runs/eco2-01.rst](runs/eco2-01.rst).
   cells on 45 spare gates, 9 pins moved) is made on ECO 1's routed database with the spares that ECO 1 left free,
   proven equal to ECO 2's RTL, and keeps Metal5 and the top metals: a net with wires there is rebuilt from its fan-in,
   not rerouted ([runs/eco2-01.rst](runs/eco2-01.rst)).
+- The core ring's 10 um TopMetal2 lines stand 5 um apart, as the kit's TM2.bR asks beside lines over 5 um wide; they
+  stood 3 um apart in every earlier layout, which sign-off's DRC does not report. Our own rule deck for TM2.bR
+  (`signoff/rules/topmetal2.drc`) runs inside sign-off's DRC. Only the TopMetal1, TopVia2 and TopMetal2 masks change:
+  placement and routing of all three revisions are those of the earlier 1.4 runs ([runs/flow-21.rst](runs/flow-21.rst)).
 
 | grade, revision | sign-off | setup (sign-off, worst mode; `func`) | hold (sign-off) | with fill (own bound: `func`, `shift`, fast hold) | ECO |
 |---|---|---|---|---|---|
-| 117.5 MHz, base | **SIGNOFF PASS** 29 passed (signoff-13, `--record`), **SIGNOFF PASS** 30 passed (release-1.4, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.144 ns | +0.224, +0.126, +0.141 ns | |
-| 117.5 MHz, ECO 1 | **SIGNOFF PASS** 30 passed (signoff-14, `--record`), **SIGNOFF PASS** 31 passed (release-1.4-eco1, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.147 ns | +0.224, +0.126, +0.147 ns | 0 cells added, 177 nets rerouted (plan 200), masks of Metal1 to Metal4 and Via1 to Via3 |
-| 117.5 MHz, ECO 2 | **SIGNOFF PASS** 31 passed (signoff-15, `--record`, faults included), **SIGNOFF PASS** 32 passed (release-1.4-eco2, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.147 ns | +0.224, +0.126, +0.147 ns | on ECO 1: 0 cells added, 128 nets rerouted, masks of Metal1 to Metal4 and Via1 to Via3 |
+| 117.5 MHz, base | **SIGNOFF PASS** 30 passed (signoff-16, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.144 ns | +0.224, +0.126, +0.141 ns | |
+| 117.5 MHz, ECO 1 | **SIGNOFF PASS** 31 passed (signoff-17, `--release`) | +0.017 ns `shift`; +0.179 ns | +0.147 ns | +0.224, +0.126, +0.147 ns | 0 cells added, 177 nets rerouted (plan 200), masks of Metal1 to Metal4 and Via1 to Via3 |
+| 117.5 MHz, ECO 2 | **SIGNOFF PASS** 32 passed (signoff-18, `--release`, faults included) | +0.017 ns `shift`; +0.179 ns | +0.147 ns | +0.224, +0.126, +0.147 ns | on ECO 1: 0 cells added, 128 nets rerouted, masks of Metal1 to Metal4 and Via1 to Via3 |
 | 133 MHz, base | open: no run of this release; signoff-11 failed on the layout before the `shift` fix, and on the fixed one `parasitics` fails on a fault of the command (`tool:` row) | +0.071 ns (`--only slack`, e2d422b); own +0.162 ns | +0.140 ns | not run | |
 | 133 MHz, ECO 1 | open after three attempts | -0.736 ns own, best attempt | | not run | |
 | 133 MHz, ECO 2 | open after one attempt: the flow stops at the fill, no sign-off run | -1.567 ns own, unfilled | | not run | |
 
-The 117.5 MHz runs were made on one fresh clone of 6ee4d9c with an empty build folder: `make signoff
-SIGNOFF_FLAGS=--record` (signoff-13 and signoff-14, every own check passed but ECO 1's hand-off views and bad-input
-cases, below), then `signoff run --release` for each revision. The base's final DEF equals that of signoff-10, and its
-19 recorded figures are unchanged; ECO 1's are those of signoff-12. Every figure of the 117.5 MHz tables further down
-that comes from signoff-08 has a 1.4 counterpart in the record's before-and-after table.
-
-ECO 2 at 117.5 MHz was signed off on the working build of 1ba0fdf with `make signoff-revision FLOW_VARIANT=eco2
-SIGNOFF_FLAGS=--record` (signoff-15): SIGNOFF PASS with its fault check, the storm's power and drop, and every own
-check passed; `signoff run signoff/cld_chip_eco2.toml --release` on that build then gave SIGNOFF PASS (lock and record
-compared). That build's base, ECO 1 and ECO 2 were compared with a fresh clone of 1ba0fdf with an empty build folder:
-the base's final DEF, ECO 1's routed database and ECO 2's routed database and final DEF are the same files, and the
-first two are those signed off above. ECO 2 has had no whole `make signoff` run of all three revisions.
+The 117.5 MHz runs (signoff-16 to signoff-18) were one `make signoff SIGNOFF_FLAGS=--release` on the build folder of
+39940c6, which this machine began empty: the three layouts, the sign-off command on each with the lock, the recorded
+figures and ECO 2's planted fault compared, the storm's power and drop, and every own check, the hand-off views and
+the bad-input cases of all three revisions among them. The three final DEFs equal, outside their SPECIALNETS, those of a
+clone of b6a45da built on the same machine, whose base DEF and ECO routed databases are the ones signed off before the
+ring's change (signoff-13 to signoff-15: sha256 df2c9822..., 1d734b35... and 79927c7f...). Sign-off's recorded figures
+are unchanged to the digits of `runs/signoff.csv`, and so is every figure of the table above. Every figure of the
+117.5 MHz tables further down that comes from signoff-08 has a 1.4 counterpart in the record's before-and-after table.
 
 Open in release 1.4 (`signoff/pending`): ECO 2 at 133 MHz, made on ECO 1's 133 MHz layout, misses by 1.567 ns on the
 loader's state register, which the patch now also loads, and its fill cannot keep back from that many nets, so its flow
@@ -84,10 +84,8 @@ stops before the final DEF (one attempt, [runs/eco2-01.rst](runs/eco2-01.rst)); 
 takes 80 to 84 single-strength spare gates from about six groups against a 7.0 ns crossing bound, and the base's
 core-active control reaches it at about 9 ns of 10 ([runs/eco1-03.rst](runs/eco1-03.rst)); sign-off's extraction reads
 one spare tie net of the 133 MHz base as open, while LVS passes and our extraction has it whole
-([runs/signoff-11.rst](runs/signoff-11.rst); tried again with sign-off 1.6d, the same); the 133 MHz grade has had no
-whole sign-off run since its fix. In signoff-14, ECO 1's hand-off views failed their SPEF read-back on the 11 base
-gates that the ECO leaves without a load, and its bad-input cases on a missing database; both are fixed (dd3dcc2,
-9b9b0b0), seen to work by hand on that build and passed in ECO 2's run (signoff-15), but not run again on ECO 1. Also noted: the
+([runs/signoff-11.rst](runs/signoff-11.rst); tried again with sign-off 1.6d on the layout of 39940c6, the same); the 133 MHz grade has had no
+whole sign-off run since its fix. Also noted: the
 `shift` window on `flash_dq` at 117.5 MHz is thinner than in release 1.3 (+0.017 ns against +0.058 ns); the patch
 computation cannot add a register, so the spare flops serve only a patch written by hand, and it finds a change only
 where random vectors show it, so ECO 2 names one register group as changed by hand. CI (`make ci`) on e80b9b1 passed
@@ -98,8 +96,8 @@ Hand-off: the views and the pinout that integration takes are release 1.3's, of 
 is signed off. `make signoff` builds the views of every 117.5 MHz revision (`build/views`, `build/views_eco1` and
 `build/views_eco2`), since integration needs the one that matches its flash and its use of the BIST
 ([doc/integration.rst](doc/integration.rst), "Revisions"). The pinout is the same at every revision: the tables read
-from the base's and ECO 1's final DEFs of the fresh clone of 6ee4d9c and from ECO 2's of signoff-15 equal the committed
-one of release 1.3 line for line, but for the line that names the DEF.
+from the final DEFs of signoff-16 to signoff-18 equal the committed one of release 1.3 line for line, but for the line
+that names the DEF.
 
 ## Release 1.3
 
@@ -161,7 +159,7 @@ Release 1.0 rebuilds from ebd0e20 with `make signoff SIGNOFF_RUN=signoff-04`, re
 | cells without buffers, pads and macros | about 30,000; 60,000 at most | 32,191 (34,554 with buffers) | signoff-08 size |
 | die area | 7,507,600 um2 at most (2740 um square) | 7,507,600 um2 | signoff-08 goals |
 | utilization of the core, cells and SRAMs | 52% at the start, enlarged for the pads | 42.8% routed | signoff-08 placement |
-| DRC, LVS | clean | 0 violations, main, extra and density rules; LVS 26 of 26 | signoff-08 drc, lvs |
+| DRC, LVS | clean | 0 violations of sign-off's deck, main, extra and density rules; LVS 26 of 26. The kit's TM2.bR is broken in 2 places (known weaknesses, below) | signoff-08 drc, lvs |
 
 ### 133 MHz grade, `cld_chip_133` (signoff-09)
 
@@ -186,7 +184,7 @@ The same bars, with the core clock at 7.5 ns in `func` and `bist` (goal `period_
 | resident throughput | 950 | 1000 at 7.5 ns | signoff-09 bench |
 | cells without buffers, pads and macros | 60,000 at most | 32,560 (34,493 with buffers) | signoff-09 size |
 | utilization | as above | 42.9% routed | signoff-09 placement |
-| DRC, LVS | clean | 0 violations; LVS 26 of 26 | signoff-09 drc, lvs |
+| DRC, LVS | clean | 0 violations of sign-off's deck; LVS 26 of 26. The kit's TM2.bR is broken in 2 places (known weaknesses, below) | signoff-09 drc, lvs |
 
 What the faster grade gains: a miss's critical word reaches the host 22.6 ns sooner on an idle chip, 891.2 against
 913.9 ns on average (89.1 against 91.4 host cycles) over 20 misses of the test image, index hits and misses, words 0 and
@@ -204,6 +202,12 @@ pinout, the power page and the I/O supply estimate.
 Nothing was open in release 1.3.
 
 Known weaknesses of release 1.3:
+- `cld_chip:drc:rule/TM2.bR`: 2 places where the space beside a TopMetal2 line wider than 5.0 um, over a run of more
+  than 50.0 um, is under 5.0 um, at (1369.92, 341.60) and (1369.92, 2395.12). They are the 3 um gaps between the core
+  ring's 10 um VDD and VSS lines on the south and north sides, which the ring script has drawn since release 1.0, so
+  `cld_chip_133` has the same two. The kit counts the rule among its recommended ones, sign-off's DRC does not report
+  it, and our own deck found it on release 1.4's base (not run on the release 1.3 layouts themselves). Release 1.4
+  sets those lines 5 um apart ([runs/flow-21.rst](runs/flow-21.rst)).
 - The `shift` window on `flash_dq` is narrow at both grades: +0.058 and +0.060 ns of setup at the falling-edge capture,
   with the strobe registers 0.826 and 1.039 ns from the mean clock arrival against 1.2 ns allowed. The ECO's trim of
   the hold chains keeps it positive ([runs/flow-18.rst](runs/flow-18.rst)). Also in `shift`, the raw `core_rst_n` has
