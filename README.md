@@ -88,9 +88,8 @@ one spare tie net of the 133 MHz base as open, while LVS passes and our extracti
 whole sign-off run since its fix. Also noted: the
 `shift` window on `flash_dq` at 117.5 MHz is thinner than in release 1.3 (+0.017 ns against +0.058 ns); the patch
 computation cannot add a register, so the spare flops serve only a patch written by hand, and it finds a change only
-where random vectors show it, so ECO 2 names one register group as changed by hand. CI (`make ci`) on e80b9b1 passed
-29 checks, with no failure and no listed miss, in 15 minutes from a fresh clone with an empty `HOME`, beside other
-runs.
+where random vectors show it, so ECO 2 names one register group as changed by hand. CI (`make ci`) on 874e0e0 passed
+29 checks, with no failure and no listed miss, in 14 minutes from a fresh clone with an empty `HOME`.
 
 Hand-off: the views and the pinout that integration takes are release 1.3's, of the base revision, until release 1.4
 is signed off. `make signoff` builds the views of every 117.5 MHz revision (`build/views`, `build/views_eco1` and
